@@ -1,0 +1,510 @@
+Ascella-RMI specification
+=========================
+
+Ascella-RMI is the Doppler back end of the roadside radar processor. It takes one
+coherent interval of 1,024 complex samples (32 bursts of 32 frequency steps, 12-bit
+I and Q), tests 16 velocity hypotheses against it, and streams out, for each of the
+1,024 range-Doppler cells, the largest magnitude found and the hypothesis that gave
+it. It is built in IHP SG13G2 with a core clock of 117.6 MHz (8.5 ns) and has two
+levels: the top ``ascella_rmi`` and the hardened partition ``rmi_lane``, placed four
+times as ``u_lane0`` to ``u_lane3``. The block also carries the chip's 145-bit DDR
+read-return bus through two register stages, and has its own production test: 20
+balanced scan chains, memory BIST on all 12 SRAMs, and an IEEE 1149.1 TAP.
+
+The ports and registers are in the interface specification. This document gives the
+processing, numerics, schedule, resets, test structures, floorplan and clocking.
+
+Data flow
+---------
+
+Samples arrive on the ``smp_`` stream in burst-major order: steps 0 to 31 of burst 0,
+then burst 1, and so on. Sample number ``n`` (0 to 1,023) of an interval is step
+``k = n[4:0]`` of burst ``m = n[9:5]``. The top writes the interval into one of two
+input buffers (``u_buf0``, ``u_buf1``) while the other buffer is read for the interval
+in flight.
+
+An interval is processed in four passes. In pass ``p`` (0 to 3), lane ``i`` tests
+hypothesis ``h = 4p + i``. For each pass the top reads the whole buffer in step-major
+order (all 32 bursts of step 0, then step 1) and broadcasts one sample per cycle to
+the four lanes at once. The lanes run in lockstep, so they start, finish and deliver
+results in the same cycles. The top checks that their result strobes agree.
+
+Inside a lane a pass has three phases:
+
+1. Load. The phase rotator removes the hypothesis's range-velocity coupling, the
+   interpolator re-samples slow time for each step, and the results are written into
+   bank 0, one point per cycle.
+2. Transform. Ten stages of 512 radix-2 butterflies ping-pong between bank 0 and
+   bank 1. Stages 1 to 5 form a 32-point slow-time FFT for every step, and stages 6
+   to 10 form a 32-point range IFFT for every Doppler bin.
+3. Result. Stage 10 writes nothing back. Each of its butterflies gives two cells,
+   whose magnitudes leave on the lane's ``mag_`` port.
+
+The top's max tracker picks, for each cell, the largest of the four lanes'
+magnitudes, compares it with the running maximum held in ``u_max0`` and ``u_max1``,
+and writes the larger back. After pass 3 the top streams the 1,024 cells on the
+``res_`` port in cell-address order.
+
+Numerics
+--------
+
+Every operation below is exact integer arithmetic. ``>>>`` is an arithmetic shift
+right (a floor division by a power of two). "Wraps to 16 bits" keeps the low 16 bits
+as a two's-complement number. The reference model (``model/``) follows this section
+bit for bit.
+
+Samples
+~~~~~~~
+
+``smp_i`` and ``smp_q`` are signed 12-bit two's-complement numbers.
+
+Phase rotator
+~~~~~~~~~~~~~
+
+Each hypothesis has a 16-bit unsigned phase increment ``inc`` in units of
+1/65,536 of a turn. The correction for step ``k`` is the same for all 32 bursts of
+that step:
+
+``phase(k) = (k * inc) mod 65536``
+
+A 16-bit phase accumulator is cleared at the start of each pass and advanced by
+``inc`` after the 32 samples of each step, so it holds ``phase(k)`` while step ``k``
+passes.
+
+The sine and cosine come from a quarter-wave table of 65 entries::
+
+   T[j] = floor(2047 * sin(2 * pi * j / 256) + 0.5),   j = 0 .. 64
+
+With ``a = phase(k)[15:8]``, ``q = a[7:6]`` and ``j = a[5:0]``:
+
+====  ==============  ==============
+q     S(a)            C(a)
+====  ==============  ==============
+0     T[j]            T[64 - j]
+1     T[64 - j]       -T[j]
+2     -T[j]           -T[64 - j]
+3     -T[64 - j]      T[j]
+====  ==============  ==============
+
+The rotated sample is the input times ``exp(-j * 2 * pi * a / 256)``::
+
+   ri = (I * C + Q * S + 128) >>> 8
+   rq = (Q * C - I * S + 128) >>> 8
+
+Both results fit in 16 bits (their magnitude is at most 32,752), so no saturation is
+needed.
+
+Interpolator
+~~~~~~~~~~~~
+
+Each step ``k`` has a ratio ``r[k]``, a 16-bit unsigned number in UQ1.15 format
+(``0x8000`` is 1.0). The legal range is ``0x7000`` (0.875) to ``0x9000`` (1.125). The
+register file clamps every written code into that range, so the lanes only ever see
+legal ratios.
+
+Output burst ``m`` of step ``k`` takes position ``m * r[k]`` in the step's rotated
+samples ``x[0..31]``::
+
+   pos = m * r[k]                 (21 bits)
+   n   = pos >> 15
+   f   = (pos >> 7) & 255
+   y   = x[31]                                   if n >= 31
+   y   = x[n] + (((x[n+1] - x[n]) * f + 128) >>> 8)   otherwise, for I and Q apart
+
+A position at or past burst 31 takes burst 31 alone, so the interpolator never
+waits for a sample of the next step. ``y`` lies between ``x[n]`` and ``x[n+1]`` and
+fits in 16 bits.
+
+With ratios limited to 0.875 to 1.125, output ``m`` never needs a sample more than
+seven bursts older than the newest one received, so the interpolator works from a
+short window of the step's samples.
+
+FFT word format and layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A point is a complex number with 16-bit signed I and Q. A 64-bit bank word holds two
+points: bits [15:0] and [31:16] are I and Q of the low point, bits [47:32] and
+[63:48] those of the high point.
+
+Point ``(k, m)`` has the 10-bit index ``p = {k[4:0], m[4:0]}``. Stage ``s`` pairs the
+points that differ only in bit ``b(s)`` of ``p``:
+
+=====  =========  ==============================
+stage  b(s)       pairs along
+=====  =========  ==============================
+1..5   5 - s      burst bits m[4] down to m[0]
+6..10  15 - s     step bits k[4] down to k[0]
+=====  =========  ==============================
+
+In the layout for stage ``s`` a point's word address is ``p`` with bit ``b(s)``
+removed, and ``p[b(s)]`` picks the half. So a stage reads one word per butterfly and
+gets both of its inputs. The load writes bank 0 in the layout for stage 1, one point
+per cycle through the macro's bit mask. Stage ``s`` reads bank 0 when ``s`` is odd and
+bank 1 when it is even, and writes the other bank in the layout for stage ``s + 1``.
+Two butterflies whose word addresses differ only in the bit that becomes ``b(s + 1)``
+run in successive cycles, and one output of the first is held for a cycle, so each
+write carries a pair for the next stage. The corner turn between stage 5 and stage 6
+is only this change of pairing bit.
+
+Butterfly
+~~~~~~~~~
+
+The butterfly is decimation in frequency. For the pair ``a = X[p0]`` and
+``c = X[p1]``, with ``p0[b] = 0`` and ``p1 = p0 + 2^b``, the twiddle exponent is:
+
+- stages 1 to 5: ``e = (p0 mod 2^b) << (4 - b)``
+- stages 6 to 10: ``e = ((p0 >> 5) mod 2^(b-5)) << (9 - b)``
+
+``e`` runs from 0 to 15. The twiddle table is::
+
+   TC[e] = floor(32767 * cos(2 * pi * e / 32) + 0.5)
+   TS[e] = floor(32767 * sin(2 * pi * e / 32) + 0.5)
+
+Stages 1 to 5 use ``W = TC[e] - j * TS[e]`` (forward transform) and stages 6 to 10
+use ``W = TC[e] + j * TS[e]`` (inverse transform, conjugate twiddles). With
+``Wr`` and ``Wi`` the real and imaginary parts::
+
+   a'  = (a + c + 1) >>> 1                         for I and Q apart
+   d   = (a - c + 1) >>> 1, wrapped to 16 bits      for I and Q apart
+   c'.I = (d.I * Wr - d.Q * Wi + 16384) >>> 15, wrapped to 16 bits
+   c'.Q = (d.I * Wi + d.Q * Wr + 16384) >>> 15, wrapped to 16 bits
+
+Each stage therefore scales by one half with rounding, and the whole transform by
+1/1,024. The multiplies are 16 by 16 bits.
+
+Output cells
+~~~~~~~~~~~~
+
+After stage 10, the point at index ``p = {kp, mp}`` holds Doppler bin
+``d = bitrev5(mp)`` and range cell ``r = bitrev5(kp)``. Its cell address is
+``{d[4:0], r[4:0]}`` (cell = 32 d + r). The two outputs of one stage-10 butterfly
+differ only in ``r[4]``: ``a'`` has ``r[4] = 0`` and ``c'`` has ``r[4] = 1``. The lane
+presents them together as ``mag_lo`` and ``mag_hi`` with ``mag_cell = {d, r[3:0]}``.
+
+Magnitude
+~~~~~~~~~
+
+For a point with components ``I`` and ``Q``::
+
+   mx  = max(|I|, |Q|)
+   mn  = min(|I|, |Q|)
+   mag = mx + ((3 * mn) >> 3)
+
+This is the alpha-max-plus-beta-min estimate with alpha 1 and beta 3/8, within
+about -5% and +7% of the true magnitude. ``|-32768|`` is 32,768, so ``mag`` is at most
+45,056 and fits in the 16-bit ``res_mag`` without saturation.
+
+Max tracker
+~~~~~~~~~~~
+
+For each cell the four lanes' magnitudes are compared, and the largest wins, with
+the lower lane number winning a tie. The winner's hypothesis is ``4p + lane``. In
+pass 0 the winner is written to the max table without a compare. In passes 1 to 3 it
+replaces the stored entry only if its magnitude is strictly larger, so on equal
+magnitudes the lower hypothesis number is kept.
+
+A max-table word holds the magnitude in bits [15:0] and the hypothesis in bits
+[19:16]; bits [31:20] are written as zero. Cells with ``r[4] = 0`` live in ``u_max0``
+and cells with ``r[4] = 1`` in ``u_max1``, at word address ``{d, r[3:0]}``, so the two
+cells of one cycle go to different macros.
+
+Interval framing
+----------------
+
+The sample input counts accepted samples from 0. An interval is complete when
+``smp_last`` comes with sample 1,023 (the 1,024th). Any other framing is an error:
+
+- ``smp_last`` on an earlier sample: the samples so far are discarded, the framing
+  error flag is set, and counting starts again at 0 with the next sample.
+- sample 1,023 without ``smp_last``: the interval is discarded, the framing error flag
+  is set, and every further sample is accepted and dropped up to and including the
+  next ``smp_last``. Counting then starts again at 0.
+
+A discarded interval produces no results. After a core reset the count starts at 0,
+so a source that continues in mid-interval gives one framing error and then falls
+back into step.
+
+Schedule
+--------
+
+An interval starts when a buffer holds a complete interval, the lanes are idle, and
+the tables are ready (see Table copies). The top then broadcasts pass 0, waits for the
+lanes to go idle, broadcasts pass 1, and so on. The buffer is released for new
+samples as soon as pass 3 has been broadcast. Pass 0's stage 10 waits, through the
+lanes' ``mag_ready``, until the previous interval's result stream has drained, so a
+slow result consumer delays only that stage and never corrupts the max table. The
+result stream of an interval starts after pass 3's last max-table write.
+
+Lanes never stall inside a stage. A stage starts only when everything that it needs
+is ready.
+
+Cycle budget for one pass at one butterfly per cycle (the figures measured on the RTL
+are in the README):
+
+=================================================  ======
+phase                                              cycles
+=================================================  ======
+load, 1,024 samples plus pipeline fill             1,040
+stages 1 to 9, 512 butterflies plus drain each     4,680
+stage 10 with magnitudes out                       520
+control between phases                             100
+total (limit 7,600)                                6,340
+=================================================  ======
+
+An interval is four passes, about 25,400 cycles against the limit of 30,400.
+
+The butterfly's read-to-write-back latency is at most 8 cycles: SRAM read (the macro
+registers the address), the read-data register beside the macro, two multiply stages,
+the add and rounding stage, the re-pairing hold, and the write register. Each stage
+drains this pipe before the next starts, since the next stage reads what it writes.
+
+Table copies
+------------
+
+The register file holds the master copies of the 16 phase increments and the 32
+ratios. Before pass 0 of each interval, the top copies the ratio table into all four
+lanes over the ``tbl_`` port, and each lane's four increments (hypotheses ``i``,
+``4 + i``, ``8 + i`` and ``12 + i`` for lane ``i``) over its ``hyp_`` port. It drives
+neither port at any other time. A copy takes 32 cycles.
+
+A register write to a table, or to ``CTRL``, that arrives during a copy is held, and
+acknowledged, after the copy ends. So each interval uses one consistent snapshot of
+the tables.
+
+Software that changes several entries sets ``CTRL.LOCK`` first. While ``LOCK`` is
+set, intervals start without a copy and keep the lanes' tables from the last copy.
+If no copy has been made since the core reset, an interval waits for ``LOCK`` to
+clear, and ``STATUS.WAIT_UNLOCK`` shows this. The write that sets ``LOCK`` is
+acknowledged only when no copy is running, so after its acknowledge no copy starts
+until ``LOCK`` is cleared.
+
+Clocks
+------
+
+======  =======  =======================  ======================================
+clock   port     period                   contents
+======  =======  =======================  ======================================
+clk     clk      8.5 ns, 40 ns in shift   everything not listed below
+cfg_clk cfg_clk  40 ns                    the register port's front end
+tck     tck      50 ns                    the TAP and its data registers
+======  =======  =======================  ======================================
+
+The three clocks are asynchronous to each other. Every crossing is a two-flop
+synchronizer on a control signal, with the data that goes with it held stable while
+it is sampled:
+
+- register port: ``cfg_req`` into clk, the core's acknowledge into cfg_clk; address,
+  write data and read data are held stable by the four-phase handshake;
+- MBIST: the run bit from tck into clk, and done, pass and the fail bits from clk
+  into tck (the fail bits are stable while done is high);
+- resets: ``rst_n`` into cfg_clk (see Resets), and each reset's release in its own
+  domain.
+
+With ``test_mode`` at 1 the cfg_clk domain runs on clk through a clock mux, every
+clock gate is forced on, and the reset synchronizers are bypassed so that the tester
+controls ``rst_n`` directly.
+
+Clock gates (a latch-based gate with a test enable, behind the clock-gate wrapper)
+stop the lane's load datapath outside the load phase and its butterfly datapath
+outside the transform, and the top's max tracker and result path while no pass is
+delivering results and no result stream runs.
+
+Resets
+------
+
+Each clock domain has its own active-low reset. Each is asserted asynchronously.
+
+==========  ==========================================  =============================
+reset       minimum length                              release
+==========  ==========================================  =============================
+rst_n       40 clk cycles and 8 cfg_clk cycles, with     two-flop synchronizer on clk;
+            both clocks running                          see below for cfg_clk
+cfg_rst_n   3 cfg_clk cycles                             two-flop synchronizer on
+                                                        cfg_clk
+trst_n      50 ns, with ``tms`` at 1 while it rises       none (direct)
+==========  ==========================================  =============================
+
+``rst_n`` alone resets the whole core domain: both input buffers are marked empty (an
+interval in flight or waiting is lost), the lanes are reset through their own
+``rst_n``, which the top drives from its synchronizer, the result stream stops,
+``smp_ready`` and ``res_valid`` go low at once, MBIST engines stop with ``done`` low,
+and the TAP's copies of the MBIST status are cleared. The max tables are not cleared:
+pass 0 of the next interval overwrites every cell before any is streamed. The bus
+pipe has no reset, and ``bus_out`` carries ``bus_in`` of two cycles earlier whatever
+the resets do.
+
+The register file and the core side of the register port are reset in a fixed
+order, so that ``cfg_ack`` only ever changes on a cfg_clk edge:
+
+1. ``rst_n`` is synchronized into cfg_clk by two flops.
+2. On the next cfg_clk edge the front end drops ``cfg_ack`` and stops forwarding
+   requests, and holds both low while the core is in reset.
+3. The front end's hold is synchronized into clk, and only then are the register
+   file and the core side of the port reset.
+
+An access acknowledged before step 2 completed before the reset, and the reset then
+erases it. An access requested after step 2 waits until the reset ends and then
+completes. The minimum length of ``rst_n`` covers these steps.
+
+``cfg_rst_n`` alone resets the front end only. An access in flight may or may not
+complete (the order is free), and the core side finishes its handshake by itself.
+Register contents are kept.
+
+``trst_n`` alone resets the TAP controller directly, without a release synchronizer,
+so the controller leaves Test-Logic-Reset on the first rising edge of ``tck`` with
+``tms`` at 0, like any other TAP on the same signals. It puts the instruction
+register at IDCODE and clears the MBIST run bit. A running MBIST test is not
+stopped.
+
+No port accepts a transfer while the logic behind it is in reset: ``smp_ready``,
+``res_valid`` and ``cfg_ack`` stay low then.
+
+Memory BIST
+-----------
+
+Every macro is tested through its own BIST port with March C-, at one operation per
+cycle:
+
+==  =========  ===========
+#   order      operations
+==  =========  ===========
+M0  up         w0
+M1  up         r0, w1
+M2  up         r1, w0
+M3  down       r0, w1
+M4  down       r1, w0
+M5  up         r0
+==  =========  ===========
+
+"0" is a word of all zeros and "1" a word of all ones, with every bit-mask bit set.
+Each port takes 10 x 512 = 5,120 operations. A read's data is registered beside the
+macro and compared in the next cycle; a mismatch sets that macro's fail bit, which
+stays set until the next run.
+
+There is one engine in each lane, which tests ``u_bank0`` and ``u_bank1`` together,
+and one in the top. The top engine tests ``u_buf0``, ``u_buf1`` and port A of
+``u_max0`` and ``u_max1`` together, then port B of ``u_max0`` and ``u_max1``. All
+engines start together, so a run takes about 10,240 cycles plus synchronization,
+against the limit of 20,000 core cycles.
+
+Each engine raises a macro's ``BIST_EN`` two cycles before its first operation and
+drops it two cycles after its last, so no read or write is issued in the cycle before
+or after ``BIST_EN`` changes, as the macro's datasheet requires.
+
+The run starts when the TAP's MBIST run bit, synchronized into clk, rises. The core's
+functional logic then stops: an interval in flight or waiting is lost, both buffers
+are marked empty, ``smp_ready`` and ``res_valid`` stay low, and the lanes abort their
+pass. The register file keeps its contents. Done and pass are reported only after
+every march element has finished on every macro: the top's done is set when its own
+engine has finished both runs and all four lanes report ``mbist_done``. Pass is done
+with no fail bit set. Functional processing resumes, with empty buffers, when done is
+set.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 without a boundary-scan register. The instruction
+register is 4 bits and captures ``0001``. After Test-Logic-Reset it holds IDCODE.
+
+=====  ============  ===========================================================
+code   instruction   data register
+=====  ============  ===========================================================
+0001   IDCODE        32 bits, ``0x10A51001``
+1000   MBIST_CTRL    1 bit, the run bit
+1001   MBIST_STATUS  14 bits, read only
+1111   BYPASS        1 bit
+other  BYPASS        1 bit
+=====  ============  ===========================================================
+
+The IDCODE fields are version 1 (bits 31:28), part number ``0x0A51`` (bits 27:12) and
+manufacturer code 0 (bits 11:1), with bit 0 at 1. The manufacturer code is to be
+replaced with the chip's at integration.
+
+MBIST_STATUS is, from bit 0: done, pass, then one fail bit for each macro:
+``u_buf0``, ``u_buf1``, ``u_max0``, ``u_max1``, ``u_lane0/u_bank0``,
+``u_lane0/u_bank1``, ``u_lane1/u_bank0`` and so on to ``u_lane3/u_bank1`` (bits 2 to
+13). Data registers shift least significant bit first. ``tdo`` changes on the falling
+edge of ``tck`` and is 0 outside Shift-IR and Shift-DR.
+
+Scan
+----
+
+Scan has 20 chains, run by ``scan_en`` at 25 MHz on the clk pin with ``test_mode`` at
+1. Each lane has five internal chains of equal length, which enter at the lane's main
+pin group near the die's centre and leave at a second pin group near the lane's
+north-east corner. After mirroring, that corner lies beside the spine's north band
+for ``u_lane0`` and ``u_lane1`` and beside the south band for ``u_lane2`` and
+``u_lane3``.
+
+Top chain ``j`` (0 to 19) runs through lane ``j div 5``'s chain ``j mod 5``. It is an
+equal share of the centre band's flops, then that lane chain, then an equal share of
+the flops of the band beside that lane's exit. The bus flops are in the band shares.
+So all 20 chains have the same length and no link crosses the spine's macros. The
+TAP's own flops are not scanned, since the TAP is the test access.
+
+A lockup latch sits wherever a chain passes between the top and a lane (the lane's
+own at its outputs) and wherever it changes clock domain. Chains are stitched in
+placement order with no flop-to-flop link over 200 um. The longest chain is at most
+5% above the mean.
+
+The RTL declares the scan ports. Their outputs are tied low in the RTL and the flops
+are swapped and stitched in the layout database.
+
+Floorplan
+---------
+
+The four lanes sit two by two around a north-south spine: ``u_lane0`` north-west
+(R0), ``u_lane1`` north-east (MY), ``u_lane2`` south-west (MX) and ``u_lane3``
+south-east (R180). In a lane, ``u_bank0`` lies along the north edge (R0, pins facing
+south) and ``u_bank1`` along the south edge (MX, pins facing north), with the engine
+between them. The lane's pins are on its east edge near its south-east corner, so
+after mirroring all four pin groups face the spine near the die's centre.
+
+From north to south the spine holds the north band (bus stage 2 and ``u_buf0``'s
+access registers), ``u_buf0`` (MX, pins north), ``u_max0`` (R0, pins south), the
+centre band, ``u_max1`` (MX, pins north), ``u_buf1`` (R0, pins south), and the south
+band (bus stage 1 and ``u_buf1``'s access registers). The centre band holds the
+broadcast, max tracker, result output, register file, register port, TAP and top
+MBIST. The bus enters on the south edge, is registered in the south band, crosses the
+spine in one cycle, is registered again in the north band and leaves on the north
+edge. To keep the spine's traffic small, the bands mux the buffer's read data down to
+one 24-bit sample before sending it to the centre, take 24-bit write data, and make
+the bit mask and BIST patterns locally.
+
+Sizes, from the estimates (replaced with measured figures after the first synthesis,
+see the run records):
+
+======================  ============================================================
+item                    derivation
+======================  ============================================================
+lane cells with scan    18,000 planned, about 0.31 mm2 of cells
+lane core at 53%        (0.31 + 2 x 0.150 macro) / 0.53, about 1.15 mm2,
+                        980 x 1,170 um
+spine width             784 um macro plus 40 um each side, about 864 um
+channels                40 um along the west edge and between the north and south
+                        lanes on each side
+die                     about 2,870 x 2,400 um (1.2 to 1), about 6.9 mm2
+======================  ============================================================
+
+Power: the lane's grid is Metal1 rails, Metal5 straps crossing the macros' Metal4
+supply pins, and TopMetal1 straps, which are its supply pins. The top adds Metal1
+rails and Metal5 straps in the spine, TopMetal1 straps in the spine and channels, and
+TopMetal2 straps across the die that land on the lanes' TopMetal1. TopMetal2 carries
+power only. The chip's floorplan puts five taps per rail on TopMetal2, at the die's
+centre and at the centre of each quadrant. TopMetal2 lines wider than 5 um keep 5 um
+from a neighbour that runs beside them for over 50 um.
+
+The static IR-drop limit of 2% at 1.25 times the heaviest workload is 1.6% at the
+workload's own power. The levels' drops add, so it is shared as 1.0% for the top and
+0.6% for the lane.
+
+Clock tree: the clk pin is on the west edge beside the middle channel. The trunk
+runs to the die's centre, which feeds the four lanes' clock pins and the spine's
+tree, balanced against the latency that the lanes' timing views give.
+
+Sizing parameter
+----------------
+
+``BUTTERFLIES``, the butterflies per engine, is a parameter of the lane with the
+planned value 1, the only value that gives 12 macros. The first synthesis's cell
+counts are recorded in the run records, and this section is updated with them.
