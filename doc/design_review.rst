@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the requirements and the plan. Each finding below came with a
+concrete failing case. A second review of the plan added R11 to R15. The fix is now
+part of the specification, and the last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 12 26 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The bands at the spine's ends hold 250 to 350 flops (bus stages, buffer access
+       registers). With every lane's scan pins at its centre corner, a chain holding
+       band flops had to link across ``u_buf0`` and ``u_max0``, about 1 mm, five
+       times the 200 um limit.
+     - blocks sign-off
+     - Lane chains enter at the centre pin group and leave near the lane's north-east
+       corner, beside a band after mirroring. A top chain is a centre share, a lane
+       chain, then a band share.
+     - chain-length check on the placed and final layouts; shift simulation of all 20
+       chains
+   * - R2
+     - With only start, done and pass on the lane's MBIST port, a failing
+       ``u_lane2/u_bank1`` could not be told from ``u_bank0``, so 8 of the 12
+       fail bits carried nothing.
+     - rework before the lane's pins freeze
+     - ``mbist_fail[1:0]``, one bit per bank; pass is derived from them.
+     - lane bench ``mbist`` with a faulty bank; top bench ``mbist_fault`` runs, one
+       per macro position
+   * - R3
+     - Testing the top's six macro ports one after another takes 30,720 cycles
+       against 20,000.
+     - blocks an exit criterion
+     - All macros run at once; only the two ports of each two-port macro run in turn,
+       about 10,240 cycles.
+     - top bench ``mbist`` (FIGURE mbist_cycles); final-netlist TAP and MBIST
+       simulation
+   * - R4
+     - ``tdo`` changes on the falling edge. After 22.5 ns of output delay and 1.5 ns
+       of uncertainty, 1.0 ns is left for clock-to-output and over 1 mm of route from
+       the centre band.
+     - sign-off risk in the tap and mbist modes
+     - The falling-edge TDO register is placed beside the ``tdo`` pin and fed from
+       the TAP with half a cycle.
+     - output budget of ``tdo`` in every mode at both corners
+   * - R5
+     - A core reset after the core raised its acknowledge: the acknowledge already in
+       the cfg_clk synchronizer reached ``cfg_ack`` during the reset, for a write
+       that the reset erased. The TAP's copy of MBIST done had the same window.
+     - function
+     - The register port's front end is held by the core reset too, and the TAP's
+       MBIST status copies are cleared by it. (Ordering refined in R15.)
+     - top bench ``reset_core``: a core reset in each cfg_clk cycle of a read and of
+       a write
+   * - R6
+     - With the bus flops on ``rst_n``, a core reset of 16 cycles forces ``bus_out``
+       to zero for 18 cycles while the DDR controller keeps returning data.
+     - function at chip level
+     - The bus pipe has no reset.
+     - random bus traffic checked in every top bench run, through every reset
+   * - R7
+     - With ratio 1.0052, output burst 31 takes position 31.16 and needs burst 32,
+       which never comes on step 31, so the load never ends.
+     - function
+     - A position at or past burst 31 takes burst 31 alone; ratios are clamped to
+       0.875 to 1.125 on write.
+     - top bench ``ratio_edge`` and the ``ratio_edge`` vectors
+   * - R8
+     - A ratio write acknowledged at cycle 15,000 reached the lanes during pass 2, so
+       one interval compared hypotheses computed on different slow-time grids.
+     - function
+     - The lanes get copies of the tables before pass 0 only.
+     - top bench ``config``: table writes in every pass
+   * - R9
+     - Spine side strips of 47.8 um beside the buffers and 97.3 um beside the max
+       tables broke the 40 um limit for plain channels.
+     - minor
+     - Spine of about 864 um; the strips hold cell rows (bus repeaters and band
+       registers), and the band traffic is narrowed to 24-bit samples.
+     - floorplan check in CI (channel widths, keep-outs)
+   * - R10
+     - No budget was given for ``smp_ready`` or ``res_ready``; ``res_ready`` had
+       3.4 ns, easier than the result interface's 4.25 ns.
+     - minor
+     - Both ready signals take 4.25 ns, the tighter reading.
+     - sign-off ``sdc`` check in every mode
+   * - R11
+     - The rotator applied ``k * m * inc`` to burst ``m`` of step ``k``. A target whose
+       echo turns one cycle per burst then peaks at range cell ``1 - m`` in burst
+       ``m``, is spread over all range cells, and the zero hypothesis wins at the
+       wrong range. A model written from the same text agreed, so the tests passed.
+     - function
+     - The correction is ``k * inc``, the same for all bursts of step ``k``; the
+       accumulator advances once per step. Range migration stays with the ratio
+       table.
+     - the model's physical check (a synthetic moving target must win at its range
+       and Doppler cell with its own hypothesis)
+   * - R12
+     - Software rewriting the 32 ratios one access at a time: after 16 writes a new
+       interval copies the table, so the interval uses new ratios for steps 0 to 15
+       and old ones for 16 to 31, with no error.
+     - function
+     - ``CTRL.LOCK``: while set, intervals start without a copy; setting it is
+       acknowledged only when no copy runs; the first interval after a reset waits
+       for unlock if no copy was made yet. Table writes during a copy are held.
+     - top bench ``config``
+   * - R13
+     - ``smp_last`` on the wrong sample was not defined, so after a core reset in
+       mid-interval either 500 stale samples were processed as an interval or every
+       later interval was shifted.
+     - function
+     - An interval is processed only if ``smp_last`` comes with sample 1,024;
+       otherwise it is discarded through its ``smp_last``, ``FRAME_ERR`` is set, and
+       counting restarts.
+     - top bench ``framing`` and ``reset_core``
+   * - R14
+     - With a release synchronizer on ``trst_n``, the TAP stayed in Test-Logic-Reset
+       for two more edges, so TMS = 0, 1, 0, 0 ended in Run-Test/Idle and no IDCODE
+       came out, unlike other TAPs on the same signals.
+     - function (board test)
+     - ``trst_n`` resets the controller directly; ``tms`` must be 1 while it rises.
+     - top bench ``reset_tap``
+   * - R15
+     - Clearing the register port's front end asynchronously on ``rst_n`` dropped
+       ``cfg_ack`` at any time, inside the master's setup and hold window.
+     - function
+     - ``rst_n`` is synchronized into cfg_clk; the front end drops ``cfg_ack`` on a
+       cfg_clk edge; only after that hold reaches clk are the register file and the
+       core side reset. The minimum length of ``rst_n`` covers the sequence.
+     - top bench ``reset_core`` (``cfg_ack`` checked on every cfg_clk edge)
+
+Not a fault, but noted: the butterfly's 8-cycle latency has no spare stage, so the
+wires between the banks and the engine must fit inside those stages. The model's
+own check compares the integer transform with a floating-point FFT on random data.
