@@ -19,7 +19,13 @@ module rmi_reset_sync (
         end
     end
 
-    // In test mode the tester drives the reset directly.
-    assign rst_out_n = test_mode ? rst_in_n : stage2;
+    // In test mode the tester drives the reset directly. A mux cell keeps the
+    // bypass free of the hazards that a gate-built select could add.
+    sg13g2_mux2_2 u_bypass (
+        .A0(stage2),
+        .A1(rst_in_n),
+        .S(test_mode),
+        .X(rst_out_n)
+    );
 
 endmodule
