@@ -1,0 +1,25 @@
+# Synthesis of each level with gatesyn: make build/LEVEL/synth.v
+# The RTL file list comes from designs/LEVEL.json.
+
+export PDK_ROOT ?= /opt/pdk
+
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_DESIGNS ?= designs
+SYNTH_RTL ?= $(wildcard rtl/*.v)
+
+# Resets named to synthesis, and the hardened partition kept as a box at the top
+SYNTH_OPTIONS_ascella_rmi := -reset rst_n -reset cfg_rst_n -reset trst_n -blackbox rmi_lane
+SYNTH_OPTIONS_rmi_lane := -reset rst_n
+
+build/%/synth.f: $(SYNTH_DESIGNS)/%.json
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
+
+build/%/synth.v: build/%/synth.f constraints/%.sdc $(SYNTH_SCRIPT) $(SYNTH_RTL)
+	gatesyn --run-record $(@D)/synth.run.json $(SYNTH_SCRIPT) $* $< constraints/$*.sdc $(@D) $(SYNTH_OPTIONS_$*) \
+		> $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(@D)/synth.log
+
+.PRECIOUS: build/%/synth.f
+.PHONY: synth
+synth: build/rmi_lane/synth.v build/ascella_rmi/synth.v
