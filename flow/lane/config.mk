@@ -1,0 +1,36 @@
+# rmi_lane, the hardened partition placed four times at the top
+
+export DESIGN_NAME = rmi_lane
+export DESIGN_NICKNAME = rmi_lane
+
+include $(FLOW_DIR)/common.mk
+
+export SYNTH_NETLIST_FILES = $(LANE_NETLIST)
+export SDC_FILE = $(LANE_SDC)
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(BANK_MACRO).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(BANK_MACRO).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(BANK_MACRO)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(BANK_MACRO)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(BANK_MACRO)_typ_1p20V_25C.lib
+
+# Outline
+# The core is sized from the netlist at 53% (cells and both banks over the core).
+# Height over width follows from the top's 1.2 to 1 outline around an 864 um spine.
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 1.19
+export CORE_MARGIN = 10.08
+
+# Banks, pins and grid
+export MACRO_PLACE_HALO = 20 20
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/lane/banks.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/lane/pins.tcl
+export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
+export PDN_TCL = $(FLOW_DIR)/lane/pdn.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PLACE_DENSITY = 0.62
