@@ -389,7 +389,9 @@ against the limit of 20,000 core cycles.
 
 Each engine raises a macro's ``BIST_EN`` two cycles before its first operation and
 drops it two cycles after its last, so no read or write is issued in the cycle before
-or after ``BIST_EN`` changes, as the macro's datasheet requires.
+or after ``BIST_EN`` changes, as the macro's datasheet requires. The BIST port
+registers beside each macro have no reset and hold ``BIST_EN`` for two cycles after
+the last access, so the rule also holds when a core reset stops a run.
 
 The run starts when the TAP's MBIST run bit, synchronized into clk, rises. The core's
 functional logic then stops: an interval in flight or waiting is lost, both buffers
