@@ -28,9 +28,11 @@
       "+test=passes",
       "+test=stall",
       "+test=mbist",
-      "+test=mbist +fault=u_bank0",
-      "+test=mbist +fault=u_bank1",
-      "+test=reset"
+      "+test=mbist +fault=u_bank0 +case=bad_bank0",
+      "+test=mbist +fault=u_bank1 +case=bad_bank1",
+      "+test=reset",
+      "+test=mbist +fault=u_bank1 +fault_addr=000",
+      "+test=mbist +fault=u_bank0 +fault_addr=1ff +fault_bit=63 +fault_value=0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -43,6 +43,64 @@ def write_case(name, samples, hyps, ratio_codes):
           % (name, max(mag for mag, hyp in table), " ".join(str(count) for count in winners)))
 
 
+# Lanes with a stuck bank bit. The specification fixes which two points each bank word
+# holds in every layout, so the model can apply the fault wherever a stage meets it.
+
+def without_bit(index, bit):
+    return ((index >> (bit + 1)) << bit) | (index & ((1 << bit) - 1))
+
+
+def hold_bit(points, layout_stage, fault):
+    """Points as read back from a bank written in the layout for layout_stage."""
+    address, bit, value = fault[1:]
+    pair_bit = model.pairing_bit(layout_stage)
+    result = list(points)
+    for p in range(model.POINTS):
+        field = bit - 32 * ((p >> pair_bit) & 1)
+        if without_bit(p, pair_bit) != address or not 0 <= field < 32:
+            continue
+        parts = [result[p][0] & 0xFFFF, result[p][1] & 0xFFFF]
+        mask = 1 << (field % 16)
+        if value:
+            parts[field // 16] |= mask
+        else:
+            parts[field // 16] &= ~mask
+        result[p] = (model.wrap16(parts[0]), model.wrap16(parts[1]))
+    return result
+
+
+def faulty_lane_pass(samples, inc, ratios, fault):
+    """model.lane_pass on a lane whose bank fault[0] holds one data bit of one word.
+    The load and the even stages write bank 0, the odd stages bank 1."""
+    bank = fault[0]
+    points = model.load(samples, inc, ratios)
+    if bank == 0:
+        points = hold_bit(points, 1, fault)
+    for stage in range(1, model.STAGES + 1):
+        points = model.transform_stage(points, stage)
+        if stage < model.STAGES and stage % 2 == bank:
+            points = hold_bit(points, stage + 1, fault)
+    magnitudes = [0] * model.POINTS
+    for p, point in enumerate(points):
+        magnitudes[model.cell_address(p)] = model.magnitude(point)
+    return magnitudes
+
+
+def write_fault_case(name, samples, hyps, ratio_codes, fault):
+    ratios = [model.clamp_ratio(code) for code in ratio_codes]
+    write_hex(name + ".samples.hex", 6, [pack_sample(sample) for sample in samples])
+    write_hex(name + ".config.hex", 4, list(hyps) + list(ratio_codes))
+    write_hex(name + ".fault.hex", 3, fault)
+    changed = []
+    for h in range(model.HYPOTHESES):
+        magnitudes = faulty_lane_pass(samples, hyps[h], ratios, fault)
+        clean = model.lane_pass(samples, hyps[h], ratios)
+        changed.append(sum(1 for a, b in zip(magnitudes, clean) if a != b))
+        write_hex("%s.hyp%02d.hex" % (name, h), 4, magnitudes)
+    print("%-10s cells changed by the fault in each hypothesis: %s"
+          % (name, " ".join(str(count) for count in changed)))
+
+
 def target(amplitude, range_cell, velocity):
     return (amplitude, start_range(range_cell, velocity), velocity)
 
@@ -110,6 +168,37 @@ def case_fullscale():
     write_case("fullscale", samples, hyps, ratios)
 
 
+def case_ratio_even():
+    # Random samples with even ratio codes. Each code is drawn again until setting its
+    # bit 0 would move the position of some burst across a fraction step, so a ratio
+    # bit held at 1 changes the results.
+    generator = random.Random(11)
+    samples = [(int(generator.random() * 4096) - 2048, int(generator.random() * 4096) - 2048)
+               for _ in range(model.POINTS)]
+    hyps = [int(generator.random() * 65536) for _ in range(model.HYPOTHESES)]
+    span = model.RATIO_MAX - model.RATIO_MIN + 1
+    ratios = []
+    for _ in range(model.STEPS):
+        while True:
+            code = (model.RATIO_MIN + int(generator.random() * span)) & ~1
+            if any((burst * (code | 1)) >> 7 != (burst * code) >> 7 for burst in range(model.BURSTS)):
+                break
+        ratios.append(code)
+    write_case("ratio_even", samples, hyps, ratios)
+
+
+def case_bad_banks():
+    # The SRAM models' default fault, bit 5 of word 0x0a5 held at 1, in each bank
+    generator = random.Random(13)
+    samples = [(int(generator.random() * 4096) - 2048, int(generator.random() * 4096) - 2048)
+               for _ in range(model.POINTS)]
+    hyps = [int(generator.random() * 65536) for _ in range(model.HYPOTHESES)]
+    span = model.RATIO_MAX - model.RATIO_MIN + 1
+    ratios = [model.RATIO_MIN + int(generator.random() * span) for _ in range(model.STEPS)]
+    for bank in range(2):
+        write_fault_case("bad_bank%d" % bank, samples, hyps, ratios, (bank, 0x0A5, 5, 1))
+
+
 def main():
     os.makedirs(OUTPUT, exist_ok=True)
     case_targets()
@@ -118,6 +207,8 @@ def main():
     case_ties()
     case_fullscale()
     case_targets2()
+    case_ratio_even()
+    case_bad_banks()
     return 0
 
 
