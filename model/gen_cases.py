@@ -200,6 +200,9 @@ def case_bad_banks():
 
 
 def main():
+    global OUTPUT
+    if len(sys.argv) == 3 and sys.argv[1] == "--out":
+        OUTPUT = sys.argv[2]
     os.makedirs(OUTPUT, exist_ok=True)
     case_targets()
     case_random()

@@ -1,0 +1,69 @@
+# ascella-rmi: model, synthesis, layout, checks and sign-off
+#
+#   make ci         what continuous integration runs (about 20 minutes)
+#   make signoff    every level from a clean checkout to GDS, then the sign-off command
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+export PDK_ROOT ?= /opt/pdk
+export PYTHONDONTWRITEBYTECODE := 1
+
+BUILD := build
+CI_OUT := $(BUILD)/ci
+FLOW_WORK := $(abspath $(BUILD)/flow)
+FLOW := $(MAKE) --no-print-directory -C flow WORK=$(FLOW_WORK)
+LANE_PLACED := $(FLOW_WORK)/results/ihp-sg13g2/rmi_lane/base
+TOP_PLACED := $(FLOW_WORK)/results/ihp-sg13g2/ascella_rmi/base
+
+# Tool-specific rules: synthesis, equivalence and the own simulations
+include tools/synth.mk
+-include tools/equiv.mk
+
+.PHONY: all ci model-check cases-check function-rmi_lane function-ascella_rmi \
+  lane-place top-place floorplan-check early-rmi_lane early-ascella_rmi signoff
+
+all: ci
+
+# Content stamps
+# A stage depends on the stamp of its inputs, which is rewritten only when their
+# content changes, so a touched but unchanged file redoes nothing.
+$(BUILD)/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
+
+# Reference model
+model-check:
+	python3 model/check_model.py
+
+# The committed vectors must be what the generator writes
+cases-check:
+	rm -rf $(BUILD)/cases
+	python3 model/gen_cases.py --out $(BUILD)/cases
+	diff -r -q -x 'floorplan_*' -x 'ci_*' -x 'chains_*' tests/cases $(BUILD)/cases
+
+# Sign-off's function checks on the sources
+function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$*-function
+
+# Layout through placement
+lane-place:
+	$(FLOW) lane-place
+top-place:
+	$(FLOW) top-place
+
+floorplan-check:
+	$(FLOW) lane-check top-check
+
+# Constraints and taps of each placed level before routing
+early-rmi_lane: lane-place
+	$(FLOW) $(LANE_PLACED)/3_place.def
+	signoff run signoff/rmi_lane.toml --early $(LANE_PLACED)/3_place.def --out $(CI_OUT)/rmi_lane-early
+early-ascella_rmi: top-place
+	$(FLOW) $(TOP_PLACED)/3_place.def
+	signoff run signoff/ascella_rmi.toml --early $(TOP_PLACED)/3_place.def --out $(CI_OUT)/ascella_rmi-early
+
+ci: model-check cases-check function-rmi_lane function-ascella_rmi lane-place top-place \
+  floorplan-check early-rmi_lane early-ascella_rmi
