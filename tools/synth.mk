@@ -7,15 +7,19 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_DESIGNS ?= designs
 SYNTH_RTL ?= $(wildcard rtl/*.v)
 
+# Inputs whose content decides each synthesis (see the content stamps in the Makefile)
+STAMP_INPUTS_synth-rmi_lane = $(SYNTH_DESIGNS)/rmi_lane.json constraints/rmi_lane.sdc $(SYNTH_SCRIPT) $(SYNTH_RTL)
+STAMP_INPUTS_synth-ascella_rmi = $(SYNTH_DESIGNS)/ascella_rmi.json constraints/ascella_rmi.sdc $(SYNTH_SCRIPT) $(SYNTH_RTL)
+
 # Resets named to synthesis, and the hardened partition kept as a box at the top
 SYNTH_OPTIONS_ascella_rmi := -reset rst_n -reset cfg_rst_n -reset trst_n -blackbox rmi_lane
 SYNTH_OPTIONS_rmi_lane := -reset rst_n
 
-build/%/synth.f: $(SYNTH_DESIGNS)/%.json
+build/%/synth.f: build/stamps/synth-%.sha
 	mkdir -p $(@D)
-	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(SYNTH_DESIGNS)/$*.json > $@
 
-build/%/synth.v: build/%/synth.f constraints/%.sdc $(SYNTH_SCRIPT) $(SYNTH_RTL)
+build/%/synth.v: build/%/synth.f build/stamps/synth-%.sha
 	gatesyn --run-record $(@D)/synth.run.json $(SYNTH_SCRIPT) $* $< constraints/$*.sdc $(@D) $(SYNTH_OPTIONS_$*) \
 		> $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -h 'FLOW-040' $(@D)/synth.log
