@@ -33,6 +33,7 @@ $(BUILD)/stamps/%.sha: FORCE
 	@sha256sum $(STAMP_INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 FORCE:
+.PRECIOUS: $(BUILD)/stamps/%.sha
 
 # Reference model
 model-check:
