@@ -5,6 +5,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
+.DEFAULT_GOAL := ci
 
 export PDK_ROOT ?= /opt/pdk
 export PYTHONDONTWRITEBYTECODE := 1
@@ -20,7 +21,7 @@ TOP_PLACED := $(FLOW_WORK)/results/ihp-sg13g2/ascella_rmi/base
 include tools/synth.mk
 -include tools/equiv.mk
 
-.PHONY: all ci model-check cases-check function-rmi_lane function-ascella_rmi \
+.PHONY: all ci lane-ci-checks model-check cases-check function-rmi_lane function-ascella_rmi \
   lane-place top-place floorplan-check early-rmi_lane early-ascella_rmi signoff
 
 all: ci
@@ -58,6 +59,10 @@ top-place:
 floorplan-check:
 	$(FLOW) lane-check top-check
 
+# Constraints matched and complete, macros legal, supplies connected, on the placed lane
+lane-ci-checks: lane-place
+	$(FLOW) lane-run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks
+
 # Constraints and taps of each placed level before routing
 early-rmi_lane: lane-place
 	$(FLOW) $(LANE_PLACED)/3_place.def
@@ -66,5 +71,5 @@ early-ascella_rmi: top-place
 	$(FLOW) $(TOP_PLACED)/3_place.def
 	signoff run signoff/ascella_rmi.toml --early $(TOP_PLACED)/3_place.def --out $(CI_OUT)/ascella_rmi-early
 
-ci: model-check cases-check function-rmi_lane function-ascella_rmi lane-place top-place \
-  floorplan-check early-rmi_lane early-ascella_rmi
+ci: model-check cases-check function-rmi_lane function-ascella_rmi lane-place lane-ci-checks \
+  equiv-lane-place top-place floorplan-check early-rmi_lane early-ascella_rmi
