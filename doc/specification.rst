@@ -508,5 +508,9 @@ Sizing parameter
 ----------------
 
 ``BUTTERFLIES``, the butterflies per engine, is a parameter of the lane with the
-planned value 1, the only value that gives 12 macros. The first synthesis's cell
-counts are recorded in the run records, and this section is updated with them.
+planned value 1, the only value that gives 12 macros. The first synthesis at 8.5 ns
+(run r01 in the run records) gave the lane 17,805 cells, 2,609 of them flip-flops,
+against the planned 18,000, so ``BUTTERFLIES`` stays at 1 and the planned size
+stands. The top gave 9,033 cells without its lanes, against the planned 12,000.
+Scan, the clock tree and repair will add to both. The RTL supports only the value
+1. At 2, each bank would become two 256x64 macros and the macro count 20.
