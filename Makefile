@@ -47,13 +47,16 @@ cases-check:
 	diff -r -q -x 'floorplan_*' -x 'ci_*' -x 'chains_*' tests/cases $(BUILD)/cases
 
 # Sign-off's function checks on the sources
-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$*-function
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+function-rmi_lane:
+	signoff run signoff/rmi_lane.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/rmi_lane-function
+function-ascella_rmi:
+	signoff run signoff/ascella_rmi.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/ascella_rmi-function
 
 # Layout through placement
-lane-place:
+lane-place: build/rmi_lane/synth.v
 	$(FLOW) lane-place
-top-place:
+top-place: build/rmi_lane/synth.v build/ascella_rmi/synth.v
 	$(FLOW) top-place
 
 floorplan-check:
