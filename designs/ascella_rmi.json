@@ -66,7 +66,7 @@
       "+test=reset_all",
       "+test=tap",
       "+test=mbist",
-      "+test=mbist_fault +fault=u_lane2.u_bank1",
+      "+test=mbist_fault +fault=u_bank1",
       "+test=ratio_edge"
     ]
   },
