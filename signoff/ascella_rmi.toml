@@ -60,3 +60,7 @@ plusargs = [
   "+test=mbist_fault +fault=u_lane3.u_bank0",
   "+test=mbist_fault +fault=u_lane3.u_bank1",
 ]
+
+# The hardened partition, placed four times
+[[macro]]
+name = "rmi_lane"
