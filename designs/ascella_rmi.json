@@ -72,7 +72,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/rmi_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "rmi_lane"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/ascella_rmi.sdc"]},
   "goal": {"figure": "bench_max_interval_cycles", "claimed": null},
