@@ -64,3 +64,8 @@ plusargs = [
 # The hardened partition, placed four times
 [[macro]]
 name = "rmi_lane"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold each chain's data across a clock or level crossing in shift"
