@@ -1,4 +1,4 @@
-# Layout of rmi_lane and ascella_rmi on OpenROAD-flow-scripts (lane-place, lane-abstract, top-place)
+# Layout of rmi_lane and ascella_rmi on OpenROAD-flow-scripts (lane-final, lane-abstract, top-final)
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 include $(ROOT)/tools/flow.mk
@@ -20,7 +20,12 @@ LANE_VIEWS = $(WORK)/views/rmi_lane
 export FLOW_DIR := $(ROOT)/flow
 export LANE_NETLIST LANE_SDC TOP_NETLIST TOP_SDC LANE_VIEWS
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
+# The platform bars the kit's clock gates, but the RTL's own sg13g2_slgcp_1 must stay. A list on
+# make's command line replaces the platform's, which would otherwise be appended to ours.
+DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE)"
 
 # The netlist comes from synthesis outside the stock flow: copy it in and keep make from
 # rebuilding it.
@@ -30,7 +35,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/top/config.mk \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: lane-netlist top-netlist lane-abstract lane-check top-check lane-timing top-timing \
-  lane-picture top-picture
+  lane-picture top-picture lane-final top-final
 
 lane-netlist: $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc
 top-netlist: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
@@ -54,15 +59,44 @@ $(LANE_RESULTS)/3_place.odb: lane-netlist
 $(TOP_RESULTS)/3_place.odb: top-netlist $(LANE_VIEWS)/rmi_lane.lef
 	$(TOP_FLOW) place
 
-# Lane views for the top, one corner to a session
-LANE_VIEW_SOURCE ?= 3_place
+# Routed layouts, with the GDS merged by the stock flow
+$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds &: $(LANE_RESULTS)/3_place.odb
+	$(LANE_FLOW) finish
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds &: $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) finish
+
+# Results where sign-off reads them
+LANE_FINAL = $(ROOT)/build/rmi_lane
+TOP_FINAL = $(ROOT)/build/ascella_rmi
+lane-final: $(LANE_FINAL)/final.def $(LANE_FINAL)/final.gds $(LANE_FINAL)/rmi_lane.lef
+top-final: $(TOP_FINAL)/final.def $(TOP_FINAL)/final.gds
+
+$(LANE_FINAL)/final.def: $(LANE_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(FLOW_DIR)/write_def.tcl > $@.log 2>&1
+$(LANE_FINAL)/final.gds: $(LANE_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+$(LANE_FINAL)/rmi_lane.lef: $(LANE_VIEWS)/rmi_lane.lef
+	mkdir -p $(@D)
+	cp $(LANE_VIEWS)/rmi_lane.lef $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_VIEWS)/rmi_lane_$(corner).lib) $(@D)
+$(TOP_FINAL)/final.def: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(FLOW_DIR)/write_def.tcl > $@.log 2>&1
+$(TOP_FINAL)/final.gds: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# Lane views for the top, from the routed lane, one corner to a session
+LANE_VIEW_SOURCE ?= 6_final
+LANE_VIEW_CORNERS = slow typ fast
 lane-abstract: $(LANE_VIEWS)/rmi_lane.lef
 $(LANE_VIEWS)/rmi_lane.lef: $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).odb
 	mkdir -p $(LANE_VIEWS)
-	$(LANE_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/lane_views.tcl VIEW_SOURCE=$(LANE_VIEW_SOURCE) \
-	  VIEW_DIR=$(LANE_VIEWS) VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow
-	$(LANE_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/lane_views.tcl VIEW_SOURCE=$(LANE_VIEW_SOURCE) \
-	  VIEW_DIR=$(LANE_VIEWS) VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast
+	$(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/lane_views.tcl \
+	  VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_DIR=$(LANE_VIEWS) VIEW_CORNER=$(corner) \
+	  RUN_LOG_NAME_STEM=views_$(corner) && test -s $(LANE_VIEWS)/rmi_lane_$(corner).lib &&) true
+	if [ -f $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).gds ]; then cp $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).gds $(LANE_VIEWS)/rmi_lane.gds; fi
 
 # Placed layouts as DEF, for the floorplan check
 $(LANE_RESULTS)/%.def: $(LANE_RESULTS)/%.odb
@@ -104,3 +138,7 @@ lane-%: lane-netlist
 	$(LANE_FLOW) $*
 top-%: top-netlist $(LANE_VIEWS)/rmi_lane.lef
 	$(TOP_FLOW) $*
+
+# Scan chains, chain checks and the shift simulation
+include $(FLOW_DIR)/scan/scan.mk
+include $(ROOT)/tools/scan_sim.mk

@@ -61,9 +61,12 @@ plusargs = [
   "+test=mbist_fault +fault=u_lane3.u_bank1",
 ]
 
-# The hardened partition, placed four times
+# The hardened partition, placed four times, with the views of its routed layout
 [[macro]]
 name = "rmi_lane"
+lef = "build/rmi_lane/rmi_lane.lef"
+gds = "build/rmi_lane/final.gds"
+lib = { slow = "build/rmi_lane/rmi_lane_slow.lib", typical = "build/rmi_lane/rmi_lane_typ.lib", fast = "build/rmi_lane/rmi_lane_fast.lib" }
 
 [[allow]]
 what = "latch"

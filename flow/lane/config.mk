@@ -27,6 +27,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/lane/banks.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/lane/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
 export PDN_TCL = $(FLOW_DIR)/lane/pdn.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
@@ -34,3 +35,13 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Placement
 export PLACE_DENSITY = 0.62
+
+# Scan
+# Flops become scan flops before the floorplan, so that the core is sized with them, and are
+# stitched by place after global placement. SCAN=0 gives the layout without scan.
+SCAN ?= 1
+ifeq ($(SCAN),1)
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan/swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan/stitch.tcl
+export SCAN_CHAINS = 5
+endif

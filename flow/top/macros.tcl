@@ -83,11 +83,57 @@ foreach name [concat $lanes $buffers $maxima] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
+# Pin-side strips
+# A soft blockage runs across the spine beyond each input buffer's pin row and halo, so that the
+# band's cells stand back from the 350 pins and from the mouths of the 40 um strips, where the
+# pins' wires and the traffic to the centre band turn.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set pin_strip 20.0
+foreach {lly ury} [list \
+    [expr {$buf0_y + $buf_height + $halo_y}] [expr {$buf0_y + $buf_height + $halo_y + $pin_strip}] \
+    [expr {$buf1_y - $halo_y - $pin_strip}] [expr {$buf1_y - $halo_y}]] {
+  set blockage [odb::dbBlockage_create $block [expr {round($spine_left * $dbu)}] [expr {round($lly * $dbu)}] \
+    [expr {round($east_x * $dbu)}] [expr {round($ury * $dbu)}]]
+  $blockage setSoft
+}
+
+# Middle channels
+# The channels between the north and south lanes carry every west and east port's wires to the
+# spine, on Metal3 and Metal5 alone, so no cell is placed in them.
+set middle_low [expr {$core_bottom + $lane_height}]
+set middle_high [expr {$north_y}]
+foreach {llx urx} [list $channel $spine_left $east_x [expr {$east_x + $lane_width}]] {
+  odb::dbBlockage_create $block [expr {round($llx * $dbu)}] [expr {round($middle_low * $dbu)}] \
+    [expr {round($urx * $dbu)}] [expr {round($middle_high * $dbu)}]
+}
+
+# West channel
+# Registers that global placement put beside the west pins drew scan links and clock branches
+# back through the west middle channel, which has no track to spare. A soft blockage keeps them
+# in the spine, and leaves the channel to the port wires and the buffers that repair adds.
+set core_left [expr {[$core xMin] / double($dbu)}]
+set blockage [odb::dbBlockage_create $block [expr {round($core_left * $dbu)}] [$core yMin] \
+  [expr {round($channel * $dbu)}] [$core yMax]]
+$blockage setSoft
+
+# Side strips
+# The 40 um strips beside u_buf0 and u_buf1 carry the traffic between the bands and the centre
+# band. Global placement keeps out of them too: it had put the MBIST compare gates of the read
+# data there, which drew 64 read nets a buffer into the strip.
+foreach y [list $buf0_y $buf1_y] {
+  foreach {llx urx} [list $spine_left $buf_x [expr {$buf_x + $buf_width}] $east_x] {
+    set blockage [odb::dbBlockage_create $block [expr {round($llx * $dbu)}] \
+      [expr {round(($y - $halo_y) * $dbu)}] [expr {round($urx * $dbu)}] \
+      [expr {round(($y + $buf_height + $halo_y) * $dbu)}]]
+    $blockage setSoft
+  }
+}
+
 # Band regions
 # Each bus stage and the access registers of the input buffer whose pins face it are held in
 # their band, so that the bus crosses the spine in one cycle from stage 1 in the south band to
 # stage 2 in the north band. Placement would otherwise pull the stages towards the middle.
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+# The regions hold through global placement only (release_bands.tcl).
 set bands [list \
   north [list $spine_left [expr {$buf0_y + $buf_height + $halo_y}] $east_x $core_top] \
     {u_bus_stage2.* u_band_north.* u_buf0.*} \
@@ -116,6 +162,39 @@ foreach {band box patterns} $bands {
   }
   if {$members == 0} {
     utl::error FLW 912 "no cells match $patterns for the $band band"
+  }
+
+  # Synthesis leaves the band's gates unnamed, so the named registers' group is grown by every
+  # gate whose inputs all come from the group. Without them the read mux and the BIST compare
+  # were placed by the centre band, and the 64 read nets of each buffer crossed the spine in
+  # place of the 24-bit sample.
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE" || [$master isSequential] || [$inst getGroup] ne "NULL"} {
+        continue
+      }
+      set inside 0
+      set outside 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [[$driver getInst] getGroup] eq $group} {
+          incr inside
+        } else {
+          incr outside
+        }
+      }
+      if {$inside && !$outside} {
+        $group addInst $inst
+        incr members
+        set grown 1
+      }
+    }
   }
   utl::info FLW 913 "$members cells held in the $band band"
 }

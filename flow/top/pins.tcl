@@ -64,9 +64,13 @@ set_io_pin_constraint -pin_names $results -group -order
 
 # Bus pins
 # Bit i of bus_in and bus_out share one x over the spine, spread evenly on Metal2 tracks, so
-# that each bit's two stages and its repeaters line up across the spine.
-set spine_left [expr {$channel + $lane_width + 40.0}]
-set spine_right [expr {$core_right - $lane_width - 40.0}]
+# that each bit's two stages and its repeaters line up across the spine. The bits keep 40 um
+# inside the edges of u_buf0 and u_buf1, so that each straight path crosses the spine macros on
+# TopMetal1 and leaves the 40 um strips beside them to the bands' own traffic. With the bits
+# right at the macro edges, the lowest bits climbed the west strips and overflowed them.
+set bus_inset [expr {40.0 + 40.0}]
+set spine_left [expr {$channel + $lane_width + $bus_inset}]
+set spine_right [expr {$core_right - $lane_width - $bus_inset}]
 set bus_in [ports_of {bus_in*}]
 set bus_out [ports_of {bus_out*}]
 set bus_pitch [expr {floor(($spine_right - $spine_left) / [llength $bus_in] / 0.48) * 0.48}]
