@@ -8,6 +8,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 export PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
 export PYTHONDONTWRITEBYTECODE := 1
 
 BUILD := build
@@ -22,7 +23,7 @@ TOP_PLACED := $(FLOW_WORK)/results/ihp-sg13g2/ascella_rmi/base
 include tools/synth.mk
 -include tools/equiv.mk
 
-.PHONY: all ci lane-ci-checks model-check cases-check function-rmi_lane function-ascella_rmi \
+.PHONY: all ci picture handoff layouts signoff-rmi_lane signoff-ascella_rmi lane-ci-checks model-check cases-check function-rmi_lane function-ascella_rmi \
   lane-place top-place floorplan-check early-rmi_lane early-ascella_rmi signoff
 
 all: ci
@@ -79,3 +80,41 @@ early-ascella_rmi: build/ascella_rmi/synth.v
 
 ci: model-check cases-check function-rmi_lane function-ascella_rmi lane-place lane-ci-checks \
   equiv-lane-place top-place floorplan-check early-rmi_lane early-ascella_rmi
+
+# Every level from its netlist to GDS and views, then the sign-off command at each level,
+# the lane first, since the top's levels check reads the lane's report
+layouts: build/rmi_lane/synth.v build/ascella_rmi/synth.v
+	$(FLOW) lane-final lane-abstract
+	$(FLOW) top-final
+
+signoff-rmi_lane:
+	signoff run signoff/rmi_lane.toml --record
+signoff-ascella_rmi:
+	signoff run signoff/ascella_rmi.toml --record
+
+signoff: layouts
+	$(MAKE) --no-print-directory signoff-rmi_lane
+	$(MAKE) --no-print-directory signoff-ascella_rmi
+
+# Hand-off views of both levels, from the layouts
+HANDOFF := $(BUILD)/handoff
+handoff:
+	mkdir -p $(HANDOFF)
+	$(FLOW) lane-chains top-chains SCAN_STAGE=6_final
+	cp build/ascella_rmi/final.gds $(HANDOFF)/ascella_rmi.gds
+	cp build/rmi_lane/final.gds $(HANDOFF)/rmi_lane.gds
+	cp build/rmi_lane/rmi_lane.lef build/rmi_lane/rmi_lane_slow.lib build/rmi_lane/rmi_lane_typ.lib \
+	  build/rmi_lane/rmi_lane_fast.lib $(HANDOFF)/
+	for level in rmi_lane ascella_rmi; do \
+	  results=$(FLOW_WORK)/results/ihp-sg13g2/$$level/base; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level.v; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level.spef; \
+	  cp $$results/6_final.chains $(HANDOFF)/$$level.chains; \
+	  cp constraints/$$level.sdc $(HANDOFF)/$$level.sdc; \
+	  python3 scripts/pin_order.py $$results/6_final.def > $(HANDOFF)/$$level.pins; \
+	done
+
+# The README's picture of the routed top
+picture:
+	klayout -zz -r flow/gds_picture.py -rd gds=build/ascella_rmi/final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd png=doc/layout.png
