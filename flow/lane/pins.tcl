@@ -1,7 +1,10 @@
 # Lane pins
 # The main group sits on the east edge just above the south-east corner, ordered by interface
 # from the south: clock and reset first, so that they lie nearest the die centre at the top.
-# The scan outputs sit on the east edge near the north-east corner.
+# The scan outputs sit on the east edge 170 um below the north-east corner, level with the
+# band of registers that the top keeps in the upper 200 um of each lane's height beside the
+# spine. The corner itself, beside bank 0, holds no flops, and a pin there left the links from
+# the lane's last flops to the band's first over 200 um.
 
 proc ports_of {patterns} {
   set names {}
@@ -44,7 +47,7 @@ set main_end [expr {$main_begin + $pitch * [llength $main] + 2.0}]
 set_io_pin_constraint -pin_names $main -region right:$main_begin-$main_end
 set_io_pin_constraint -pin_names $main -group -order
 
-set scan_end [expr {$die_top - 12.0}]
+set scan_end [expr {$die_top - 170.0}]
 set scan_begin [expr {$scan_end - $pitch * [llength $scan_out] - 2.0}]
 set_io_pin_constraint -pin_names $scan_out -region right:$scan_begin-$scan_end
 set_io_pin_constraint -pin_names $scan_out -group -order

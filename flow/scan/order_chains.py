@@ -25,6 +25,11 @@ PORT = "port"
 BLOCKAGES = []
 BLOCKAGE_MARGIN = 5.0
 PIECE_SHARE = 0.6
+# Chains may differ from their share's mean by this many flops after tails are exchanged,
+# well inside the 5% length margin
+EXCHANGE_DRIFT = 8
+# Outlying clusters this close join one piece, which spans the gaps of u_max0's access row
+PIECE_REACH = 150.0
 
 
 class Unit:
@@ -42,12 +47,16 @@ def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
+def is_port(place):
+    return place[-1] == PORT
+
+
 def place_of(unit):
     return (unit.x, unit.y)
 
 
 def read_request(path):
-    request = {"ports": {}, "entries": {}, "exits": {}, "firsts": {}, "lane_lengths": {}, "flops": []}
+    request = {"ports": {}, "entries": {}, "exits": {}, "firsts": {}, "lasts": {}, "lane_lengths": {}, "flops": []}
     follows = {}
     with open(path) as handle:
         for line in handle:
@@ -73,6 +82,8 @@ def read_request(path):
                 BLOCKAGES.append(tuple(float(v) for v in fields[1:5]))
             elif kind == "lane_first":
                 request["firsts"][(fields[1], int(fields[2]))] = (float(fields[3]), float(fields[4]))
+            elif kind == "lane_last":
+                request["lasts"][(fields[1], int(fields[2]))] = (float(fields[3]), float(fields[4]))
             elif kind == "flop":
                 name, x, y, domain, group, follower = fields[1:7]
                 request["flops"].append((name, float(x), float(y), domain, group))
@@ -116,7 +127,8 @@ def curve_order(units, source, target):
     """Hilbert order over the units' box, from the corner next to source to the one next to target.
 
     The curve runs between two adjacent corners: the end is the corner nearest the target, the
-    start is whichever neighbouring corner lies nearer the source.
+    start is whichever neighbouring corner lies nearer the source. Where the target is a port
+    and the source is not, the start is fixed first, since only the step from the source counts.
     """
     if len(units) < 2:
         return list(units)
@@ -125,8 +137,12 @@ def curve_order(units, source, target):
     y0 = min(u.y for u in units)
     y1 = max(u.y for u in units)
     corners = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
-    end = min(range(4), key=lambda i: distance(corners[i], target))
-    start = min(((end + 1) % 4, (end + 3) % 4), key=lambda i: distance(corners[i], source))
+    if is_port(target) and not is_port(source):
+        start = min(range(4), key=lambda i: distance(corners[i], source))
+        end = min(((start + 1) % 4, (start + 3) % 4), key=lambda i: distance(corners[i], target))
+    else:
+        end = min(range(4), key=lambda i: distance(corners[i], target))
+        start = min(((end + 1) % 4, (end + 3) % 4), key=lambda i: distance(corners[i], source))
     side = (start + 3) % 4 if (start + 1) % 4 == end else (start + 1) % 4
     origin = corners[start]
     along = (corners[end][0] - origin[0], corners[end][1] - origin[1])
@@ -147,7 +163,7 @@ def cost(a, b):
     """Squared length, so that one long link costs more than several short ones, and far more
     again beyond the goal. A step from or to a port end costs nothing, since only links
     between scan cells are held to the limit."""
-    if a[-1] == PORT or b[-1] == PORT:
+    if is_port(a) or is_port(b):
         return 0.0
     length = distance(a, b)
     over = max(0.0, length - LINK_GOAL)
@@ -380,7 +396,98 @@ def rebalance(chains, source, target, extra):
         chains[short_chain].insert(gap, unit)
 
 
-def share(units, count, source, target, main_domain):
+def exchange_tails(chains, source, target, extra, drift):
+    """Swap the ends of two chains where a long link of one meets a link of the other.
+
+    All chains of a share run from the same source to the same target, so the part of one
+    chain after a link can follow the part of another before one. Chain sizes, with extra
+    flops that each holds elsewhere, stay within drift of the mean.
+    """
+    chains = [list(chain) for chain in chains]
+    mean = (sum(flop_count(c) for c in chains) + sum(extra)) / float(len(chains))
+    for _ in range(200):
+        paths = [[source] + [place_of(u) for u in chain] + [target] for chain in chains]
+        best = None
+        for a, path_a in enumerate(paths):
+            for i in range(len(path_a) - 1):
+                old_a = cost(path_a[i], path_a[i + 1])
+                if distance(path_a[i], path_a[i + 1]) <= LINK_GOAL:
+                    continue
+                head_a = flop_count(chains[a][:i])
+                for b, path_b in enumerate(paths):
+                    if b == a:
+                        continue
+                    for j in range(len(path_b) - 1):
+                        head_b = flop_count(chains[b][:j])
+                        size_a = head_a + flop_count(chains[b][j:]) + extra[a]
+                        size_b = head_b + flop_count(chains[a][i:]) + extra[b]
+                        if abs(size_a - mean) > drift or abs(size_b - mean) > drift:
+                            continue
+                        saving = old_a + cost(path_b[j], path_b[j + 1]) - \
+                            cost(path_a[i], path_b[j + 1]) - cost(path_b[j], path_a[i + 1])
+                        if saving > 1e-6 and (best is None or saving > best[0]):
+                            best = (saving, a, i, b, j)
+        if best is None:
+            return chains
+        _, a, i, b, j = best
+        chains[a], chains[b] = chains[a][:i] + chains[b][j:], chains[b][:j] + chains[a][i:]
+    return chains
+
+
+def nearest(units, place, count):
+    return sorted(units, key=lambda u: distance(place_of(u), place))[:count]
+
+
+def matched(chains, ends, place, at_start):
+    """Chains with one of the given units added at the start or at the end of each, paired so
+    that the steps between them cost least."""
+    def step(chain, unit):
+        if not chain:
+            return cost(place, place_of(unit))
+        return cost(place_of(chain[0] if at_start else chain[-1]), place_of(unit))
+
+    count = len(chains)
+    if count <= 6:
+        order = min(itertools.permutations(range(count)),
+                    key=lambda o: sum(step(chains[c], ends[i]) for i, c in enumerate(o)))
+    else:
+        order = []
+        for unit in ends:
+            order.append(min((c for c in range(count) if c not in order), key=lambda c: step(chains[c], unit)))
+    result = [list(chain) for chain in chains]
+    for unit, chain in zip(ends, order):
+        if at_start:
+            result[chain].insert(0, unit)
+        else:
+            result[chain].append(unit)
+    return result
+
+
+def share(units, count, source, target, main_domain, anchored=False):
+    """Chains of one share, from near the source to near the target.
+
+    With anchored set, chains that start or end at a scan cell rather than at a port start or
+    end at the flops nearest it, one to a chain, so that no chain is left with a long first or
+    last step. The top's shares are anchored at the lanes' latches.
+    """
+    main = [u for u in units if u.domain == main_domain]
+    starts, ends = [], []
+    if anchored and len(main) >= 4 * count:
+        if not is_port(source):
+            starts = nearest(main, source, count)
+        if not is_port(target):
+            ends = nearest([u for u in main if u not in starts], target, count)
+    rest = [u for u in units if u not in starts and u not in ends]
+    chains = spread(rest, count, centre_of([place_of(u) for u in starts]) if starts else source,
+                    centre_of([place_of(u) for u in ends]) if ends else target, main_domain, exchange=anchored)
+    if starts:
+        chains = matched(chains, starts, source, at_start=True)
+    if ends:
+        chains = matched(chains, ends, target, at_start=False)
+    return chains
+
+
+def spread(units, count, source, target, main_domain, exchange=False):
     """Chains of one share, from near the source to near the target.
 
     The largest cluster of the main clock domain runs as a ribbon over all chains. Each other
@@ -391,7 +498,9 @@ def share(units, count, source, target, main_domain):
     main = [u for u in units if u.domain == main_domain]
     groups = clusters(main, CLUSTER_REACH) if main else []
     cloud = groups[0] if groups else []
-    pieces = groups[1:]
+    # Outlying clusters close to each other go together, so that a row of flops off the main
+    # cluster comes back to it through its nearest members rather than from each of its parts
+    pieces = clusters([u for group in groups[1:] for u in group], PIECE_REACH)
     for domain in sorted({u.domain for u in units} - {main_domain}):
         pieces.append([u for u in units if u.domain == domain])
 
@@ -429,6 +538,8 @@ def share(units, count, source, target, main_domain):
     fronts = [sum(flop_count(p) for p in assigned[c] if p[0].domain != main_domain) for c in range(count)]
     if cloud:
         chains = rebalance(chains, source, target, fronts)
+        if exchange:
+            chains = exchange_tails(chains, source, target, fronts, EXCHANGE_DRIFT)
 
     for index in range(count):
         chain = improve(chains[index], source, target, passes=3)
@@ -438,6 +549,8 @@ def share(units, count, source, target, main_domain):
             start = place_of(front[-1]) if front else source
             end = place_of(chain[0]) if chain else target
             front.extend(improve(curve_order(piece, start, end), start, end, passes=3))
+        if front and chain:
+            chain = improve(chain, place_of(front[-1]), target, passes=3)
         chains[index] = front + chain
     return chains
 
@@ -563,6 +676,12 @@ def plan_top(request):
 
     entry = {lane: centre_of([p for (l, _), p in request["entries"].items() if l == lane]) for lane in lanes}
     exit_ = {lane: centre_of([p for (l, _), p in request["exits"].items() if l == lane]) for lane in lanes}
+    # Links to and from a lane are measured from its first flops and its last latches, not
+    # from its pins
+    leave = {lane: centre_of([p for (l, _), p in request["lasts"].items() if l == lane] or [exit_[lane]])
+             for lane in lanes}
+    arrive = {lane: centre_of([p for (l, _), p in request["firsts"].items() if l == lane] or [entry[lane]])
+              for lane in lanes}
 
     # Bands are the placement groups; each lane hands its chains to the band beside its exit
     bands = sorted({u.group for u in request["units"] if u.group != "-"})
@@ -602,27 +721,40 @@ def plan_top(request):
         [u for u in centre if u.domain != request["main_domain"]]
     scale = flop_count(cloud) / float(max(centre_count, 1))
     first_cut = split_by_targets(cloud, [(lane, place, round(size * scale)) for lane, place, size in targets])
+    # Outliers go by groups, a clock domain or a set of clusters close to each other, so that a
+    # row of flops is not cut between lanes away from the members through which it is reached
+    main_outliers = [u for u in outliers if u.domain == request["main_domain"]]
+    groups = clusters(main_outliers, PIECE_REACH) + \
+        [[u for u in outliers if u.domain == domain]
+         for domain in sorted({u.domain for u in outliers} - {request["main_domain"]})]
+    def gap(group, lane):
+        places = [place_of(u) for u in first_cut[lane]] or [entry[lane]]
+        return min(distance(place_of(unit), place) for unit in group for place in places)
+
     extra = {lane: [] for lane in lanes}
-    for unit in outliers:
-        lane = min(lanes, key=lambda l: min([distance(place_of(unit), place_of(u)) for u in first_cut[l]] or
-                                            [distance(place_of(unit), entry[l])]))
-        extra[lane].append(unit)
+    for group in groups:
+        extra[min(lanes, key=lambda lane: gap(group, lane))].extend(group)
     cloud_targets = [(lane, place, size - flop_count(extra[lane])) for lane, place, size in targets]
     for lane, part in split_by_targets(cloud, cloud_targets).items():
         shares[("centre", lane)] = part + extra[lane]
 
     plans = []
     for lane_index, lane in enumerate(lanes):
-        heads = share(shares[("centre", lane)], per_lane, source, entry[lane], request["main_domain"])
-        tails = share(shares[("band", lane)], per_lane, exit_[lane], sink, request["main_domain"])
+        heads = share(shares[("centre", lane)], per_lane, source, arrive[lane], request["main_domain"],
+                      anchored=True)
+        tails = share(shares[("band", lane)], per_lane, leave[lane], sink, request["main_domain"], anchored=True)
 
-        # Longer heads go with shorter lane chains, then longer tails with the shorter sums
+        # Longer heads go with shorter lane chains
         heads.sort(key=lambda c: -flop_count(c))
         lane_chains = sorted(range(per_lane), key=lambda k: lane_lengths[k])
         head_of = dict(zip(lane_chains, heads))
-        sums = {k: flop_count(head_of[k]) + lane_lengths[k] for k in lane_chains}
-        tails.sort(key=lambda c: flop_count(c))
-        tail_of = dict(zip(sorted(lane_chains, key=lambda k: -sums[k]), tails))
+        # Tails differ by a flop or two, far less than the length margin, so each goes to the
+        # lane chain whose last latch lies nearest its first flop
+        last_of = {k: request["lasts"].get((lane, k), leave[lane]) for k in lane_chains}
+        order = min(itertools.permutations(range(per_lane)),
+                    key=lambda o: sum(cost(last_of[k], place_of(tails[o[k]][0])) if tails[o[k]] else 0.0
+                                      for k in range(per_lane)))
+        tail_of = {k: tails[order[k]] for k in range(per_lane)}
 
         for lane_chain in range(per_lane):
             chain = lane_index * per_lane + lane_chain

@@ -57,8 +57,11 @@ if {$level eq "top"} {
   dict for {index chain} $lane_chains {
     puts $request "lane_chain $index [dict get $chain length]"
     lassign [lindex [dict get $chain cells] 0] - - - x y
+    lassign [lindex [dict get $chain cells] end] - - - last_x last_y
     foreach lane $lanes {
       puts $request [format "lane_first %s %d %.2f %.2f" [$lane getName] $index {*}[scan_lane_point $lane $x $y]]
+      puts $request [format "lane_last %s %d %.2f %.2f" [$lane getName] $index \
+        {*}[scan_lane_point $lane $last_x $last_y]]
     }
   }
 }
