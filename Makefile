@@ -21,9 +21,12 @@ TOP_PLACED := $(FLOW_WORK)/results/ihp-sg13g2/ascella_rmi/base
 
 # Tool-specific rules: synthesis, equivalence and the own simulations
 include tools/synth.mk
--include tools/equiv.mk
+include tools/equiv.mk
+include tools/flow.mk
+include tools/final_sim.mk
+include scripts/final_checks.mk
 
-.PHONY: all ci picture handoff layouts signoff-rmi_lane signoff-ascella_rmi lane-ci-checks model-check cases-check function-rmi_lane function-ascella_rmi \
+.PHONY: all ci final-scan picture handoff layouts signoff-rmi_lane signoff-ascella_rmi lane-ci-checks model-check cases-check function-rmi_lane function-ascella_rmi \
   lane-place top-place floorplan-check early-rmi_lane early-ascella_rmi signoff
 
 all: ci
@@ -46,7 +49,7 @@ model-check:
 cases-check:
 	rm -rf $(BUILD)/cases
 	python3 model/gen_cases.py --out $(BUILD)/cases
-	diff -r -q -x 'floorplan_*' -x 'ci_*' -x 'chains_*' tests/cases $(BUILD)/cases
+	diff -r -q -x 'floorplan_*' -x 'ci_*' -x 'chains_*' -x 'scan_*' -x 'final_*' tests/cases $(BUILD)/cases
 
 # Sign-off's function checks on the sources
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -92,9 +95,16 @@ signoff-rmi_lane:
 signoff-ascella_rmi:
 	signoff run signoff/ascella_rmi.toml --record
 
+# Our own checks of the final layouts: scan chains and shift, flat timing, IR drop in
+# shift, current density, TopMetal2 spacing, layout figures, reset and MBIST runs
+final-scan:
+	$(FLOW) lane-scan-check top-scan-check SCAN_STAGE=6_final
+	$(FLOW) lane-shift top-shift SCAN_STAGE=6_final
+
 signoff: layouts
 	$(MAKE) --no-print-directory signoff-rmi_lane
 	$(MAKE) --no-print-directory signoff-ascella_rmi
+	$(MAKE) --no-print-directory -k final-scan final-checks final-sims
 
 # Hand-off views of both levels, from the layouts
 HANDOFF := $(BUILD)/handoff
