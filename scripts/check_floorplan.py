@@ -356,9 +356,10 @@ def check_lane(layout, floorplan, settings, sizes, failures):
     for y, name in main:
         failures.check(edge_of(signal[name], die) == "east", f"lane pin {name} is not on the east edge")
         failures.check(y - die[1] < 0.3 * height, f"lane pin {name} is not near the south-east corner")
+    # The exit group sits level with the top's band, which covers the top fifth of the lane.
     for y, name in scan_out:
         failures.check(edge_of(signal[name], die) == "east", f"lane pin {name} is not on the east edge")
-        failures.check(die[3] - y < 0.1 * height, f"lane pin {name} is not near the north-east corner")
+        failures.check(die[3] - y < 0.2 * height, f"lane pin {name} is not near the north-east corner")
     failures.check(len(scan_out) == 5, f"lane has {len(scan_out)} scan_out pins, expected 5")
     check_contiguous([n for _, n in main], LANE_MAIN_GROUPS, failures, "lane main group")
 
