@@ -72,3 +72,59 @@ lib = { slow = "build/rmi_lane/rmi_lane_slow.lib", typical = "build/rmi_lane/rmi
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold each chain's data across a clock or level crossing in shift"
+
+# Crossings
+# In scan shift and capture the reset synchronizers are bypassed, and the tester
+# drives the resets directly with the clocks stopped while they change.
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_n", "cfg_rst_n"]
+reason = "test mode: the tester drives the resets through the synchronizers' bypass while the clocks are stopped"
+
+# Control signals that cross between clk, cfg_clk and tck
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.port_req", "u_regfile.port_ack", "u_tap.mbist_run", "u_top_mbist.done"]
+reason = "register-port request and acknowledge, MBIST run bit and done, each through two flops"
+
+# Each reset's release is synchronized in its own domain; the core reset is also sampled
+# into cfg_clk as data, so that the register port drops cfg_ack on a cfg_clk edge.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_tap_status_reset_sync.stage1", "u_tap_status_reset_sync.stage2", "u_cfg_port.u_core_run_sync.stage1"]
+reason = "the core reset, released through its synchronizers on clk and tck, and sampled into cfg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.stage1", "u_cfg_reset_sync.stage2"]
+reason = "the register port's reset, released through its synchronizer on cfg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cfg_port.port_hold"]
+reason = "the register port's hold, synchronized into clk, resets the register file after cfg_ack has dropped"
+
+# Data held stable by a handshake while a synchronized control qualifies it
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.port_addr", "u_cfg_port.port_we", "u_cfg_port.port_wdata"]
+reason = "held by the four-phase handshake from the request until the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.port_rdata"]
+reason = "held by the core from the acknowledge until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_mbist.pass", "u_top_mbist.max0_fail", "u_top_mbist.max1_fail", "u_band_north.bist_fail", "u_band_south.bist_fail", "u_lane*.mbist_fail"]
+reason = "MBIST results, stable while done is high, captured once done's synchronizer shows it"
+
+# The TAP resets directly, as IEEE 1149.1 expects
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the TAP controller resets directly from trst_n; tms is held at 1 while trst_n rises, so no state changes at the release"
