@@ -37,10 +37,10 @@ name = "tap"
 sdc = ["constraints/ascella_rmi.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are added in the layout database"
+reason = "scan flops, chains and lockup latches are added in the layout database, and the chains enter the lanes there"
 
 # Each macro position with a stuck bit, read back through the TAP
 [[extra_bench]]
