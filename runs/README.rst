@@ -1,0 +1,82 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner with the
+flow's extraction unless a sign-off run is named, and area is standard-cell area.
+Each run's record is the file of its name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - r01
+     - both
+     - synthesis
+     - +0.09 (estimate)
+     - 0
+     - ..
+     - ..
+     - ..
+     - 272,186 (lane), 183,469 (top)
+   * - r02
+     - both
+     - detailed placement
+     - +1.27 (lane), -0.04 (top)
+     - 0 (lane), -0.08 (top)
+     - ..
+     - 0.099, 0.096 (placement)
+     - ..
+     - ..
+   * - r03
+     - lane
+     - GDS, sign-off run
+     - +2.03
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 291,932
+   * - r04
+     - top
+     - global route, nine tries
+     - +0.49
+     - 0
+     - +0.100
+     - 5,812 to 0
+     - ..
+     - ..
+   * - r05
+     - lane
+     - GDS with scan
+     - +1.15
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 334,038
+   * - r06
+     - top
+     - GDS with scan
+     - +0.545
+     - 0
+     - +0.045
+     - 690 to 3
+     - 0
+     - 256,357
+   * - r07
+     - both
+     - GDS, sign-off runs
+     - +1.60 (lane), +0.572 (top)
+     - 0
+     - +0.059 (lane), +0.048 (top)
+     - 0
+     - 0
+     - 254,526 (top)
