@@ -57,8 +57,13 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 # The bus's crossing is kept on the layers that pass over the spine macros, where the router
 # provides a way to do so (tools/). Left to itself, the global router sent half of the 145 bits
-# round u_buf1 and u_buf0 through the 40 um strips, which then overflowed.
-export PRE_GLOBAL_ROUTE_TCL = $(BUS_ROUTING_TCL)
+# round u_buf1 and u_buf0 through the 40 um strips, which then overflowed. Antenna diodes at
+# the lanes' pins go in first (lane_diodes.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/top/global_route_pre.tcl
+# Loads are repaired once more after the timing repair of global routing, with 40% of each
+# capacitance limit in hand for extraction (global_route_post.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/top/global_route_post.tcl
+export TOP_CAP_MARGIN = 40
 
 # Placement
 export PLACE_DENSITY = 0.45
