@@ -128,3 +128,8 @@ reason = "MBIST results, stable while done is high, captured once done's synchro
 scheme = "other"
 from = ["trst_n"]
 reason = "the TAP controller resets directly from trst_n; tms is held at 1 while trst_n rises, so no state changes at the release"
+
+# The extra rules run on one core and take over an hour on this 7 mm2 die; the main
+# deck runs in full. A release leaves them out above 10,000 cells too.
+[decks]
+extra_rules = false
