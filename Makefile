@@ -26,7 +26,7 @@ include tools/flow.mk
 include tools/final_sim.mk
 include scripts/final_checks.mk
 
-.PHONY: all ci final-scan picture handoff layouts signoff-rmi_lane signoff-ascella_rmi lane-ci-checks model-check cases-check function-rmi_lane function-ascella_rmi \
+.PHONY: all ci final-scan final-scan-check final-shift picture handoff layouts signoff-rmi_lane signoff-ascella_rmi lane-ci-checks model-check cases-check function-rmi_lane function-ascella_rmi \
   lane-place top-place floorplan-check early-rmi_lane early-ascella_rmi signoff
 
 all: ci
@@ -97,9 +97,11 @@ signoff-ascella_rmi:
 
 # Our own checks of the final layouts: scan chains and shift, flat timing, IR drop in
 # shift, current density, TopMetal2 spacing, layout figures, reset and MBIST runs
-final-scan:
-	$(FLOW) lane-scan-check top-scan-check SCAN_STAGE=6_final
-	$(FLOW) lane-shift top-shift SCAN_STAGE=6_final
+final-scan: final-scan-check final-shift
+final-scan-check:
+	$(FLOW) -k lane-scan-check top-scan-check SCAN_STAGE=6_final
+final-shift:
+	$(FLOW) -k lane-shift top-shift SCAN_STAGE=6_final
 
 signoff: layouts
 	$(MAKE) --no-print-directory signoff-rmi_lane
