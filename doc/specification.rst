@@ -514,3 +514,11 @@ against the planned 18,000, so ``BUTTERFLIES`` stays at 1 and the planned size
 stands. The top gave 9,033 cells without its lanes, against the planned 12,000.
 Scan, the clock tree and repair will add to both. The RTL supports only the value
 1. At 2, each bank would become two 256x64 macros and the macro count 20.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``52e39ef``, the last RTL change, after
+the first full layouts and sign-off runs of both levels. A later RTL change needs a
+reason from a sign-off report, a review finding or a failing test, and is made as
+an ECO on the frozen layouts.
