@@ -80,3 +80,21 @@ Each run's record is the file of its name.
      - 0
      - 0
      - 254,526 (top)
+   * - r08
+     - both
+     - GDS, lane sign-off PASS
+     - +1.55 (lane), +0.55 (top)
+     - 0
+     - +0.033 (lane, sign-off)
+     - 0
+     - 0
+     - 331,665 (lane)
+   * - r09
+     - top
+     - GDS, sign-off PASS
+     - +0.490 (sign-off)
+     - 0
+     - +0.072 (sign-off)
+     - 0
+     - 0
+     - 259,944
