@@ -26,7 +26,7 @@ include tools/flow.mk
 include tools/final_sim.mk
 include scripts/final_checks.mk
 
-.PHONY: all ci final-scan final-scan-check final-shift picture handoff layouts signoff-rmi_lane signoff-ascella_rmi lane-ci-checks model-check cases-check function-rmi_lane function-ascella_rmi \
+.PHONY: all ci lane-scan-check final-scan final-scan-check final-shift picture handoff layouts signoff-rmi_lane signoff-ascella_rmi lane-ci-checks model-check cases-check function-rmi_lane function-ascella_rmi \
   lane-place top-place floorplan-check early-rmi_lane early-ascella_rmi signoff
 
 all: ci
@@ -68,6 +68,11 @@ top-place: build/rmi_lane/synth.v build/ascella_rmi/synth.v
 floorplan-check:
 	$(FLOW) lane-check top-check $(TOP_PLACE_VIEWS)
 
+# The placed lane's chains against the scan targets; the top's chain check runs in
+# make signoff, where its two long links stand as a listed miss.
+lane-scan-check: lane-place
+	$(FLOW) lane-scan-check SCAN_STAGE=3_place
+
 # Constraints matched and complete, macros legal, supplies connected, on the placed lane
 lane-ci-checks: lane-place
 	$(FLOW) lane-run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks
@@ -82,7 +87,7 @@ early-ascella_rmi: build/ascella_rmi/synth.v
 	signoff run signoff/ascella_rmi.toml --early build/ascella_rmi/synth.v --out $(CI_OUT)/ascella_rmi-early
 
 ci: model-check cases-check function-rmi_lane function-ascella_rmi lane-place lane-ci-checks \
-  equiv-lane-place top-place floorplan-check early-rmi_lane early-ascella_rmi
+  equiv-lane-place top-place floorplan-check lane-scan-check early-rmi_lane early-ascella_rmi
 
 # Every level from its netlist to GDS and views, then the sign-off command at each level,
 # the lane first, since the top's levels check reads the lane's report
