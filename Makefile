@@ -49,7 +49,7 @@ model-check:
 cases-check:
 	rm -rf $(BUILD)/cases
 	python3 model/gen_cases.py --out $(BUILD)/cases
-	diff -r -q -x 'floorplan_*' -x 'ci_*' -x 'chains_*' -x 'scan_*' -x 'final_*' tests/cases $(BUILD)/cases
+	diff -r -q -x 'floorplan_*' -x 'integration_*' -x 'ci_*' -x 'chains_*' -x 'scan_*' -x 'final_*' tests/cases $(BUILD)/cases
 
 # Sign-off's function checks on the sources
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -135,3 +135,15 @@ handoff:
 picture:
 	klayout -zz -r flow/gds_picture.py -rd gds=build/ascella_rmi/final.gds \
 	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd png=doc/layout.png
+
+# Figures of the integration notes, from the routed top and its sign-off reports
+.PHONY: integration-figures integration-figures-bad
+INTEGRATION_FIGURES = python3 scripts/integration_figures.py
+integration-figures:
+	$(INTEGRATION_FIGURES)
+
+# The same against a five-tap drop report without its VSS item, where it must fail
+integration-figures-bad:
+	output=$$($(INTEGRATION_FIGURES) --taps-report tests/cases/integration_bad_taps.json 2>&1); status=$$?; \
+	echo "$$output" | tail -1; \
+	test $$status -ne 0 && echo "$$output" | grep -q "has no item drop/VSS"

@@ -1,51 +1,286 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``ascella_rmi`` and for the test
-engineers who run its scan and memory tests. The ports, registers and TAP are in
-the interface specification.
+``ascella_rmi`` goes into the chip as one hard block, 2,915.04 x 2,434.32 um, with its
+four lanes inside it. It is routed to GDS and signed off as a whole, so the chip sees
+only its outline, its 443 signal pins on the edges and its supply straps on TopMetal2.
+These notes are for the chip team that places and connects it, and for the test
+engineers who run its scan and memory tests. The ports, registers and TAP are in the
+interface specification.
 
-Hand-off views
---------------
+The figures below come from run r09, the top's sign-off run on its final layout. A new
+layout changes them slightly, and ``make integration-figures`` prints every one of them
+again from that layout's DEF and sign-off reports.
 
-``make handoff`` collects the views of both levels in ``build/handoff/`` after
-``make layouts``:
+Outline and layers
+------------------
 
-==========================  ==========================================================
-file                        contents
-==========================  ==========================================================
-``ascella_rmi.gds``         the top with the four lanes merged in
-``ascella_rmi.v``           the top's final netlist (lanes as ``rmi_lane`` instances)
-``rmi_lane.gds``            the lane alone
-``rmi_lane.lef``            the lane's abstract, as the top uses it
-``rmi_lane_CORNER.lib``     the lane's timing views at slow, typical and fast, each
-                            written in a session with that corner alone
-``rmi_lane.v``              the lane's final netlist
-``LEVEL.spef``              each level's parasitics from the router's extraction
-``LEVEL.sdc``               each level's constraints (one file, every mode)
-``LEVEL.pins``              the pin order that the flow wrote, edge by edge
-``LEVEL.chains``            the scan chains, every flop in order
-==========================  ==========================================================
+The outline runs from (0, 0) to (2,915.04, 2,434.32) um. All positions in these notes are
+in the block's own coordinates, as placed in R0.
 
-The netlists, GDS, SPEF and views are built from the committed sources and are not
-kept in the repository.
+Inside the outline the block uses every layer from Metal1 to TopMetal1 for its cells and
+signals. In run r09 the top's own routing has 205 mm of wire on Metal2, 404 mm on
+Metal3, 444 mm on Metal4, 545 mm on Metal5 and 293 mm on TopMetal1, and the lanes
+(whose abstract blocks Metal1 to TopMetal1 over their whole area) add their own on
+Metal2 to Metal5. TopMetal2 carries the supply straps and nothing else. The chip
+therefore routes nothing across the block. On TopMetal2 it only brings its supply to the
+straps, and the free TopMetal2 between strap pairs is not for chip signals either,
+since the block was timed and checked with nothing above it.
 
-Placement in the chip
----------------------
+Sign-off checked the block alone, so the spacing between the chip's shapes and the
+block's is for the chip's own DRC run. Note that the straps reach to 0.96 um from the
+west and east edges. A chip TopMetal2 line wider than 5 um that runs beside a strap
+for more than 50 um must keep 5 um from it.
 
-The block is a rectangle of about 2,915 x 2,434 um. The sample, register-port, TAP
-and scan pins are on the west edge, the results on the east edge, ``bus_in`` on the
-south edge and ``bus_out`` on the north edge, above the spine. Signals route on
-Metal1 to TopMetal1. TopMetal2 carries power only.
+Lanes
+~~~~~
 
-Power enters on TopMetal2 at five taps per rail, where the chip's floorplan puts
-them: the die's centre and the centre of each quadrant, with the VSS strap beside
-the VDD one. The IR-drop limits assume those taps (1.0% for the top and 0.6% for
-each lane at the heaviest workload's power).
+The four lanes (``rmi_lane``, 1,004.62 x 1,191.665 um each) sit two by two around a
+north-south spine that holds the block's own logic and its four SRAMs. Each lane is
+turned so that its pins face the centre of the block:
 
-The clk pin sits on the west edge beside the middle channel. Its input delay
-budgets count from the mean clock arrival at the block's registers, which the
-sign-off report gives as the clock latency.
+========  ==========  =========================  ===========
+lane      quadrant    lower-left corner (um)     orientation
+========  ==========  =========================  ===========
+u_lane0   north-west  (40.000, 1,235.445)        R0
+u_lane1   north-east  (1,909.460, 1,235.445)     MY
+u_lane2   south-west  (40.000, 3.780)            MX
+u_lane3   south-east  (1,909.460, 3.780)         R180
+========  ==========  =========================  ===========
+
+The lanes are merged into the block's GDS and are instances in its netlist, and none of
+their pins reaches the outline. They matter to the chip in two ways. The 40 um channels
+between the north and south lanes carry the west and east ports' wires to the spine,
+which is why those pins gather around y = 1,215 um. And the lanes draw most of the
+block's power (29.75 mW each of the 138.1 mW), which reaches them from the TopMetal2
+straps through their TopMetal1 supply pins.
+
+Pins
+----
+
+Every signal pin sits on the outline. The west and east pins are on Metal3 at a pitch of
+0.84 um (two tracks), each 0.72 um deep and 0.20 um wide. The bus pins are on Metal2 at
+a pitch of 4.80 um over the spine, each 0.20 um wide and 0.72 um deep. Positions are
+the pin centres along the edge, south to north on the west and east edges and west to
+east on the south and north edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - from (um)
+     - to (um)
+     - ports, in order
+   * - west
+     - Metal3
+     - 43
+     - y 1,175.58
+     - y 1,210.86
+     - ``scan_out[0:19]``, ``scan_in[0:19]``, ``scan_en``, ``test_mode``, ``rst_n``
+   * - west
+     - Metal3
+     - 1
+     - y 1,215.06
+     -
+     - ``clk``, at the mouth of the west middle channel
+   * - west
+     - Metal3
+     - 77
+     - y 1,220.10
+     - y 1,283.94
+     - ``smp_valid``, ``smp_ready``, ``smp_last``, ``smp_i[0:11]``, ``smp_q[0:11]``,
+       ``trst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``cfg_clk``, ``cfg_rst_n``,
+       ``cfg_req``, ``cfg_we``, ``cfg_ack``, ``cfg_addr[0:7]``, ``cfg_wdata[0:15]``,
+       ``cfg_rdata[0:15]``
+   * - east
+     - Metal3
+     - 32
+     - y 1,203.30
+     - y 1,229.34
+     - ``res_valid``, ``res_ready``, ``res_hyp[0:3]``, ``res_cell[0:9]``,
+       ``res_mag[0:15]``
+   * - south
+     - Metal2
+     - 145
+     - x 1,131.36
+     - x 1,822.56
+     - ``bus_in[0:144]``
+   * - north
+     - Metal2
+     - 145
+     - x 1,131.36
+     - x 1,822.56
+     - ``bus_out[0:144]``, each bit straight above the same bit of ``bus_in``
+
+Buses run with rising bit numbers, so ``scan_out[0]`` is the southernmost west pin and
+``bus_in[0]`` the westernmost south pin. The position of every pin is in the hand-off's
+pin list (see Hand-off files), which is written from the same layout.
+
+Supply
+------
+
+The supply pins are the block's TopMetal2 straps. There are 15 for each rail, 16 um wide,
+running east-west across the whole block from x = 0.96 to 2,914.08 um. The VDD straps
+are centred at y = 155.93 um and every 152.15 um above it, up to 2,286.03 um, and each
+VSS strap lies 22 um above its VDD strap, with 6 um between the two. VSS also has two
+8 um stripes at y = 1,202.00 um over the middle channels (x = 18.56 to 1,130.56 um and
+1,832.96 to 2,914.08 um).
+
+The chip feeds each rail at five taps, on the strap nearest the block's centre and on the
+strap nearest the centre of each quadrant:
+
+==========  ==========================  ==========================
+tap         VDD, TopMetal2 (um)         VSS, TopMetal2 (um)
+==========  ==========================  ==========================
+centre      (1,457.520, 1,220.980)      (1,457.520, 1,242.980)
+south-west  (728.760, 612.380)          (728.760, 634.380)
+south-east  (2,186.280, 612.380)        (2,186.280, 634.380)
+north-west  (728.760, 1,829.580)        (728.760, 1,851.580)
+north-east  (2,186.280, 1,829.580)      (2,186.280, 1,851.580)
+==========  ==========================  ==========================
+
+All ten taps must be connected. The block's drop below was found with its supply
+applied at exactly these points.
+
+IR-drop budget
+~~~~~~~~~~~~~~
+
+The requirement is a static drop of at most 2% on each rail at 1.25 times the power of
+the heaviest workload. The drops of the chip's grid, the block's top and a lane add up
+along the way to a cell, so the 2% is shared between them. The heaviest workload we
+measured is the functional one (the top bench's workload test), at 138.1 mW for the
+block. At 1.20 V that is 115.1 mA on each rail, or 143.9 mA at 1.25 times.
+
+We measured the block's share in two parts. The top was fed at the five taps per rail,
+with each lane counted at the 29.75 mW of its own run, so its figure is an estimate. Each
+lane was fed at its own TopMetal1 supply pins. The two worst points lie in different
+places, so their sum is an upper bound. Static drop scales with the current, which gives
+the figures at 1.25 times:
+
+==========================================  =========  =========
+drop, % of 1.20 V                           VDD        VSS
+==========================================  =========  =========
+top, fed at the five taps                   0.254      0.275
+lane, fed at its pins                       0.046      0.031
+block, at the workload's power              0.300      0.306
+block, at 1.25 times                        0.376      0.383
+left for the chip, at 1.25 times            1.624      1.617
+==========================================  =========  =========
+
+So the chip's own drop, from its supply to each of the ten taps, must stay within 1.61%
+of 1.20 V (19.4 mV) on either rail with the chip at 1.25 times its heaviest workload.
+Note that the split given in the specification's Floorplan section (1.0% for the top and
+0.6% for a lane, at the workload's power) takes the whole 2% for the block. The chip's
+share rests on the measured drop instead, and a new layout's figures replace it. Scan
+shift draws less (60.3 mW). The power of a memory BIST run has not been measured.
+
+Clocks
+------
+
+The block has three clock pins, all on the west edge: ``clk`` at y = 1,215.06 um,
+``cfg_clk`` and ``tck`` in the northern group. Each drives its own tree, and the clk tree
+also feeds the four lanes, balanced against their own insertion delay. The latency
+below is the clock's arrival at the block's registers, counted from the clock pin, as
+sign-off measured it on the final layout in the functional mode. The last column is
+how far the registers on port paths lie from the mean, which is the skew that the chip
+sees at the ports. No port reaches a lane register directly, so the lanes' registers
+are not counted.
+
+=========  =======================  ===========  =====================  ================
+clock      corner                   mean (ns)    range (ns)             port registers
+                                                                        within (ns)
+=========  =======================  ===========  =====================  ================
+clk        slow, 1.08 V, 125 °C     2.303        2.241 to 2.351         0.046
+clk        typical, 1.20 V, 25 °C   1.452        1.422 to 1.480         0.025
+clk        fast, 1.32 V, -40 °C     0.970        0.945 to 0.993         0.020
+cfg_clk    slow                     0.784        0.775 to 0.791         0.009
+cfg_clk    typical                  0.497        0.492 to 0.504         0.005
+cfg_clk    fast                     0.336        0.333 to 0.340         0.003
+tck        slow                     0.946        0.919 to 0.951         0.027
+tck        typical                  0.622        0.615 to 0.626         0.007
+tck        fast                     0.435        0.431 to 0.440         0.005
+=========  =======================  ===========  =====================  ================
+
+With ``test_mode`` at 1 (scan shift and capture) the register port runs on clk, which
+then reaches 2,563 registers with a mean of 2.305, 1.453 and 0.971 ns at the slow,
+typical and fast corners, and its port registers lie within 0.068, 0.055 and 0.053 ns
+of the mean. The memory BIST and TAP modes have the functional figures.
+
+Port budgets
+------------
+
+Every input and output delay counts from the mean clock arrival at the block's
+registers, which is the latency in the table above, at each corner. A chip register
+clocked at that same arrival has the budgets as written. A chip register clocked
+earlier, such as one clocked right at the block's clock pin, gains the difference on an
+input's setup but loses it on an input's hold and on an output's setup. For example, a chip
+register clocked at the clk pin may take up to 3.40 + 2.30 = 5.70 ns to bring ``smp_i``
+to its pin at the slow corner, but that path must also take at least 0.97 ns at the fast
+corner. A chip register clocked at the clk pin that captures ``res_mag`` has only
+4.25 - 2.30 = 1.95 ns from the pin at the slow corner.
+
+All budgets in ns, in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - inputs
+     - outputs
+     - clock
+     - input max / min
+     - output max / min
+   * - samples
+     - ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_last``
+     - ``smp_ready``
+     - clk
+     - 3.40 / 0
+     - 4.25 / 0
+   * - results
+     - ``res_ready``
+     - ``res_valid``, ``res_mag``, ``res_hyp``, ``res_cell``
+     - clk
+     - 4.25 / 0
+     - 4.25 / 0
+   * - bus
+     - ``bus_in``
+     - ``bus_out``
+     - clk
+     - 4.70 / 0
+     - 4.25 / 0
+   * - scan
+     - ``scan_in``, ``scan_en``
+     - ``scan_out``
+     - clk
+     - 3.825 / 0
+     - 3.825 / 0
+   * - register port
+     - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - ``cfg_ack``, ``cfg_rdata``
+     - cfg_clk
+     - 18.0 / 0
+     - 18.0 / 0
+   * - TAP
+     - ``tms``, ``tdi``
+     - ``tdo``
+     - tck
+     - 22.5 / 0
+     - 22.5 / 0
+
+Scan, register-port and TAP budgets are 0.45 of their clock's period. In scan shift (clk at
+40 ns) the scan ports and the register port therefore have 18.0 ns against clk, and in
+scan capture the register port has 3.825 ns against clk, since it runs on clk in both.
+The other groups keep their budgets in every mode.
+
+``test_mode`` is a static strap, 0 in functional operation and 1 in scan shift and capture, and is not
+timed. The three resets are asserted asynchronously, and the block synchronizes the
+release of ``rst_n`` and ``cfg_rst_n`` itself. From its pin, each reaches its flops
+within one period of the fastest clock that it resets, with clock latency left out:
+8.5 ns for ``rst_n``, 40 ns for ``cfg_rst_n`` and 50 ns for ``trst_n``. With ``test_mode``
+at 1 the domain of ``cfg_rst_n`` runs on clk, so ``rst_n`` and ``cfg_rst_n`` then both have
+clk's period (8.5 ns in capture, 40 ns in shift). ``trst_n`` must rise with ``tms`` at 1.
 
 Scan
 ----

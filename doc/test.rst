@@ -1,0 +1,524 @@
+Production test
+===============
+
+Ascella-RMI has three test structures of its own. Twenty scan chains hold every flop
+of the core and the register port, a March C- memory BIST tests all 12 SRAMs at once,
+and an IEEE 1149.1 TAP starts the BIST and reads its result. The ports, registers and
+TAP instructions are defined in the interface specification, and the clocks, resets
+and March C- elements in the specification (sections Clocks, Resets, Memory BIST,
+Test access port and Scan). Chain figures here come from the chain files of the final
+layouts (lane r08, top r09), run figures from the logs of the last runs, and the rest
+from the RTL. Where we computed a figure, the text says from what.
+
+Test modes
+----------
+
+The constraints time the block in five modes. Four of them matter to the tester.
+
+=======  =========  =======  ==========  ===============================================
+mode     test_mode  scan_en  clk period  use
+=======  =========  =======  ==========  ===============================================
+shift    1          1        40 ns       loading and unloading the chains
+capture  1          0        8.5 ns      capture cycles between loads
+mbist    0          0        8.5 ns      the memory BIST run
+tap      0          0        8.5 ns      TAP access, with tck at 50 ns
+=======  =========  =======  ==========  ===============================================
+
+The fifth, func, has the same pin settings as mbist. ``test_mode`` is a static strap.
+It is set before the first clock of a mode and held until the clocks stop.
+
+Scan
+----
+
+Chains
+~~~~~~
+
+Each lane has five chains of 525 or 526 flops. Top chain ``j`` runs through chain
+``j mod 5`` of lane ``j div 5``. It starts with a share of the centre band's flops,
+passes a lockup latch into the lane, runs the lane chain, which ends in the lane's own
+lockup latch, and finishes with a share of the band beside the lane's exit (the north
+band for ``u_lane0`` and ``u_lane1``, the south band for ``u_lane2`` and ``u_lane3``).
+The 290 flops of the bus pipe are in the band shares.
+
+The top has 2,542 scan flops of its own and each lane 2,627, so the chains hold 13,050
+flops, a mean of 652.5. The counts below are taken from the top's chain file.
+
+=====  ==========  ======  ====  ====  =====
+chain  lane chain  centre  lane  band  total
+=====  ==========  ======  ====  ====  =====
+0      u_lane0 0   93      526   37    656
+1      u_lane0 1   106     525   35    666
+2      u_lane0 2   93      526   24    643
+3      u_lane0 3   101     525   28    654
+4      u_lane0 4   97      525   22    644
+5      u_lane1 0   97      526   22    645
+6      u_lane1 1   101     525   35    661
+7      u_lane1 2   95      526   25    646
+8      u_lane1 3   99      525   28    652
+9      u_lane1 4   98      525   35    658
+10     u_lane2 0   92      526   29    647
+11     u_lane2 1   105     525   29    659
+12     u_lane2 2   92      526   27    645
+13     u_lane2 3   103     525   30    658
+14     u_lane2 4   98      525   31    654
+15     u_lane3 0   96      526   37    659
+16     u_lane3 1   103     525   24    652
+17     u_lane3 2   93      526   25    644
+18     u_lane3 3   100     525   30    655
+19     u_lane3 4   98      525   29    652
+=====  ==========  ======  ====  ====  =====
+
+Chain 3's centre share begins with the 50 flops of the register port's front end,
+which are in the cfg_clk domain.
+
+The chain files belong to one layout. A new stitch changes the order and the lengths,
+so a tester program is built from the chain files handed off with the layout that it
+tests (``ascella_rmi.chains`` and ``rmi_lane.chains``, which ``make handoff`` collects).
+
+Shift
+~~~~~
+
+During shift the pins are held as follows, which is what the shift simulation does:
+
+- ``test_mode`` at 1. The register port's domain then runs on clk through its clock
+  mux (``u_cfg_clock_mux``), so the cfg_clk pin is unused and can be held at 0. Every
+  clock gate is forced open.
+- ``rst_n`` and ``cfg_rst_n`` at 1. In test mode they reach the flops' asynchronous
+  resets directly (see Reset bypass), and a low level would clear the chains.
+- ``trst_n`` at 0, with ``tms`` at 1 and ``tck`` at 0. The TAP is not scanned and
+  stays in reset, which also holds the MBIST run bit at 0.
+- ``scan_en`` at 1.
+
+Each rising edge of clk shifts every chain by one flop. The longest chain (chain 1)
+takes 666 clocks to load or unload, which is 26.64 us at 40 ns. Lockup latches add no
+clock. A chain file lists the flops from ``scan_in``, so after a load of ``N`` clocks
+the first bit applied sits in the last flop listed and drives ``scan_out``. At the top
+every chain ends in a band flop, which drives ``scan_out`` through a buffer.
+
+The constraints time the scan and TAP pins against these windows. Budgets count from
+the clock's mean arrival at the registers, as the integration notes explain.
+
+========================  ===  ===================================================
+signal                    dir  window
+========================  ===  ===================================================
+``scan_in``, ``scan_en``  in   change from the rising edge of clk to 18 ns after
+                               it (0.45 of 40 ns)
+``scan_out``              out  valid from 22 ns after a rising edge of clk until
+                               the next rising edge
+``tms``, ``tdi``          in   change from the rising edge of tck to 22.5 ns after
+                               it
+``tdo``                   out  changes after the falling edge of tck and is valid
+                               at the next rising edge
+========================  ===  ===================================================
+
+The benches change ``scan_in``, ``tms`` and ``tdi`` at or just after the falling edge,
+which is later than these budgets, but they run without timing.
+
+Capture
+~~~~~~~
+
+In capture ``scan_en`` is 0 and ``test_mode`` stays 1. The capture mode's constraints
+time clk at 8.5 ns. The register port's pins are timed against clk in this mode, with
+0.45 of the clk period (3.8 ns). ``rst_n`` and ``cfg_rst_n`` act directly, so a pattern
+can drive them, with the clocks stopped while they change.
+
+No ATPG patterns exist for this design, and no capture cycle has been simulated.
+
+Reset bypass
+~~~~~~~~~~~~
+
+With ``test_mode`` at 1 each reset synchronizer passes its reset pin straight through a
+mux cell, and the register file takes ``rst_n`` instead of the front end's
+synchronized hold.
+
+=============================  ===========  ==========================================
+synchronizer                   reset pin    resets
+=============================  ===========  ==========================================
+``u_core_reset_sync``          rst_n        the core domain and the four lanes
+``u_cfg_reset_sync``           cfg_rst_n    the register port's front end
+``u_tap_status_reset_sync``    rst_n        the TAP's copies of the MBIST status
+``u_regfile`` (hold)           rst_n        the register file and the core side of
+                                            the register port
+=============================  ===========  ==========================================
+
+The flops of ``u_core_reset_sync`` and ``u_cfg_reset_sync`` are scan flops and shift
+like any other. ``u_tap_status_reset_sync`` runs on tck and is not scanned. Outside test
+mode each reset is released through two flops in its own domain.
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+A lockup latch (``sg13g2_dllrq_1``, reset tied high) sits wherever a chain crosses
+between two clock trees. Its enable is active low and comes from the clock pin of the
+flop that launches into it, so the latch is open while clk is low. A bit launched at a
+rising edge passes the latch after the falling edge and is held there through the next
+rising edge. This gives half a shift cycle (20 ns) of hold margin, far more than the
+skew between any two trees (0.151 ns over all 13,050 scan flops at the slow corner, in
+the flat timing of the final top).
+
+=======================================================  =====  ============================
+place                                                    count  names
+=======================================================  =====  ============================
+end of each lane chain, before its ``scan_out``          20     ``u_laneN/scan_lockup_K_1``
+end of each centre share, before the lane's ``scan_in``  20     ``scan_lockup_J_1``, and
+                                                                ``scan_lockup_3_2`` in
+                                                                chain 3
+chain 3, from the cfg_clk domain into clk                1      ``scan_lockup_3_1``
+=======================================================  =====  ============================
+
+The lane's clock tree is built inside the hardened lane and balanced with the top's
+from the lane's timing view, and the register port's domain has its own tree behind
+the clock mux. Without the latches the hold margin at these crossings would be only
+what is left of the skew. The top's ``scan_out`` pins need no latch, since the last
+cell of every top chain is a band flop.
+
+Not on a chain
+~~~~~~~~~~~~~~
+
+The layout flow swaps every flop that clk reaches in test mode for a scan flop. It
+left out 64 flops, all on tck.
+
+==============================  =======================  ================================
+element                         count                    reason
+==============================  =======================  ================================
+TAP flops (``u_tap``)           62                       on tck, the TAP is the test
+                                                         access
+``u_tap_status_reset_sync``     2                        on tck
+lockup latches                  21 in the top, 5 in      they pass the chain's bits and
+                                each lane                hold none of their own
+clock-gate latches              1 in the top, 2 in       inside the gate cell, held open
+                                each lane                by ``test_mode``
+SRAM contents                   12 macros                tested by MBIST
+==============================  =======================  ================================
+
+The synchronizers on clk and cfg_clk are on the chains (``u_core_reset_sync``,
+``u_cfg_reset_sync``, ``u_top_mbist.u_run_sync``, ``u_regfile.u_req_sync``,
+``u_regfile.u_hold_sync``, ``u_cfg_port.u_core_run_sync`` and
+``u_cfg_port.u_ack_sync``). The chain order keeps each synchronizer's second stage
+directly after its first.
+
+Shift drives the macros' ports with chain data. A scan test therefore leaves the
+macros' contents unknown, and it issues accesses next to changes of ``BIST_EN``, which
+the SRAM bench models report as errors (the shift simulation uses stubs instead). The
+registers that take the macros' read data are scan flops, but what a capture loads into
+them depends on contents that scan cannot set. Patterns must treat those captures as
+unknown.
+
+Chain file
+~~~~~~~~~~
+
+The chain file of a level has two comment lines, then one block per chain. A block
+starts with ``chain INDEX SCAN_IN SCAN_OUT FLOPS`` and ends with ``end``. Between them
+each line is one cell, in order from ``scan_in``, as ``KIND NAME CLOCK X Y``. ``KIND``
+is ``flop`` or ``lockup``. ``NAME`` is the instance name as it appears in the netlist,
+with escaped brackets, and carries the lane's instance name (``u_lane0/``) for the
+cells inside a lane. ``CLOCK`` is the pin that clocks the cell in the functional mode
+(``clk`` or ``cfg_clk``), and ``X Y`` is the cell's centre in um in the top's
+coordinates. ``FLOPS`` counts flops only, which is the number of shift clocks.
+
+Lines from chain 3 of the top's file, around its two crossings::
+
+    chain 3 scan_in[3] scan_out[3] 654
+    flop u_cfg_port.port_wdata\[2\]$_DFFE_PP_ cfg_clk 1068.72 1336.23
+    ...
+    flop u_cfg_port.port_wdata\[10\]$_DFFE_PP_ cfg_clk 1086.96 1332.45
+    lockup scan_lockup_3_1 cfg_clk 1115.52 1358.91
+    flop u_regfile.hyp\[12\]\[1\]$_DFFE_PP0P_ clk 1124.88 1389.15
+    ...
+    flop u_broadcast.hyp_data\[15\]$_DFF_P_ clk 1098.00 1400.49
+    lockup scan_lockup_3_2 clk 1066.56 1438.29
+    flop u_lane0/u_ctrl.inc\[4\]$_DFFE_PN0P_ clk 1025.68 1437.67
+    ...
+    lockup u_lane0/scan_lockup_3_1 clk 1030.24 2212.57
+    flop u_band_north.write_data\[4\]$_DFF_P_ clk 1073.04 2296.35
+    ...
+    flop u_bus_stage2.q\[57\]$_DFF_P_ clk 1395.60 2315.25
+    end
+
+Memory BIST through the TAP
+---------------------------
+
+TAP
+~~~
+
+The TAP follows the IEEE 1149.1 state machine, without a boundary-scan register. tck
+runs at 50 ns. ``tms`` and ``tdi`` are taken on the rising edge of tck and ``tdo``
+changes on the falling edge. ``tdo`` is 0 outside Shift-IR and Shift-DR. Every data
+register shifts least significant bit first.
+
+=====  ============  =======  ======================================================
+code   instruction   length   captures
+=====  ============  =======  ======================================================
+0001   IDCODE        32       ``0x10A51001``
+1000   MBIST_CTRL    1        the run bit
+1001   MBIST_STATUS  14       done, pass and the 12 fail bits
+1111   BYPASS        1        0
+other  BYPASS        1        0
+=====  ============  =======  ======================================================
+
+The instruction register captures ``0001``, so the first four bits out of any
+instruction scan are 1, 0, 0, 0. IDCODE is selected after Test-Logic-Reset.
+
+=====  ====================  ==========================================================
+bits   field                 value
+=====  ====================  ==========================================================
+31:28  version               1
+27:12  part number           ``0x0A51``
+11:1   manufacturer ID       0, a placeholder to be replaced with the chip's at
+                             integration
+0      fixed                 1
+=====  ====================  ==========================================================
+
+Out of ``tdo``, bit 0 first, IDCODE reads ``1000 0000 0000 1000 1010 0101 0000 1000``.
+
+Access sequence
+~~~~~~~~~~~~~~~
+
+Before the TAP is used, the three resets are applied with all clocks running (see the
+specification, section Resets). ``rst_n`` is held low for at least 40 clk cycles and 8
+cfg_clk cycles, ``cfg_rst_n`` for 3 cfg_clk cycles, and ``trst_n`` for 50 ns with
+``tms`` at 1 while it rises. ``test_mode`` and ``scan_en`` stay at 0. The final-netlist
+bench asserts all three at time 0, releases each after its minimum length and starts on
+the TAP 4 clk cycles after the last release.
+
+The table gives every tck cycle of a run, as the benches apply it, from
+Test-Logic-Reset. ``tms`` and ``tdi`` are set after the falling edge and taken on the
+rising edge, and the last column is the ``tdo`` that this rising edge samples. An
+empty ``tdo`` is 0.
+
+==========  ===  ===  ========================================  ====================
+tck cycle   tms  tdi  state after the rising edge               tdo sampled
+==========  ===  ===  ========================================  ====================
+1           0    0    Run-Test/Idle
+2           1    0    Select-DR-Scan
+3           0    0    Capture-DR
+4           0    0    Shift-DR, IDCODE captured
+5 to 35     0    0    Shift-DR                                  IDCODE bits 0 to 30
+36          1    0    Exit1-DR                                  IDCODE bit 31
+37          1    0    Update-DR
+38          0    0    Run-Test/Idle
+39          1    0    Select-DR-Scan
+40          1    0    Select-IR-Scan
+41          0    0    Capture-IR
+42          0    0    Shift-IR, ``0001`` captured
+43          0    0    Shift-IR                                  1
+44          0    0    Shift-IR
+45          0    0    Shift-IR
+46          1    1    Exit1-IR
+47          1    0    Update-IR
+48          0    0    Run-Test/Idle, MBIST_CTRL selected
+49          1    0    Select-DR-Scan
+50          0    0    Capture-DR
+51          0    0    Shift-DR, run bit captured
+52          1    0    Exit1-DR                                  run bit
+53          1    0    Update-DR
+54          0    0    Run-Test/Idle, run bit 0
+55          1    0    Select-DR-Scan
+56          0    0    Capture-DR
+57          0    0    Shift-DR
+58          1    1    Exit1-DR                                  0
+59          1    0    Update-DR
+60          0    0    Run-Test/Idle, run bit 1, MBIST starts
+wait        0    0    Run-Test/Idle for at least 20,000 clk
+                      cycles (3,400 tck cycles)
+61          1    0    Select-DR-Scan
+62          1    0    Select-IR-Scan
+63          0    0    Capture-IR
+64          0    0    Shift-IR, ``0001`` captured
+65          0    1    Shift-IR                                  1
+66          0    0    Shift-IR
+67          0    0    Shift-IR
+68          1    1    Exit1-IR
+69          1    0    Update-IR
+70          0    0    Run-Test/Idle, MBIST_STATUS selected
+71          1    0    Select-DR-Scan
+72          0    0    Capture-DR
+73          0    0    Shift-DR, status captured
+74 to 86    0    0    Shift-DR                                  status bits 0 to 12
+87          1    0    Exit1-DR                                  status bit 13
+88          1    0    Update-DR
+89          0    0    Run-Test/Idle
+==========  ===  ===  ========================================  ====================
+
+Cycles 1 to 38 read IDCODE and can be left out. Cycles 49 to 54 write a 0 first, so
+that the run bit rises even when a 1 was left in it. The bench polls instead of
+waiting a fixed time, repeating cycles 71 to 89 until done reads 1. Each status read
+takes 19 tck cycles (950 ns, about 112 clk cycles).
+
+Status
+~~~~~~
+
+MBIST_STATUS leaves ``tdo`` bit 0 first.
+
+====  ======  ===========================
+bit   name    set when
+====  ======  ===========================
+0     done    every engine has finished
+1     pass    done, with no fail bit set
+2     fail    ``u_buf0``
+3     fail    ``u_buf1``
+4     fail    ``u_max0``
+5     fail    ``u_max1``
+6     fail    ``u_lane0/u_bank0``
+7     fail    ``u_lane0/u_bank1``
+8     fail    ``u_lane1/u_bank0``
+9     fail    ``u_lane1/u_bank1``
+10    fail    ``u_lane2/u_bank0``
+11    fail    ``u_lane2/u_bank1``
+12    fail    ``u_lane3/u_bank0``
+13    fail    ``u_lane3/u_bank1``
+====  ======  ===========================
+
+Until done is set, pass and the fail bits read 0, so a read during a run gives
+``0x0000``. The TAP copies pass and the fail bits on the same tck edge that shows
+done, and a status with done at 1 is therefore complete. The fail bit of ``u_max0``
+and of ``u_max1`` covers both ports of that macro.
+
+==============================================  ======  ======================
+result                                          status  ``tdo``, bit 0 first
+==============================================  ======  ======================
+before a run, during a run, after a core reset  0x0000  00000000000000
+all 12 macros pass                              0x0003  11000000000000
+``u_buf0`` fails                                0x0005  10100000000000
+``u_buf1`` fails                                0x0009  10010000000000
+``u_max0`` fails                                0x0011  10001000000000
+``u_max1`` fails                                0x0021  10000100000000
+``u_lane0/u_bank0`` fails                       0x0041  10000010000000
+``u_lane0/u_bank1`` fails                       0x0081  10000001000000
+``u_lane1/u_bank0`` fails                       0x0101  10000000100000
+``u_lane1/u_bank1`` fails                       0x0201  10000000010000
+``u_lane2/u_bank0`` fails                       0x0401  10000000001000
+``u_lane2/u_bank1`` fails                       0x0801  10000000000100
+``u_lane3/u_bank0`` fails                       0x1001  10000000000010
+``u_lane3/u_bank1`` fails                       0x2001  10000000000001
+==============================================  ======  ======================
+
+Each single-macro value is the one that the top bench read with a stuck bit in that
+macro. More than one failing macro sets more than one fail bit (``u_bank1`` of all
+four lanes gives ``0x2A81``).
+
+Run time
+~~~~~~~~
+
+We count the run from the RTL of the top's engine and the march.
+
+==========================================================================  ==========
+part                                                                        clk cycles
+==========================================================================  ==========
+run bit through the two-flop synchronizer and the edge detect               2
+hold, while the functional logic stops                                      4
+first march (both buffers, port A of both max tables, all lane banks)        5,125
+start of the second march                                                   1
+second march (port B of ``u_max0`` and ``u_max1``)                          5,125
+lanes' done collected and done set                                          2
+total                                                                       10,259
+==========================================================================  ==========
+
+A march is 2 cycles to raise ``BIST_EN``, 5,120 operations (10 x 512) and 3 cycles
+before done. The lanes start two cycles after the first march and finish long before
+the second. Done then needs three rising edges of tck to reach the status register.
+
+The benches measured 10,362 clk cycles from the Update-DR that sets the run bit to
+the Capture-DR of the first status read that showed done, on the RTL and on the final
+netlist alike. The difference from the count above is mostly the poll interval of
+112 clk cycles. A fixed wait of 20,000 clk cycles (170 us), the specification's limit,
+leaves ample margin.
+
+Rules
+~~~~~
+
+- The run starts on a rising run bit. Writing 1 again while the bit is 1 does
+  nothing. A new rise during a run restarts every engine.
+- Test-Logic-Reset, through ``trst_n`` or five tck cycles with ``tms`` at 1, clears the
+  run bit but does not stop a run.
+- ``rst_n`` stops the engines and clears the TAP's copies of the status. A run bit
+  that stayed at 1 through a core reset does not start a run, so the bit is written to
+  0 and then 1.
+- A run destroys the macros' contents and any interval in flight. ``smp_ready`` and
+  ``res_valid`` stay low until done, and ``STATUS.MBIST_RUN`` (register ``0x02``, bit
+  4) is set while the run is in progress.
+
+Simulations run
+---------------
+
+Shift
+~~~~~
+
+``make final-shift`` runs the flow's ``lane-shift`` and ``top-shift`` targets on the
+final layouts. They write netlists from the final layout databases and simulate them
+with the kit's cell models, in four-state logic and without timing. The SRAMs are
+replaced with stubs whose read data is 0. The top bench holds the pins as listed under
+Shift (``bus_in`` and the other inputs at 0, ``cfg_clk`` and ``tck`` at 0) and runs clk
+at 40 ns. The lane bench does the same on the lane's own pins.
+
+Each bench reads the chain lengths from the chain file. For the longest length plus 64
+cycles it puts a random bit on every ``scan_in`` before the rising edge and reads every
+``scan_out`` 1 ns after the falling edge. A chain passes when each bit comes out,
+exactly as many cycles later as the chain has flops, with no bit wrong or unknown. The
+bits before the first full load are not compared. The last run gave these results.
+
+=====  ======  ===================================================  ====================
+level  cycles  bits compared per chain                               result
+=====  ======  ===================================================  ====================
+top    730     65 (chain 1) to 88 (chain 2)                          20 passed, 0 failed
+lane   590     65 or 66                                              5 passed, 0 failed
+=====  ======  ===================================================  ====================
+
+The final-netlist benches also hold two shift workloads, one per level, for the
+IR-drop check in shift. They shift random data for 1,800 clocks at 40 ns and compare
+nothing.
+
+Reset and MBIST on the final netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make final-sims`` runs two benches on the final netlists of both levels that the
+sign-off runs wrote, with the kit's cell models and the bench models of the SRAMs, in
+four-state logic from an unknown start and without timing. The SRAM models report any
+access in the cycle before or after a change of ``BIST_EN``. clk runs at 8.5 ns,
+cfg_clk at 40 ns and tck at 50 ns, with ``test_mode`` and ``scan_en`` at 0.
+
+``final-mbist-sim`` applies the resets at their minimum lengths, then the sequence in
+the table above with polling. It checks that IDCODE reads ``0x10A51001``, that the
+final status is ``0x0003``, that the run took at most 20,000 clk cycles and at least
+10,240 (two marches of 5,120 operations), that ``tdo`` is 0 outside the shift states,
+and that ``tdo`` changes only on falling edges of tck. ``final-reset-sim`` holds all
+three resets low for about 400 ns from an unknown start, releases them and checks 16
+control outputs of the top and the lanes, ``tdo`` among them, at every falling clk edge
+from two cycles into the reset until 400 cycles after its release. ``make
+final-sim-bad-inputs`` runs both benches on netlists with one pin tied off, where they
+must fail. Its last logs are older than the r09 layout, and show ``cfg_ack`` unknown in
+the reset bench and an unknown status in the MBIST bench.
+
+=====================  ==============================================================
+run                    last result
+=====================  ==============================================================
+``final-mbist-sim``    IDCODE 0x10a51001, status 0x0003 (done 1, pass 1, fail bits
+                       000000000000) after 10362 core cycles, PASS
+``final-reset-sim``    447 samples of 16 control outputs, 0 unknown, PASS
+=====================  ==============================================================
+
+RTL bench
+~~~~~~~~~
+
+The top bench drives the TAP with the same driver as the final-netlist bench. Its
+``tap`` test reads IDCODE after reset and
+through Pause-DR, and scans every unlisted code as BYPASS. Its ``mbist`` test runs the
+BIST from idle and again during a result stream, and expects ``0x0003`` both times.
+Its ``mbist_fault`` test starts a run, restarts it 3,000 cycles later, and expects
+done and the fail bit of the macro named by ``+fault`` (a stuck bit at address
+``0x0a5``, bit 5, in the bench's SRAM model). The sign-off command runs these tests
+(``make function-ascella_rmi``, part of ``make ci``), ``mbist_fault`` once for each of
+the 12 macro positions. In the r09 sign-off run every position gave the value in the
+status table after 10,362 cycles. The same run simulated the top bench on the final
+netlist too, where ``mbist`` read ``0x0003`` and ``mbist_fault`` with a fault in
+``u_bank1`` of every lane read ``0x2A81``, both after 10,362 cycles.
+
+Not run
+~~~~~~~
+
+- No ATPG patterns exist, so no capture cycle has been simulated and there is no
+  fault coverage figure.
+- None of these simulations used timing. Shift at 40 ns, capture at 8.5 ns and the TAP
+  at 50 ns are covered only by the timing of each mode in sign-off.
+- MBIST has run only against the bench models of the SRAMs, not the kit's own models
+  of the macros.
