@@ -46,7 +46,7 @@ def utilization(path, masters, sites):
     core = (x1 - x0) * (y1 - y0)
 
     cells = macros = 0.0
-    counted = 0
+    counted = diodes = 0
     blocks = []
     components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
     for name, master in re.findall(r"^\s*- (\S+) (\S+)", components.group(1), re.M):
@@ -59,7 +59,9 @@ def utilization(path, masters, sites):
         elif "SPACER" not in kind:
             cells += area
             counted += 1
-    return {"core": core, "cells": cells, "macros": macros, "count": counted, "blocks": blocks,
+            if "ANTENNACELL" in kind:
+                diodes += 1
+    return {"core": core, "cells": cells, "macros": macros, "count": counted, "diodes": diodes, "blocks": blocks,
             "percent": 100.0 * (cells + macros) / core}
 
 
@@ -77,13 +79,26 @@ def main():
 
     print(f"\n{'level':12s} {'core um2':>12s} {'cells':>7s} {'cell um2':>11s} {'macro um2':>11s} {'utilization':>11s} "
           f"{'cells in free core':>18s}")
+    levels = {}
     for label, path in (("rmi_lane", args.lane_def), ("ascella_rmi", args.top_def)):
         figures = utilization(path, masters, sites)
+        levels[label] = figures
         print(f"{label:12s} {figures['core']:12,.0f} {figures['count']:7,d} {figures['cells']:11,.0f} "
               f"{figures['macros']:11,.0f} {figures['percent']:10.1f}% "
               f"{100 * figures['cells'] / (figures['core'] - figures['macros']):17.1f}%   ({path})")
     print("Utilization counts cells and macros over the core, the lanes among the top's macros. Each of the four\n"
           "lanes is a copy of the one lane layout, so they share its figures.")
+
+    # Size as placed
+    # Standard cells without fill and decap, antenna diodes among them; each lane copy counts whole
+    lane, top = levels["rmi_lane"], levels["ascella_rmi"]
+    copies = sum(1 for block in top["blocks"] if block == "rmi_lane")
+    srams = copies * sum(1 for block in lane["blocks"] if block.startswith("RM_IHPSG13")) + \
+        sum(1 for block in top["blocks"] if block.startswith("RM_IHPSG13"))
+    whole = copies * lane["count"] + top["count"]
+    print(f"\nsize as placed: rmi_lane {lane['count']:,d} cells ({lane['diodes']:,d} antenna diodes), "
+          f"ascella_rmi {top['count']:,d} ({top['diodes']:,d}), whole design {copies} x {lane['count']:,d} + "
+          f"{top['count']:,d} = {whole:,d} standard cells and {srams} SRAMs")
 
     failed = False
     rows = []

@@ -24,7 +24,15 @@ PORT = "port"
 # Macros and lanes, as boxes that a new lockup latch must keep this far out of
 BLOCKAGES = []
 BLOCKAGE_MARGIN = 5.0
-PIECE_SHARE = 0.6
+# Settings that differ between levels. The top's macro rows and pockets of flops need bridged
+# orders for outlying pieces, moves of whole runs along the ribbon's master path, and pieces
+# kept whole up to 90% of a chain. On the lane these made the longest planned link 184.7 um
+# against 156.4, so the lane keeps its signed-off order.
+LEVELS = {
+    "lane": {"piece_share": 0.6, "bridged": False, "runs_moved": False},
+    "top": {"piece_share": 0.9, "bridged": True, "runs_moved": True},
+}
+SETTINGS = dict(LEVELS["lane"])
 # Chains may differ from their share's mean by this many flops after tails are exchanged,
 # well inside the 5% length margin
 EXCHANGE_DRIFT = 8
@@ -256,6 +264,64 @@ def relocate(chains, source, target, slack, passes=4):
     return members
 
 
+def or_opt(units, source, target, longest=48, passes=3):
+    """Move runs of up to longest units, either way round, to a nearby link of the same path.
+
+    Two-opt alone leaves a dead-end pocket of flops at a path's end, with one long step out of
+    it, when the way round lies elsewhere in the path. Moving the pocket's run to a link that
+    passes its mouth closes that step. Both ends of the path stay in place.
+    """
+    cell = 40.0
+    members = list(units)
+    for _ in range(passes):
+        improved = False
+        for length in range(1, min(longest, len(members) - 1) + 1):
+            i = 0
+            while i + length <= len(members):
+                path = [source] + [place_of(u) for u in members] + [target]
+                prev, first = path[i], path[i + 1]
+                last, after = path[i + length], path[i + length + 1]
+                saving = cost(prev, first) + cost(last, after) - cost(prev, after)
+                if saving <= 1e-6:
+                    i += 1
+                    continue
+                grid = {}
+                for index, place in enumerate(path):
+                    grid.setdefault((int(place[0] // cell), int(place[1] // cell)), []).append(index)
+                gaps = set()
+                for end in (first, last):
+                    gx, gy = int(end[0] // cell), int(end[1] // cell)
+                    for dx in (-1, 0, 1):
+                        for dy in (-1, 0, 1):
+                            for index in grid.get((gx + dx, gy + dy), []):
+                                gaps.update((index - 1, index))
+                best = None
+                for gap in gaps:
+                    if gap < 0 or gap >= len(path) - 1 or i <= gap <= i + length:
+                        continue
+                    left, right = path[gap], path[gap + 1]
+                    base = cost(left, right)
+                    for flip in (False, True):
+                        a, b = (last, first) if flip else (first, last)
+                        added = cost(left, a) + cost(b, right) - base
+                        if added < saving - 1e-6 and (best is None or added < best[0]):
+                            best = (added, gap, flip)
+                if best is None:
+                    i += 1
+                    continue
+                _, gap, flip = best
+                run = members[i:i + length]
+                if flip:
+                    run.reverse()
+                rest = members[:i] + members[i + length:]
+                where = gap if gap < i else gap - length
+                members = rest[:where] + run + rest[where:]
+                improved = True
+        if not improved:
+            break
+    return members
+
+
 def improve(units, source, target, passes):
     points = [source] + [(u.x, u.y, u) for u in units] + [target]
     return [point[2] for point in two_opt(points, passes)[1:-1]]
@@ -270,6 +336,8 @@ def ribbon(units, quotas, source, target):
     """
     count = len(quotas)
     master = improve(curve_order(units, source, target), source, target, passes=3)
+    if SETTINGS["runs_moved"]:
+        master = improve(or_opt(master, source, target), source, target, passes=3)
     chains = [[] for _ in range(count)]
     filled = [0] * count
     ends = [source] * count
@@ -343,7 +411,7 @@ def folded(piece, anchor):
     return left[0::2] + left[1::2][::-1] + right[0::2] + right[1::2][::-1]
 
 
-def best_splice(chain, piece, source, target):
+def best_splice(chain, piece, source, target, bridges=()):
     """Where a piece goes into a chain at the least added cost, as (added, gap, ordered piece).
 
     The piece may run straight through in either direction, or out and back from a point near
@@ -356,14 +424,42 @@ def best_splice(chain, piece, source, target):
     for anchor in (nearest, place_of(straight[0]), place_of(straight[-1])):
         fold = folded(piece, anchor)
         candidates.extend([fold, fold[::-1]])
+    candidates.extend(bridges)
     best = None
     for members in candidates:
         first, last = place_of(members[0]), place_of(members[-1])
+        inside = sum(cost(place_of(a), place_of(b)) for a, b in zip(members, members[1:]))
         for gap in range(len(path) - 1):
-            added = cost(path[gap], first) + cost(last, path[gap + 1]) - cost(path[gap], path[gap + 1])
+            added = cost(path[gap], first) + cost(last, path[gap + 1]) - cost(path[gap], path[gap + 1]) + inside
             if best is None or added < best[0]:
                 best = (added, gap, members)
     return best
+
+
+def bridged(piece, path, count=6):
+    """Orders of a piece that enter and leave it through the units nearest the chain.
+
+    A row of flops beside a macro can lie farther from the chain than a few of its own members
+    that stand between (a bridge), and can have a gap along it. Runs between each pair of the
+    units nearest the chain, shortened with both ends held, reach it through those members.
+    """
+    if len(piece) < 3:
+        return []
+    points = [p for p in path if not is_port(p)] or path
+    reach = sorted(piece, key=lambda u: min(distance(place_of(u), p) for p in points))[:count]
+    pairs = list(itertools.permutations(reach, 2))
+    # A chain that starts at a port reaches the piece at no cost, from its far end
+    if is_port(path[0]) or is_port(path[-1]):
+        for near_unit in reach:
+            far = max(piece, key=lambda u: distance(place_of(u), place_of(near_unit)))
+            pairs.extend([(far, near_unit), (near_unit, far)])
+    orders = []
+    for entry, leave in pairs:
+        rest = [u for u in piece if u is not entry and u is not leave]
+        middle = curve_order(rest, place_of(entry), place_of(leave))
+        middle = improve(middle, place_of(entry), place_of(leave), passes=3)
+        orders.append([entry] + or_opt(middle, place_of(entry), place_of(leave), longest=24, passes=2) + [leave])
+    return orders
 
 
 def rebalance(chains, source, target, extra):
@@ -438,6 +534,29 @@ def nearest(units, place, count):
     return sorted(units, key=lambda u: distance(place_of(u), place))[:count]
 
 
+def bridging(units, place, count):
+    """The units that best join a share to a lane crossing at place, one for each chain.
+
+    Each chain steps from its anchor to a lockup latch and on into the lane, half the way each,
+    and reaches the anchor from the share's main cluster. The anchors are the units for which
+    the longer of those two steps is shortest, so that a few flops cut off from the cluster by a
+    gap are used only where the gap is narrower than the way round it.
+    """
+    core = clusters(units, CLUSTER_REACH)[0]
+    grid = {}
+    for unit in core:
+        grid.setdefault((int(unit.x // CLUSTER_REACH), int(unit.y // CLUSTER_REACH)), []).append(unit)
+    core_ids = {id(u) for u in core}
+
+    def reach(unit):
+        if id(unit) in core_ids:
+            return 0.0
+        return min(distance(place_of(unit), place_of(other)) for other in core)
+
+    return sorted(units, key=lambda u: (max(reach(u), distance(place_of(u), place) / 2.0),
+                                        distance(place_of(u), place)))[:count]
+
+
 def matched(chains, ends, place, at_start):
     """Chains with one of the given units added at the start or at the end of each, paired so
     that the steps between them cost least."""
@@ -474,9 +593,9 @@ def share(units, count, source, target, main_domain, anchored=False):
     starts, ends = [], []
     if anchored and len(main) >= 4 * count:
         if not is_port(source):
-            starts = nearest(main, source, count)
+            starts = bridging(main, source, count)
         if not is_port(target):
-            ends = nearest([u for u in main if u not in starts], target, count)
+            ends = bridging([u for u in main if u not in starts], target, count)
     rest = [u for u in units if u not in starts and u not in ends]
     chains = spread(rest, count, centre_of([place_of(u) for u in starts]) if starts else source,
                     centre_of([place_of(u) for u in ends]) if ends else target, main_domain, exchange=anchored)
@@ -504,13 +623,13 @@ def spread(units, count, source, target, main_domain, exchange=False):
     for domain in sorted({u.domain for u in units} - {main_domain}):
         pieces.append([u for u in units if u.domain == domain])
 
-    # A piece is cut until it fills at most PIECE_SHARE of a chain, so that each chain keeps
+    # A piece is cut until it fills at most the level's piece share of a chain, so that each chain keeps
     # flops of the main cluster to end on
     goal = flop_count(units) / float(count)
     whole = []
     while pieces:
         piece = pieces.pop()
-        if flop_count(piece) > PIECE_SHARE * goal and len(piece) > 1:
+        if flop_count(piece) > SETTINGS["piece_share"] * goal and len(piece) > 1:
             pieces.extend(halves(piece))
         else:
             whole.append(piece)
@@ -519,7 +638,7 @@ def spread(units, count, source, target, main_domain, exchange=False):
     load = [0] * count
     for piece in sorted(whole, key=flop_count, reverse=True):
         middle = centre_of([place_of(u) for u in piece])
-        roomy = [c for c in range(count) if assigned[c] and load[c] + flop_count(piece) <= PIECE_SHARE * goal]
+        roomy = [c for c in range(count) if assigned[c] and load[c] + flop_count(piece) <= SETTINGS["piece_share"] * goal]
         near = [c for c in roomy if min(distance(middle, centre_of([place_of(u) for u in p]))
                                         for p in assigned[c]) <= 2 * CLUSTER_REACH]
         chain = near[0] if near else min(range(count), key=lambda c: load[c])
@@ -532,7 +651,9 @@ def spread(units, count, source, target, main_domain, exchange=False):
     chains = ribbon(cloud, quotas, source, target) if cloud else [[] for _ in range(count)]
     for piece in sorted((p for group in assigned for p in group if p[0].domain == main_domain),
                         key=flop_count, reverse=True):
-        options = [(best_splice(chains[c], piece, source, target), c) for c in range(count)]
+        everywhere = [source] + [place_of(u) for chain in chains for u in chain] + [target]
+        bridges = bridged(piece, everywhere) if SETTINGS["bridged"] else []
+        options = [(best_splice(chains[c], piece, source, target, bridges), c) for c in range(count)]
         (_, gap, members), chain = min(options, key=lambda option: option[0][0])
         chains[chain][gap:gap] = members
     fronts = [sum(flop_count(p) for p in assigned[c] if p[0].domain != main_domain) for c in range(count)]
@@ -792,6 +913,7 @@ def main():
     parser.add_argument("plan")
     args = parser.parse_args()
     request = read_request(args.request)
+    SETTINGS.update(LEVELS[request["level"]])
     if request["level"] == "lane":
         plans = plan_lane(request)
     else:
