@@ -21,9 +21,10 @@ FINAL_LANE_LEFS = --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 FINAL_TOP_LEFS = $(FINAL_LANE_LEFS) --lef $(FINAL_SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   --lef $(FINAL_LANE_LEF)
 
-.PHONY: final-checks final-flat-timing final-ir final-current-density final-tm2 final-figures final-bad-inputs
+.PHONY: final-checks final-flat-timing final-margins final-ir final-ir-budget final-current-density final-tm2 final-figures final-bad-inputs \
+  final-ir-budget-bad
 
-final-checks: final-flat-timing final-ir final-current-density final-tm2 final-figures
+final-checks: final-flat-timing final-margins final-ir final-ir-budget final-current-density final-tm2 final-figures
 
 # Flat timing
 # Each level's netlist and parasitics are sign-off's own (layout/final.v and parasitics/CORNER.spef),
@@ -48,6 +49,11 @@ final-flat-timing: $(FINAL_LANE_SIGNOFF)/layout/final.v $(FINAL_TOP_SIGNOFF)/lay
 	done; \
 	exit $$status
 
+# Worst setup and hold paths of each level's sign-off run and of the flat timing
+final-margins: final-flat-timing
+	python3 scripts/worst_paths.py --report rmi_lane=$(FINAL_LANE_SIGNOFF)/report.json \
+	  --report ascella_rmi=$(FINAL_TOP_SIGNOFF)/report.json --flat $(FINAL_DIR)/flat
+
 # Static IR drop in scan shift, and at the workload's power with the chip's five taps per rail
 # The top counts each lane at the power of the lane's own run in the same mode.
 FINAL_VARIANTS = $(FINAL_DIR)/variants
@@ -65,18 +71,35 @@ final-ir: $(FINAL_LANE_SIGNOFF)/report.json $(FINAL_TOP_DEF)
 	  --macro-report rmi_lane=$(FINAL_DIR)/rmi_lane_shift/report.json --out $(FINAL_VARIANTS)/ascella_rmi_shift.toml
 	$(FINAL_SIGNOFF_RUN) $(FINAL_VARIANTS)/ascella_rmi_shift.toml --out $(FINAL_DIR)/ascella_rmi_shift
 
+# The levels' drops add, at 1.25 times the workload's power and in shift
+FINAL_IR_BUDGET = python3 scripts/check_ir_budget.py
+
+final-ir-budget:
+	$(FINAL_IR_BUDGET) --workload $(FINAL_DIR)/ascella_rmi_taps $(FINAL_LANE_SIGNOFF) \
+	  --shift $(FINAL_DIR)/ascella_rmi_shift $(FINAL_DIR)/rmi_lane_shift
+
+final-ir-budget-bad:
+	python3 tests/cases/final_ir_bad.py $(FINAL_DIR)/bad/ir
+	! $(FINAL_IR_BUDGET) --workload $(FINAL_DIR)/bad/ir/top $(FINAL_DIR)/bad/ir/lane \
+	  --shift $(FINAL_DIR)/bad/ir/top_shift $(FINAL_DIR)/bad/ir/lane_shift > $(FINAL_DIR)/bad/ir_budget.log
+	grep "^ir budget: workload VDD: .* OVER$$" $(FINAL_DIR)/bad/ir_budget.log
+	! $(FINAL_IR_BUDGET) --workload $(FINAL_DIR)/bad/ir/top $(FINAL_DIR)/bad/ir/missing \
+	  --shift $(FINAL_DIR)/bad/ir/top_shift $(FINAL_DIR)/bad/ir/lane_shift > $(FINAL_DIR)/bad/ir_budget_missing.log
+	grep "^ir budget: no report in " $(FINAL_DIR)/bad/ir_budget_missing.log
+
 # Supply current density, wherever a drop analysis ran
-# The requirements state the limits at 1.25 times the workload's power, and at the power of shift.
+# The requirements state the limits at 1.25 times the workload's power, and in shift, which gets
+# the same margin.
 FINAL_DENSITY = python3 scripts/check_current_density.py --tech-lef $(FINAL_TECH_LEF)
 
 final-current-density:
 	$(FINAL_DENSITY) --scale 1.25 --def $(FINAL_LANE_SIGNOFF)/layout/final.def $(FINAL_LANE_LEFS) \
 	  --current $(FINAL_LANE_SIGNOFF)/ir/VDD.current.csv --current $(FINAL_LANE_SIGNOFF)/ir/VSS.current.csv
-	$(FINAL_DENSITY) --def $(FINAL_DIR)/rmi_lane_shift/layout/final.def $(FINAL_LANE_LEFS) \
+	$(FINAL_DENSITY) --scale 1.25 --def $(FINAL_DIR)/rmi_lane_shift/layout/final.def $(FINAL_LANE_LEFS) \
 	  --current $(FINAL_DIR)/rmi_lane_shift/ir/VDD.current.csv --current $(FINAL_DIR)/rmi_lane_shift/ir/VSS.current.csv
 	$(FINAL_DENSITY) --scale 1.25 --def $(FINAL_DIR)/ascella_rmi_taps/layout/final.def $(FINAL_TOP_LEFS) \
 	  --current $(FINAL_DIR)/ascella_rmi_taps/ir/VDD.current.csv --current $(FINAL_DIR)/ascella_rmi_taps/ir/VSS.current.csv
-	$(FINAL_DENSITY) --def $(FINAL_DIR)/ascella_rmi_shift/layout/final.def $(FINAL_TOP_LEFS) \
+	$(FINAL_DENSITY) --scale 1.25 --def $(FINAL_DIR)/ascella_rmi_shift/layout/final.def $(FINAL_TOP_LEFS) \
 	  --current $(FINAL_DIR)/ascella_rmi_shift/ir/VDD.current.csv --current $(FINAL_DIR)/ascella_rmi_shift/ir/VSS.current.csv
 
 final-tm2: $(FINAL_TOP_DEF)
@@ -88,7 +111,7 @@ final-figures: $(FINAL_LANE_DEF) $(FINAL_TOP_DEF)
 	  --flat-log $(FINAL_DIR)/flat/func_fast.log
 
 # Each check against its bad input in tests/cases, where it must fail
-final-bad-inputs: $(FINAL_LANE_SIGNOFF)/layout/final.v $(FINAL_TOP_SIGNOFF)/layout/final.v
+final-bad-inputs: final-ir-budget-bad $(FINAL_LANE_SIGNOFF)/layout/final.v $(FINAL_TOP_SIGNOFF)/layout/final.v
 	mkdir -p $(FINAL_DIR)/bad
 	! SIGNOFF_MODE=func CORNER=slow SDC_FILE=tests/cases/final_timing_bad.sdc REPORT_DIR=$(FINAL_DIR)/bad \
 	  TOP_NETLIST=$(FINAL_TOP_SIGNOFF)/layout/final.v LANE_NETLIST=$(FINAL_LANE_SIGNOFF)/layout/final.v \
@@ -99,5 +122,6 @@ final-bad-inputs: $(FINAL_LANE_SIGNOFF)/layout/final.v $(FINAL_TOP_SIGNOFF)/layo
 	python3 tests/cases/final_current_bad.py $(FINAL_DIR)/bad/current
 	! $(FINAL_DENSITY) --def $(FINAL_DIR)/bad/current/bad.def --current $(FINAL_DIR)/bad/current/VDD.current.csv
 	! python3 scripts/check_tm2_spacing.py --def tests/cases/final_tm2_bad.def
+	! python3 scripts/worst_paths.py --report bad=tests/cases/final_paths_bad.json
 	! python3 scripts/check_layout_figures.py --lane-def $(FINAL_LANE_DEF) --top-def $(FINAL_TOP_DEF) \
 	  --lef $(FINAL_TECH_LEF) $(FINAL_TOP_LEFS) --flat-log tests/cases/final_figures_bad.log

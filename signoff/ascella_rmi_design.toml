@@ -6,6 +6,12 @@ synth = "build/ascella_rmi/synth.v"
 def = "build/ascella_rmi/final.def"
 gds = "build/ascella_rmi/final.gds"
 
+# Power and IR drop while the lanes run butterflies and the next interval fills its buffer
+[power]
+workload = "test=workload"
+from_ns = "heavy_from_ns"
+to_ns = "heavy_to_ns"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/models/sram_1p_model.v"]

@@ -6,6 +6,12 @@ synth = "build/rmi_lane/synth.v"
 def = "build/rmi_lane/final.def"
 gds = "build/rmi_lane/final.gds"
 
+# Power and IR drop over the butterfly stages of the first pass
+[power]
+workload = "test=passes"
+from_ns = "heavy_from_ns"
+to_ns = "heavy_to_ns"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/models/sram_1p_model.v"]
