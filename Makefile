@@ -26,8 +26,8 @@ include tools/flow.mk
 include tools/final_sim.mk
 include scripts/final_checks.mk
 
-.PHONY: all ci lane-scan-check final-scan final-scan-check final-shift picture handoff layouts signoff-rmi_lane signoff-ascella_rmi lane-ci-checks model-check cases-check function-rmi_lane function-ascella_rmi \
-  lane-place top-place floorplan-check early-rmi_lane early-ascella_rmi signoff
+.PHONY: all ci lane-scan-check top-scan-check final-scan final-scan-check final-shift picture handoff layouts signoff-rmi_lane signoff-ascella_rmi lane-ci-checks model-check cases-check function-rmi_lane function-ascella_rmi \
+  lane-place top-place floorplan-check early-rmi_lane early-ascella_rmi signoff handoff-bad-inputs
 
 all: ci
 
@@ -49,7 +49,7 @@ model-check:
 cases-check:
 	rm -rf $(BUILD)/cases
 	python3 model/gen_cases.py --out $(BUILD)/cases
-	diff -r -q -x 'floorplan_*' -x 'integration_*' -x 'ci_*' -x 'chains_*' -x 'scan_*' -x 'final_*' tests/cases $(BUILD)/cases
+	diff -r -q -x 'floorplan_*' -x 'integration_*' -x 'ci_*' -x 'chains_*' -x 'scan_*' -x 'final_*' -x 'views_*' tests/cases $(BUILD)/cases
 
 # Sign-off's function checks on the sources
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -73,6 +73,9 @@ floorplan-check:
 lane-scan-check: lane-place
 	$(FLOW) lane-scan-check SCAN_STAGE=3_place
 
+top-scan-check: top-place
+	$(FLOW) top-scan-check SCAN_STAGE=3_place $(TOP_PLACE_VIEWS)
+
 # Constraints matched and complete, macros legal, supplies connected, on the placed lane
 lane-ci-checks: lane-place
 	$(FLOW) lane-run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks
@@ -87,7 +90,7 @@ early-ascella_rmi: build/ascella_rmi/synth.v
 	signoff run signoff/ascella_rmi.toml --early build/ascella_rmi/synth.v --out $(CI_OUT)/ascella_rmi-early
 
 ci: model-check cases-check function-rmi_lane function-ascella_rmi lane-place lane-ci-checks \
-  equiv-lane-place top-place floorplan-check lane-scan-check early-rmi_lane early-ascella_rmi
+  equiv-lane-place top-place floorplan-check lane-scan-check top-scan-check early-rmi_lane early-ascella_rmi
 
 # Every level from its netlist to GDS and views, then the sign-off command at each level,
 # the lane first, since the top's levels check reads the lane's report
@@ -114,22 +117,37 @@ signoff: layouts
 	$(MAKE) --no-print-directory -k final-scan final-checks final-sims
 
 # Hand-off views of both levels, from the layouts
-HANDOFF := $(BUILD)/handoff
-handoff:
-	mkdir -p $(HANDOFF)
-	$(FLOW) lane-chains top-chains SCAN_STAGE=6_final
-	cp build/ascella_rmi/final.gds $(HANDOFF)/ascella_rmi.gds
-	cp build/rmi_lane/final.gds $(HANDOFF)/rmi_lane.gds
-	cp build/rmi_lane/rmi_lane.lef build/rmi_lane/rmi_lane_slow.lib build/rmi_lane/rmi_lane_typ.lib \
-	  build/rmi_lane/rmi_lane_fast.lib $(HANDOFF)/
+# HANDOFF_SOURCE is the flow folder whose routed layouts are handed off. HANDOFF_WORK keeps the
+# reports and typical parasitics that stay out of the hand-off. Every run starts afresh.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_SOURCE ?= $(FLOW_WORK)
+HANDOFF_WORK ?= $(BUILD)/handoff_work
+HANDOFF_JOBS ?= 2
+HANDOFF_RESULTS = $(abspath $(HANDOFF_SOURCE))/results/ihp-sg13g2
+HANDOFF_CHAINS = ODB_FILE=$(HANDOFF_RESULTS)/$$level/base/6_final.odb CHAIN_FILE=$(HANDOFF)/$$level.chains \
+  $(OPENROAD_EXE) -exit -no_init -threads 4 flow/scan/write_chains.tcl > $(HANDOFF_WORK)/$$level.chains.log 2>&1
+
+handoff: layouts handoff-bad-inputs
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	for level in rmi_lane ascella_rmi; do \
-	  results=$(FLOW_WORK)/results/ihp-sg13g2/$$level/base; \
-	  cp $$results/6_final.v $(HANDOFF)/$$level.v; \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level.spef; \
-	  cp $$results/6_final.chains $(HANDOFF)/$$level.chains; \
-	  cp constraints/$$level.sdc $(HANDOFF)/$$level.sdc; \
-	  python3 scripts/pin_order.py $$results/6_final.def > $(HANDOFF)/$$level.pins; \
+	  for kind in odb def gds; do cp $(HANDOFF_RESULTS)/$$level/base/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; done; \
 	done
+	python3 scripts/pin_order.py $(HANDOFF)/rmi_lane.def > $(HANDOFF)/rmi_lane.pins
+	python3 scripts/pin_order.py --taps $(HANDOFF)/ascella_rmi.def > $(HANDOFF)/ascella_rmi.pins
+	level=rmi_lane; $(HANDOFF_CHAINS)
+	level=ascella_rmi; LANE_CHAIN_FILE=$(HANDOFF)/rmi_lane.chains $(HANDOFF_CHAINS)
+	$(MAKE) --no-print-directory -C flow -j $(HANDOFF_JOBS) WORK=$(abspath $(HANDOFF_SOURCE)) \
+	  HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) handoff-views handoff-check
+	test $$(grep -c '^ *rmi_lane ' $(HANDOFF)/ascella_rmi.v) -eq 4
+
+# The view check must fail on its bad input, a fast view that carries the slow clock-to-output
+handoff-bad-inputs:
+	mkdir -p $(BUILD)
+	! python3 scripts/check_views.py --view tests/cases/views_bad_fast.lib --report tests/cases/views_bad_fast.ports \
+	  > $(BUILD)/handoff_bad.log
+	cat $(BUILD)/handoff_bad.log
+	grep -q "FAIL mag_valid: late from clk rise" $(BUILD)/handoff_bad.log
 
 # The README's picture of the routed top
 picture:

@@ -311,3 +311,61 @@ The test is started and read through the TAP:
 
 A run destroys the macros' contents and any interval in flight. The block starts
 again with empty buffers once done is set.
+
+Hand-off files
+--------------
+
+``make handoff`` builds the hand-off in ``build/handoff/`` from the routed layouts
+that ``make layouts`` leaves, and starts afresh on every run. ``LEVEL`` stands for
+``rmi_lane`` or ``ascella_rmi``, and ``CORNER`` for ``slow``, ``typ`` or ``fast``.
+
+=======================  ====================================================================
+file                     contents
+=======================  ====================================================================
+``LEVEL.odb``            the routed database, which only the layout tool reads (see Tools)
+``LEVEL.def``            the routed layout as DEF
+``LEVEL.v``              the final netlist without fill cells, in which the top holds the
+                         four ``rmi_lane`` instances
+``LEVEL.gds``            the layout, with the four lanes merged into the top
+``LEVEL.lef``            the abstract, with signal pins on their edges and layers,
+                         obstructions over every layer in use and the supply pins
+                         (TopMetal1 straps on the lane, TopMetal2 straps on the top). The
+                         lane's is the one that the top was laid out with.
+``LEVEL_CORNER.lib``     the timing view at each of the three corners
+``LEVEL_CORNER.spef``    the parasitics at the slow and fast corners, which sign-off times
+``LEVEL_MODE.sdc``       the constraints of one mode, which is ``func``, ``shift``,
+                         ``capture`` or ``mbist``, or ``tap`` on the top
+``LEVEL.pins``           the pin order that the flow wrote (edge, position along it in um,
+                         layer, pin), then the supply pin shapes, and on the top the five
+                         taps of each rail
+``LEVEL.chains``         the scan chains, every cell in shift order
+=======================  ====================================================================
+
+Each timing view is written in a session with its corner alone, in the flow's mode
+(``test_mode`` and ``scan_en`` free), from constraints without the input driver.
+Clock-to-output arcs carry no derate, and setup and hold arcs carry the block's own
+5% derates but no clock uncertainty, so the top applies its own derates and
+uncertainty to them. The top's views are written against the lane's views in the
+same hand-off.
+
+The parasitics come from the kit's extraction rules, with the kit's high-end via
+resistances. Capacitance is 1.12 times nominal at the slow corner and 0.88 times at
+the fast corner, which each file states in its ``*C_UNIT`` line.
+
+The constraint files source nothing and need no mode variable. Port budgets keep the
+numbers of the project's constraints and count from the clock at one register, named
+by ``-reference_pin``, whose arrival is nearest the mean arrival of that clock. The
+header gives that mean for each clock at the slow and fast corners. Every file is
+read back on its layout and must give the same worst setup and hold slack at both
+corners as the project's constraints.
+
+``make handoff`` then checks every view against the timing of its own layout at the
+same corner, with the same constraints and parasitics. Each clock-to-output delay
+and each setup and hold requirement at a port must agree within 10 ps. An arc is
+compared in the flow's mode where that mode times it, else in ``func`` (the register
+port against ``cfg_clk``) or in ``shift`` (``scan_out`` of the lane). The resets and
+the crossings that the constraints bound by a maximum delay have no clock check and
+are listed as not compared. The top's abstract is checked against its DEF, pin by
+pin, and each of the ten taps must lie on a supply pin of its rail. The check must
+fail on ``tests/cases/views_bad_fast.lib``, a fast view that carries the slow
+clock-to-output (``make handoff-bad-inputs``).

@@ -91,10 +91,16 @@ $(TOP_FINAL)/final.gds: $(TOP_RESULTS)/6_final.gds
 LANE_VIEW_SOURCE ?= 6_final
 LANE_VIEW_CORNERS = slow typ fast
 lane-abstract: $(LANE_VIEWS)/rmi_lane.lef
-$(LANE_VIEWS)/rmi_lane.lef: $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).odb
+# A routed lane is extracted once for each corner first, as in its hand-off, so that the top
+# is laid out and signed off against the views that it hands off.
+LANE_VIEW_PARASITICS = $(if $(filter 6_final,$(LANE_VIEW_SOURCE)),VIEW_PARASITICS=$(LANE_VIEWS)/rmi_lane)
+$(LANE_VIEWS)/rmi_lane.lef: $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).odb $(FLOW_DIR)/lane_views.tcl $(FLOW_DIR)/handoff_layout.tcl
 	mkdir -p $(LANE_VIEWS)
+	$(if $(LANE_VIEW_PARASITICS),ODB_FILE=$< VERILOG_FILE=$(LANE_VIEWS)/rmi_lane.v SPEF_STEM=$(LANE_VIEWS)/rmi_lane \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/handoff_layout.tcl \
+	  > $(LANE_VIEWS)/rmi_lane_layout.log 2>&1 || { tail -5 $(LANE_VIEWS)/rmi_lane_layout.log; exit 1; })
 	$(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/lane_views.tcl \
-	  VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_DIR=$(LANE_VIEWS) VIEW_CORNER=$(corner) \
+	  VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_DIR=$(LANE_VIEWS) VIEW_CORNER=$(corner) $(LANE_VIEW_PARASITICS) \
 	  RUN_LOG_NAME_STEM=views_$(corner) && test -s $(LANE_VIEWS)/rmi_lane_$(corner).lib &&) true
 	if [ -f $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).gds ]; then cp $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).gds $(LANE_VIEWS)/rmi_lane.gds; fi
 
@@ -138,6 +144,101 @@ lane-%: lane-netlist
 	$(LANE_FLOW) $*
 top-%: top-netlist $(LANE_VIEWS)/rmi_lane.lef
 	$(TOP_FLOW) $*
+
+# Hand-off views of both levels from the routed layouts, one corner or mode to a session
+# The lane's LEF is the one that the top was laid out with. The top's views read the lane's
+# hand-off views, and its abstract is written at the typical corner.
+HANDOFF_DIR ?= $(ROOT)/build/handoff
+HANDOFF_WORK ?= $(ROOT)/build/handoff_work
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_REPORT_MODES = flow func shift
+LANE_HANDOFF_MODES = func shift capture mbist
+TOP_HANDOFF_MODES = func shift capture mbist tap
+HANDOFF_LANE_VIEWS = $(HANDOFF_DIR)/rmi_lane.lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/rmi_lane_%.lib)
+HANDOFF_TOP_VIEWS = $(HANDOFF_DIR)/ascella_rmi.lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ascella_rmi_%.lib)
+HANDOFF_VIEWS = $(HANDOFF_LANE_VIEWS) $(HANDOFF_TOP_VIEWS) \
+  $(foreach level,rmi_lane ascella_rmi,$(HANDOFF_DIR)/$(level).v $(HANDOFF_DIR)/$(level)_slow.spef \
+    $(HANDOFF_DIR)/$(level)_fast.spef) \
+  $(LANE_HANDOFF_MODES:%=$(HANDOFF_DIR)/rmi_lane_%.sdc) $(TOP_HANDOFF_MODES:%=$(HANDOFF_DIR)/ascella_rmi_%.sdc)
+HANDOFF_REPORTS = $(foreach level,rmi_lane ascella_rmi,$(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF_REPORT_MODES:%=$(HANDOFF_WORK)/$(level)_$(corner)_%.ports)))
+TOP_HANDOFF_FLOW = $(TOP_FLOW) LANE_VIEWS=$(HANDOFF_DIR)
+
+.PHONY: handoff-views handoff-check
+handoff-views: $(HANDOFF_VIEWS)
+
+# Netlists, and parasitics at the three corners, of which the typical stays out of the hand-off
+# The lane's come from its views' extraction.
+$(HANDOFF_WORK)/rmi_lane_typ.spef: $(LANE_VIEWS)/rmi_lane.lef
+	mkdir -p $(@D) $(HANDOFF_DIR)
+	cp $(LANE_VIEWS)/rmi_lane_slow.spef $(LANE_VIEWS)/rmi_lane_typ.spef $(LANE_VIEWS)/rmi_lane_fast.spef $(@D)
+	cp $(LANE_VIEWS)/rmi_lane.v $(HANDOFF_DIR)/rmi_lane.v
+$(HANDOFF_WORK)/%_typ.spef: $(FLOW_DIR)/handoff_layout.tcl
+	mkdir -p $(@D) $(HANDOFF_DIR)
+	ODB_FILE=$(RESULTS)/$*/base/6_final.odb VERILOG_FILE=$(HANDOFF_DIR)/$*.v SPEF_STEM=$(HANDOFF_WORK)/$* \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/handoff_layout.tcl \
+	  > $(HANDOFF_WORK)/$*_layout.log 2>&1 || { tail -5 $(HANDOFF_WORK)/$*_layout.log; exit 1; }
+$(HANDOFF_DIR)/%.v: $(HANDOFF_WORK)/%_typ.spef
+	test -s $@
+$(HANDOFF_DIR)/%_slow.spef $(HANDOFF_DIR)/%_fast.spef &: $(HANDOFF_WORK)/%_typ.spef
+	cp $(HANDOFF_WORK)/$*_slow.spef $(HANDOFF_WORK)/$*_fast.spef $(@D)
+
+# Abstracts and timing views
+$(HANDOFF_DIR)/rmi_lane.lef:
+	mkdir -p $(@D)
+	cp $(LANE_VIEWS)/rmi_lane.lef $@
+$(HANDOFF_DIR)/rmi_lane_%.lib: $(LANE_VIEWS)/rmi_lane.lef
+	mkdir -p $(@D)
+	cp $(LANE_VIEWS)/rmi_lane_$*.lib $@
+$(HANDOFF_DIR)/ascella_rmi_%.lib: $(HANDOFF_WORK)/ascella_rmi_typ.spef $(HANDOFF_LANE_VIEWS) $(FLOW_DIR)/handoff_views.tcl
+	$(TOP_HANDOFF_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/handoff_views.tcl SIGNOFF_MODE=flow VIEW_CORNER=$* VIEW_DIR=$(@D) \
+	  VIEW_PARASITICS=$(HANDOFF_WORK)/ascella_rmi RUN_LOG_NAME_STEM=handoff_views_$* > $(HANDOFF_WORK)/ascella_rmi_$*_views.log
+	test -s $@
+$(HANDOFF_DIR)/ascella_rmi.lef: $(HANDOFF_WORK)/ascella_rmi_typ.spef $(HANDOFF_LANE_VIEWS) $(FLOW_DIR)/handoff_views.tcl
+	$(TOP_HANDOFF_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/handoff_views.tcl SIGNOFF_MODE=flow VIEW_CORNER=typ VIEW_ABSTRACT=1 \
+	  VIEW_DIR=$(@D) VIEW_PARASITICS=$(HANDOFF_WORK)/ascella_rmi RUN_LOG_NAME_STEM=handoff_abstract \
+	  > $(HANDOFF_WORK)/ascella_rmi_abstract.log
+	test -s $@
+
+# Constraints of each mode, resolved against the layout. Each file is read back, and the worst
+# slacks at both corners must come out the same from it.
+define handoff_sdc
+	$(1) run RUN_SCRIPT=$(FLOW_DIR)/handoff_sdc.tcl SIGNOFF_MODE=$(2) VIEW_SDC=$(3) \
+	  VIEW_PARASITICS=$(HANDOFF_WORK)/$(4) RUN_LOG_NAME_STEM=handoff_sdc_$(2) > $(HANDOFF_WORK)/$(4)_$(2)_sdc.log
+	$(1) run RUN_SCRIPT=$(FLOW_DIR)/handoff_sdc.tcl SIGNOFF_MODE=$(2) VIEW_SDC=$(3) VIEW_SDC_READ=1 \
+	  VIEW_PARASITICS=$(HANDOFF_WORK)/$(4) RUN_LOG_NAME_STEM=handoff_sdc_$(2)_read > $(HANDOFF_WORK)/$(4)_$(2)_sdc_read.log
+	grep '^handoff sdc' $(HANDOFF_WORK)/$(4)_$(2)_sdc.log > $(HANDOFF_WORK)/$(4)_$(2)_sdc.slack
+	test $$(grep -c ' slack -\?[0-9]' $(HANDOFF_WORK)/$(4)_$(2)_sdc.slack) -eq 4
+	grep '^handoff sdc' $(HANDOFF_WORK)/$(4)_$(2)_sdc_read.log | diff $(HANDOFF_WORK)/$(4)_$(2)_sdc.slack -
+endef
+$(HANDOFF_DIR)/rmi_lane_%.sdc: $(HANDOFF_WORK)/rmi_lane_typ.spef $(LANE_SDC) $(FLOW_DIR)/handoff_sdc.tcl
+	$(call handoff_sdc,$(LANE_FLOW),$*,$@,rmi_lane)
+$(HANDOFF_DIR)/ascella_rmi_%.sdc: $(HANDOFF_WORK)/ascella_rmi_typ.spef $(HANDOFF_LANE_VIEWS) $(TOP_SDC) \
+  $(FLOW_DIR)/handoff_sdc.tcl
+	$(call handoff_sdc,$(TOP_HANDOFF_FLOW),$*,$@,ascella_rmi)
+
+# Views against the port timing of their layouts, and the top's abstract against its DEF
+# Each view is written in the flow's mode, where test_mode and scan_en are free. An arc that
+# the flow's constraints time only as a crossing is checked in func (the register port against
+# cfg_clk) or shift (scan_out, which only shift times).
+handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
+	status=0; \
+	for level in rmi_lane ascella_rmi; do for corner in $(HANDOFF_CORNERS); do \
+	  python3 $(ROOT)/scripts/check_views.py --view $(HANDOFF_DIR)/$${level}_$$corner.lib \
+	    $(foreach mode,$(HANDOFF_REPORT_MODES),--report $(HANDOFF_WORK)/$${level}_$${corner}_$(mode).ports) || status=1; \
+	done; done; \
+	python3 $(ROOT)/scripts/check_views.py --lef $(HANDOFF_DIR)/ascella_rmi.lef --def $(TOP_RESULTS)/6_final.def \
+	  --taps || status=1; \
+	exit $$status
+
+$(HANDOFF_WORK)/rmi_lane_%.ports: $(HANDOFF_WORK)/rmi_lane_typ.spef $(FLOW_DIR)/handoff_ports.tcl $(FLOW_DIR)/handoff_load.tcl
+	$(LANE_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/handoff_ports.tcl VIEW_CORNER=$(word 1,$(subst _, ,$*)) \
+	  SIGNOFF_MODE=$(word 2,$(subst _, ,$*)) VIEW_REPORT=$@ VIEW_PARASITICS=$(HANDOFF_WORK)/rmi_lane \
+	  RUN_LOG_NAME_STEM=handoff_ports_$* > $(HANDOFF_WORK)/rmi_lane_$*_ports.log
+$(HANDOFF_WORK)/ascella_rmi_%.ports: $(HANDOFF_WORK)/ascella_rmi_typ.spef $(HANDOFF_LANE_VIEWS) $(FLOW_DIR)/handoff_ports.tcl
+	$(TOP_HANDOFF_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/handoff_ports.tcl VIEW_CORNER=$(word 1,$(subst _, ,$*)) \
+	  SIGNOFF_MODE=$(word 2,$(subst _, ,$*)) VIEW_REPORT=$@ VIEW_PARASITICS=$(HANDOFF_WORK)/ascella_rmi \
+	  RUN_LOG_NAME_STEM=handoff_ports_$* > $(HANDOFF_WORK)/ascella_rmi_$*_ports.log
 
 # Scan chains, chain checks and the shift simulation
 include $(FLOW_DIR)/scan/scan.mk

@@ -12,13 +12,13 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $source.odb
 
 # Parasitics
-# A routed lane has the final report's extraction, an earlier one only estimates.
+# A routed lane has its extraction at this corner (VIEW_PARASITICS), an earlier one only estimates.
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[file exists $source.spef]} {
+if {[info exists ::env(VIEW_PARASITICS)]} {
   set ::clock_tree_built 1
   read_sdc $::env(LEVEL_SDC)
   set_propagated_clock [all_clocks]
-  read_spef $source.spef
+  read_spef $::env(VIEW_PARASITICS)_$corner.spef
 } else {
   read_sdc $::env(LEVEL_SDC)
   estimate_parasitics -placement
