@@ -511,9 +511,52 @@ Sizing parameter
 planned value 1, the only value that gives 12 macros. The first synthesis at 8.5 ns
 (run r01 in the run records) gave the lane 17,805 cells, 2,609 of them flip-flops,
 against the planned 18,000, so ``BUTTERFLIES`` stays at 1 and the planned size
-stands. The top gave 9,033 cells without its lanes, against the planned 12,000.
-Scan, the clock tree and repair will add to both. The RTL supports only the value
-1. At 2, each bank would become two 256x64 macros and the macro count 20.
+stands. The RTL supports only the value 1. At 2, each bank would become two 256x64
+macros and the macro count 20.
+
+The top gave 9,033 cells without its lanes, against the planned 12,000. Every unit of
+the top is present, and synthesis kept all 2,606 of its RTL registers (none was
+removed as constant or merged):
+
+==================  =========  ==================================================
+unit                registers  what they hold
+==================  =========  ==================================================
+u_regfile           808        configuration and status registers, ratio tables
+u_max_tracker       410        four-way compare pipeline, max-table access
+u_result_out        273        result stream and its skid buffer
+u_broadcast         163        sample broadcast, pass sequencing, table copies
+u_bus_stage1, 2     145 each   the two stages of the 145-bit bus
+u_band_north, south 82 each    buffer access, BIST patterns, sample mux
+u_buf0, u_buf1,     64 each    registers at the SRAM pins
+u_max0, u_max1
+u_top_mbist         74         March C- engine of the four top SRAMs
+u_tap               62         TAP controller, IR, IDCODE, MBIST control, status
+u_sample_in         52         sample handshake and framing
+u_cfg_port          48         register port front end
+synchronizers       6          three reset synchronizers
+==================  =========  ==================================================
+
+The top is mostly registers and wiring, with little arithmetic, so the planned 12,000
+was high. Its planned size is corrected to what the full function needs, 9,033 cells
+at synthesis.
+
+Size as placed
+--------------
+
+Scan, the clock trees, timing repair and antenna diodes add to the synthesized cells.
+Standard cells as placed, with fill and decap left out (run r11):
+
+=======================================  ============  ======
+level                                    cells         SRAMs
+=======================================  ============  ======
+rmi_lane                                 20,098        2
+ascella_rmi without its lanes            13,621        4
+whole design (four lanes and the top)    94,013        12
+=======================================  ============  ======
+
+Against the block's size of about 84,000 cells, the whole design has 80,253 cells at
+synthesis (four lanes of 17,805 and the top's 9,033) and 94,013 as placed. The top's
+count includes 523 antenna diodes beside the lanes' pins.
 
 RTL freeze
 ----------
