@@ -15,7 +15,6 @@ BUILD := build
 CI_OUT := $(BUILD)/ci
 FLOW_WORK := $(abspath $(BUILD)/flow)
 FLOW := $(MAKE) --no-print-directory -C flow WORK=$(FLOW_WORK)
-TOP_PLACE_VIEWS ?= LANE_VIEW_SOURCE=3_place
 LANE_PLACED := $(FLOW_WORK)/results/ihp-sg13g2/rmi_lane/base
 TOP_PLACED := $(FLOW_WORK)/results/ihp-sg13g2/ascella_rmi/base
 
@@ -61,20 +60,21 @@ function-ascella_rmi:
 # Layout through placement
 lane-place: build/rmi_lane/synth.v
 	$(FLOW) lane-place
-# In CI the top is placed against views of the placed lane; make signoff uses the routed one.
+# The top is placed against the routed lane's views, as in make layouts, so that CI's checks
+# of the placed top see the same placement as the final layout.
 top-place: build/rmi_lane/synth.v build/ascella_rmi/synth.v
-	$(FLOW) top-place $(TOP_PLACE_VIEWS)
+	$(FLOW) lane-final lane-abstract
+	$(FLOW) top-place
 
 floorplan-check:
-	$(FLOW) lane-check top-check $(TOP_PLACE_VIEWS)
+	$(FLOW) lane-check top-check
 
-# The placed lane's chains against the scan targets; the top's chain check runs in
-# make signoff, where its two long links stand as a listed miss.
+# The placed chains of each level against the scan targets
 lane-scan-check: lane-place
 	$(FLOW) lane-scan-check SCAN_STAGE=3_place
 
 top-scan-check: top-place
-	$(FLOW) top-scan-check SCAN_STAGE=3_place $(TOP_PLACE_VIEWS)
+	$(FLOW) top-scan-check SCAN_STAGE=3_place
 
 # Constraints matched and complete, macros legal, supplies connected, on the placed lane
 lane-ci-checks: lane-place
