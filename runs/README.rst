@@ -98,3 +98,30 @@ Each run's record is the file of its name.
      - 0
      - 0
      - 259,944
+   * - r10
+     - top
+     - GDS, sign-off timing and layout groups
+     - +0.565 (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - 0
+     - ..
+     - 258,660
+   * - r11
+     - top
+     - GDS, sign-off timing and layout groups
+     - +0.595 (sign-off)
+     - 0
+     - +0.038 (sign-off)
+     - 0
+     - ..
+     - 261,870
+   * - r12
+     - both
+     - release 1.0: sign-off and release runs PASS
+     - +0.254 (lane), +0.595 (top)
+     - 0
+     - +0.033 (lane), +0.038 (top)
+     - 0
+     - 0
+     - 331,665 (lane), 261,874 (top)

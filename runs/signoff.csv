@@ -1,19 +1,23 @@
 name,figure,value
+ascella_rmi,bench_heavy_from_ns,41489
+ascella_rmi,bench_heavy_to_ns,50184
 ascella_rmi,bench_interval_cycles,24951
 ascella_rmi,bench_mbist_cycles,10362
-ascella_rmi,cell_area_um2,259944
+ascella_rmi,cell_area_um2,261874
 ascella_rmi,core_area_um2,7.06944e+06
 ascella_rmi,die_area_um2,7.09614e+06
 ascella_rmi,excepted_endpoints,9826
 ascella_rmi,exceptions,16
-ascella_rmi,hold_slack_ns,0.071502
+ascella_rmi,hold_slack_ns,0.03765
 ascella_rmi,max_delays_ns,98.5
 ascella_rmi,period_ns,8.5
-ascella_rmi,power_mw,138.115
-ascella_rmi,setup_slack_ns,0.489902
+ascella_rmi,power_mw,158.102
+ascella_rmi,setup_slack_ns,0.595149
 ascella_rmi,synth_cells,9204
 ascella_rmi,timed_endpoints,39871
-ascella_rmi,wire_length_um,1.89083e+06
+ascella_rmi,wire_length_um,1.88379e+06
+rmi_lane,bench_heavy_from_ns,9474
+rmi_lane,bench_heavy_to_ns,53494
 rmi_lane,bench_hypothesis_cycles,6220
 rmi_lane,cell_area_um2,331665
 rmi_lane,core_area_um2,1.14933e+06
@@ -22,7 +26,7 @@ rmi_lane,excepted_endpoints,15
 rmi_lane,exceptions,3
 rmi_lane,hold_slack_ns,0.033152
 rmi_lane,period_ns,8.5
-rmi_lane,power_mw,29.753
+rmi_lane,power_mw,32.084
 rmi_lane,setup_slack_ns,0.25442
 rmi_lane,synth_cells,17795
 rmi_lane,timed_endpoints,28788
