@@ -8,7 +8,7 @@ These notes are for the chip team that places and connects it, and for the test
 engineers who run its scan and memory tests. The ports, registers and TAP are in the
 interface specification.
 
-The figures below come from run r09, the top's sign-off run on its final layout. A new
+The figures below come from run r12, the release run on the final layout. A new
 layout changes them slightly, and ``make integration-figures`` prints every one of them
 again from that layout's DEF and sign-off reports.
 
@@ -19,8 +19,8 @@ The outline runs from (0, 0) to (2,915.04, 2,434.32) um. All positions in these 
 in the block's own coordinates, as placed in R0.
 
 Inside the outline the block uses every layer from Metal1 to TopMetal1 for its cells and
-signals. In run r09 the top's own routing has 205 mm of wire on Metal2, 404 mm on
-Metal3, 444 mm on Metal4, 545 mm on Metal5 and 293 mm on TopMetal1, and the lanes
+signals. In run r12 the top's own routing has 207 mm of wire on Metal2, 398 mm on
+Metal3, 443 mm on Metal4, 541 mm on Metal5 and 295 mm on TopMetal1, and the lanes
 (whose abstract blocks Metal1 to TopMetal1 over their whole area) add their own on
 Metal2 to Metal5. TopMetal2 carries the supply straps and nothing else. The chip
 therefore routes nothing across the block. On TopMetal2 it only brings its supply to the
@@ -52,7 +52,7 @@ The lanes are merged into the block's GDS and are instances in its netlist, and 
 their pins reaches the outline. They matter to the chip in two ways. The 40 um channels
 between the north and south lanes carry the west and east ports' wires to the spine,
 which is why those pins gather around y = 1,215 um. And the lanes draw most of the
-block's power (29.75 mW each of the 138.1 mW), which reaches them from the TopMetal2
+block's power (32.1 mW each of the 158.1 mW), which reaches them from the TopMetal2
 straps through their TopMetal1 supply pins.
 
 Pins
@@ -150,11 +150,13 @@ IR-drop budget
 The requirement is a static drop of at most 2% on each rail at 1.25 times the power of
 the heaviest workload. The drops of the chip's grid, the block's top and a lane add up
 along the way to a cell, so the 2% is shared between them. The heaviest workload we
-measured is the functional one (the top bench's workload test), at 138.1 mW for the
-block. At 1.20 V that is 115.1 mA on each rail, or 143.9 mA at 1.25 times.
+measured is the functional one (the top bench's workload test, read over the span in
+which all four engines run butterflies while the next interval fills the input buffer),
+at 158.1 mW for the block. At 1.20 V that is 131.8 mA on each rail, or 164.7 mA at 1.25
+times.
 
 We measured the block's share in two parts. The top was fed at the five taps per rail,
-with each lane counted at the 29.75 mW of its own run, so its figure is an estimate. Each
+with each lane counted at the 32.1 mW of its own run, so its figure is an estimate. Each
 lane was fed at its own TopMetal1 supply pins. The two worst points lie in different
 places, so their sum is an upper bound. Static drop scales with the current, which gives
 the figures at 1.25 times:
@@ -162,15 +164,15 @@ the figures at 1.25 times:
 ==========================================  =========  =========
 drop, % of 1.20 V                           VDD        VSS
 ==========================================  =========  =========
-top, fed at the five taps                   0.254      0.275
-lane, fed at its pins                       0.046      0.031
-block, at the workload's power              0.300      0.306
-block, at 1.25 times                        0.376      0.383
-left for the chip, at 1.25 times            1.624      1.617
+top, fed at the five taps                   0.335      0.355
+lane, fed at its pins                       0.046      0.038
+block, at the workload's power              0.381      0.393
+block, at 1.25 times                        0.476      0.491
+left for the chip, at 1.25 times            1.524      1.509
 ==========================================  =========  =========
 
-So the chip's own drop, from its supply to each of the ten taps, must stay within 1.61%
-of 1.20 V (19.4 mV) on either rail with the chip at 1.25 times its heaviest workload.
+So the chip's own drop, from its supply to each of the ten taps, must stay within 1.50%
+of 1.20 V (18.1 mV) on either rail with the chip at 1.25 times its heaviest workload.
 Note that the split given in the specification's Floorplan section (1.0% for the top and
 0.6% for a lane, at the workload's power) takes the whole 2% for the block. The chip's
 share rests on the measured drop instead, and a new layout's figures replace it. Scan
@@ -192,20 +194,20 @@ are not counted.
 clock      corner                   mean (ns)    range (ns)             port registers
                                                                         within (ns)
 =========  =======================  ===========  =====================  ================
-clk        slow, 1.08 V, 125 °C     2.303        2.241 to 2.351         0.046
-clk        typical, 1.20 V, 25 °C   1.452        1.422 to 1.480         0.025
-clk        fast, 1.32 V, -40 °C     0.970        0.945 to 0.993         0.020
-cfg_clk    slow                     0.784        0.775 to 0.791         0.009
-cfg_clk    typical                  0.497        0.492 to 0.504         0.005
-cfg_clk    fast                     0.336        0.333 to 0.340         0.003
-tck        slow                     0.946        0.919 to 0.951         0.027
-tck        typical                  0.622        0.615 to 0.626         0.007
-tck        fast                     0.435        0.431 to 0.440         0.005
+clk        slow, 1.08 V, 125 °C     2.300        2.225 to 2.371         0.071
+clk        typical, 1.20 V, 25 °C   1.473        1.426 to 1.504         0.047
+clk        fast, 1.32 V, -40 °C     1.006        0.975 to 1.025         0.031
+cfg_clk    slow                     0.912        0.896 to 0.937         0.022
+cfg_clk    typical                  0.573        0.562 to 0.592         0.015
+cfg_clk    fast                     0.378        0.370 to 0.389         0.010
+tck        slow                     0.880        0.849 to 0.885         0.032
+tck        typical                  0.570        0.568 to 0.573         0.002
+tck        fast                     0.392        0.390 to 0.406         0.014
 =========  =======================  ===========  =====================  ================
 
 With ``test_mode`` at 1 (scan shift and capture) the register port runs on clk, which
-then reaches 2,563 registers with a mean of 2.305, 1.453 and 0.971 ns at the slow,
-typical and fast corners, and its port registers lie within 0.068, 0.055 and 0.053 ns
+then reaches 2,563 registers with a mean of 2.300, 1.473 and 1.006 ns at the slow,
+typical and fast corners, and its port registers lie within 0.072, 0.047 and 0.031 ns
 of the mean. The memory BIST and TAP modes have the functional figures.
 
 Port budgets
@@ -217,7 +219,7 @@ clocked at that same arrival has the budgets as written. A chip register clocked
 earlier, such as one clocked right at the block's clock pin, gains the difference on an
 input's setup but loses it on an input's hold and on an output's setup. For example, a chip
 register clocked at the clk pin may take up to 3.40 + 2.30 = 5.70 ns to bring ``smp_i``
-to its pin at the slow corner, but that path must also take at least 0.97 ns at the fast
+to its pin at the slow corner, but that path must also take at least 1.01 ns at the fast
 corner. A chip register clocked at the clk pin that captures ``res_mag`` has only
 4.25 - 2.30 = 1.95 ns from the pin at the slow corner.
 
