@@ -7,7 +7,7 @@ and an IEEE 1149.1 TAP starts the BIST and reads its result. The ports, register
 TAP instructions are defined in the interface specification, and the clocks, resets
 and March C- elements in the specification (sections Clocks, Resets, Memory BIST,
 Test access port and Scan). Chain figures here come from the chain files of the final
-layouts (lane r08, top r09), run figures from the logs of the last runs, and the rest
+layouts of the release run r12, run figures from its logs, and the rest
 from the RTL. Where we computed a figure, the text says from what.
 
 Test modes
@@ -46,26 +46,26 @@ flops, a mean of 652.5. The counts below are taken from the top's chain file.
 =====  ==========  ======  ====  ====  =====
 chain  lane chain  centre  lane  band  total
 =====  ==========  ======  ====  ====  =====
-0      u_lane0 0   93      526   37    656
-1      u_lane0 1   106     525   35    666
-2      u_lane0 2   93      526   24    643
-3      u_lane0 3   101     525   28    654
-4      u_lane0 4   97      525   22    644
-5      u_lane1 0   97      526   22    645
-6      u_lane1 1   101     525   35    661
-7      u_lane1 2   95      526   25    646
-8      u_lane1 3   99      525   28    652
-9      u_lane1 4   98      525   35    658
-10     u_lane2 0   92      526   29    647
-11     u_lane2 1   105     525   29    659
-12     u_lane2 2   92      526   27    645
-13     u_lane2 3   103     525   30    658
-14     u_lane2 4   98      525   31    654
-15     u_lane3 0   96      526   37    659
-16     u_lane3 1   103     525   24    652
-17     u_lane3 2   93      526   25    644
-18     u_lane3 3   100     525   30    655
-19     u_lane3 4   98      525   29    652
+0      u_lane0 0   95      526   33    654
+1      u_lane0 1   105     525   24    654
+2      u_lane0 2   90      526   30    646
+3      u_lane0 3   101     525   26    652
+4      u_lane0 4   99      525   33    657
+5      u_lane1 0   98      526   33    657
+6      u_lane1 1   99      525   27    651
+7      u_lane1 2   97      526   28    651
+8      u_lane1 3   98      525   27    650
+9      u_lane1 4   98      525   30    653
+10     u_lane2 0   97      526   29    652
+11     u_lane2 1   100     525   35    660
+12     u_lane2 2   96      526   33    655
+13     u_lane2 3   99      525   24    648
+14     u_lane2 4   98      525   25    648
+15     u_lane3 0   97      526   28    651
+16     u_lane3 1   101     525   25    651
+17     u_lane3 2   95      526   24    645
+18     u_lane3 3   100     525   31    656
+19     u_lane3 4   97      525   37    659
 =====  ==========  ======  ====  ====  =====
 
 Chain 3's centre share begins with the 50 flops of the register port's front end,
@@ -89,8 +89,8 @@ During shift the pins are held as follows, which is what the shift simulation do
   stays in reset, which also holds the MBIST run bit at 0.
 - ``scan_en`` at 1.
 
-Each rising edge of clk shifts every chain by one flop. The longest chain (chain 1)
-takes 666 clocks to load or unload, which is 26.64 us at 40 ns. Lockup latches add no
+Each rising edge of clk shifts every chain by one flop. The longest chain (chain 11)
+takes 660 clocks to load or unload, which is 26.40 us at 40 ns. Lockup latches add no
 clock. A chain file lists the flops from ``scan_in``, so after a load of ``N`` clocks
 the first bit applied sits in the last flop listed and drives ``scan_out``. At the top
 every chain ends in a band flop, which drives ``scan_out`` through a buffer.
@@ -153,7 +153,7 @@ between two clock trees. Its enable is active low and comes from the clock pin o
 flop that launches into it, so the latch is open while clk is low. A bit launched at a
 rising edge passes the latch after the falling edge and is held there through the next
 rising edge. This gives half a shift cycle (20 ns) of hold margin, far more than the
-skew between any two trees (0.151 ns over all 13,050 scan flops at the slow corner, in
+skew between any two trees (0.193 ns over all 13,050 scan flops at the slow corner, in
 the flat timing of the final top).
 
 =======================================================  =====  ============================
@@ -460,7 +460,7 @@ bits before the first full load are not compared. The last run gave these result
 =====  ======  ===================================================  ====================
 level  cycles  bits compared per chain                               result
 =====  ======  ===================================================  ====================
-top    730     65 (chain 1) to 88 (chain 2)                          20 passed, 0 failed
+top    730     65 (chain 11) to 80 (chain 17)                        20 passed, 0 failed
 lane   590     65 or 66                                              5 passed, 0 failed
 =====  ======  ===================================================  ====================
 
@@ -486,7 +486,7 @@ three resets low for about 400 ns from an unknown start, releases them and check
 control outputs of the top and the lanes, ``tdo`` among them, at every falling clk edge
 from two cycles into the reset until 400 cycles after its release. ``make
 final-sim-bad-inputs`` runs both benches on netlists with one pin tied off, where they
-must fail. Its last logs are older than the r09 layout, and show ``cfg_ack`` unknown in
+must fail. Its last logs are older than the r12 layout, and show ``cfg_ack`` unknown in
 the reset bench and an unknown status in the MBIST bench.
 
 =====================  ==============================================================
@@ -508,7 +508,7 @@ Its ``mbist_fault`` test starts a run, restarts it 3,000 cycles later, and expec
 done and the fail bit of the macro named by ``+fault`` (a stuck bit at address
 ``0x0a5``, bit 5, in the bench's SRAM model). The sign-off command runs these tests
 (``make function-ascella_rmi``, part of ``make ci``), ``mbist_fault`` once for each of
-the 12 macro positions. In the r09 sign-off run every position gave the value in the
+the 12 macro positions. In the r12 sign-off run every position gave the value in the
 status table after 10,362 cycles. The same run simulated the top bench on the final
 netlist too, where ``mbist`` read ``0x0003`` and ``mbist_fault`` with a fault in
 ``u_bank1`` of every lane read ``0x2A81``, both after 10,362 cycles.
