@@ -324,7 +324,7 @@ that ``make layouts`` leaves, and starts afresh on every run. ``LEVEL`` stands f
 =======================  ====================================================================
 file                     contents
 =======================  ====================================================================
-``LEVEL.odb``            the routed database, which only the layout tool reads (see Tools)
+``LEVEL.odb``            the routed database, which only the layout tool reads
 ``LEVEL.def``            the routed layout as DEF
 ``LEVEL.v``              the final netlist without fill cells, in which the top holds the
                          four ``rmi_lane`` instances
