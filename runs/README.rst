@@ -125,3 +125,12 @@ Each run's record is the file of its name.
      - 0
      - 0
      - 331,665 (lane), 261,874 (top)
+   * - r13
+     - top
+     - DRC with the kit's extra rules
+     - ..
+     - ..
+     - ..
+     - ..
+     - 8,192 (kit SRAM cells only, tool row)
+     - ..

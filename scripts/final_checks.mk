@@ -21,10 +21,10 @@ FINAL_LANE_LEFS = --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 FINAL_TOP_LEFS = $(FINAL_LANE_LEFS) --lef $(FINAL_SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   --lef $(FINAL_LANE_LEF)
 
-.PHONY: final-checks final-flat-timing final-margins final-ir final-ir-budget final-current-density final-tm2 final-figures final-bad-inputs \
+.PHONY: final-checks final-flat-timing final-margins final-offgrid final-ir final-ir-budget final-current-density final-tm2 final-figures final-bad-inputs \
   final-ir-budget-bad
 
-final-checks: final-flat-timing final-margins final-ir final-ir-budget final-current-density final-tm2 final-figures
+final-checks: final-flat-timing final-margins final-ir final-ir-budget final-current-density final-tm2 final-offgrid final-figures
 
 # Flat timing
 # Each level's netlist and parasitics are sign-off's own (layout/final.v and parasitics/CORNER.spef),
@@ -48,6 +48,11 @@ final-flat-timing: $(FINAL_LANE_SIGNOFF)/layout/final.v $(FINAL_TOP_SIGNOFF)/lay
 	  done; \
 	done; \
 	exit $$status
+
+# Off-grid shapes of the top's GDS, lanes included, allowed only inside the kit's SRAMs
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+final-offgrid: $(BUILD)/ascella_rmi/final.gds
+	$(KLAYOUT_PYTHON) scripts/check_offgrid.py $(BUILD)/ascella_rmi/final.gds
 
 # Worst setup and hold paths of each level's sign-off run and of the flat timing
 final-margins: final-flat-timing
@@ -123,5 +128,7 @@ final-bad-inputs: final-ir-budget-bad $(FINAL_LANE_SIGNOFF)/layout/final.v $(FIN
 	! $(FINAL_DENSITY) --def $(FINAL_DIR)/bad/current/bad.def --current $(FINAL_DIR)/bad/current/VDD.current.csv
 	! python3 scripts/check_tm2_spacing.py --def tests/cases/final_tm2_bad.def
 	! python3 scripts/worst_paths.py --report bad=tests/cases/final_paths_bad.json
+	$(KLAYOUT_PYTHON) tests/cases/final_offgrid_bad.py $(FINAL_DIR)/bad/offgrid.gds
+	! $(KLAYOUT_PYTHON) scripts/check_offgrid.py $(FINAL_DIR)/bad/offgrid.gds
 	! python3 scripts/check_layout_figures.py --lane-def $(FINAL_LANE_DEF) --top-def $(FINAL_TOP_DEF) \
 	  --lef $(FINAL_TECH_LEF) $(FINAL_TOP_LEFS) --flat-log tests/cases/final_figures_bad.log

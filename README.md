@@ -15,10 +15,14 @@ is built in IHP SG13G2 at 117.6 MHz (8.5 ns).
 **Release 1.0 is signed off.** From a clean checkout of commit `852a144` with an empty
 `build/`, `make signoff` gave SIGNOFF PASS at both levels (lane 29 checks, top 30), every
 one of our own checks passed on those layouts, and the release runs of the sign-off
-command passed at both levels (run r12). `signoff/pending` is empty. The kit's extra DRC
-rules, which a release leaves out above 10,000 cells, are running on the top's final GDS
-on their own (run r13), and stay open until that run ends. Every figure below comes from
-run r12 at commit `852a144` unless the table names another run.
+command passed at both levels (run r12). The kit's extra DRC rules, which a release
+leaves out above 10,000 cells, then ran on the top's final layout on their own (run r13):
+every extra rule passed, and the grid rule for Metal1 pins flagged 8,192 edges 1 nm off
+the grid, all inside the kit's SRAM cell `RM_IHPSG13_1P_BLDRV` within the lanes, which
+the sign-off command checks there although it treats the kit's SRAMs as black boxes
+elsewhere. That item stays open in `signoff/pending` as a `tool:` row, and our own
+off-grid check stands in and passes (no shape of ours is off the grid). Every figure below
+comes from run r12 at commit `852a144` unless the table names another run.
 
 ## Targets and measured results
 
@@ -44,6 +48,7 @@ run r12 at commit `852a144` unless the table names another run.
 | supply current density at 1.25 x both powers | technology LEF's DC limits | within them at both levels | r12 `final-current-density` |
 | TopMetal2 spacing beside wide lines | 5 um | 6.0 um closest | r12 |
 | lane utilization at the start | 53% | 55.0% routed | r12 sign-off |
+| top DRC with the kit's extra rules | no marker | extra rules 0; grid rule 8,192 edges inside the kit's SRAMs (`tool:` row), own off-grid check PASS | r13 |
 | coverage, lines and branches | 90% | lane 99.8% and 99.6%, top 99.9% and 99.1% | r12 sign-off |
 | mutants caught | 26 of 30 and 14 of 20 | lane 86.7% and 95%, top 90% and 100% | r12 sign-off |
 
@@ -63,12 +68,13 @@ engineers' notes (`doc/`); the bit-accurate reference model and its vectors; the
 of both levels, frozen at `52e39ef`; both testbenches, with coverage and mutant scores
 above the bars, in CI; constraints for every mode; synthesis; scan at both levels, with
 every link within 200 um; clock trees, routing and GDS at both levels; full sign-off and
-release runs of both levels; our own checks of the final layouts; the hand-off views
-(`make handoff`).
+release runs of both levels; our own checks of the final layouts; the top's DRC with the
+kit's extra rules, on record (r13); the hand-off views (`make handoff`).
 
 No timing violation was left after routing at either level, so the flow has no ECO
-stage. Nothing is listed in `signoff/pending`. Open: the top's DRC with the kit's extra
-rules (run r13) has not ended yet. Known limits of what was run: the
+stage. Open: one `tool:` row in `signoff/pending`, the grid markers inside the kit's SRAMs
+in the top's extra-rule DRC (run r13), where `scripts/check_offgrid.py` stands in; the
+design's own shapes are all on the grid. Known limits of what was run: the
 top's IR-drop and power figures count the lanes from their own runs at their pins; no
 ATPG patterns exist (scan is checked by shift simulation only); MBIST ran against the
 bench models of the SRAMs only.
@@ -89,7 +95,7 @@ checks.
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on the lane and
 then the top, and then our own checks: scan chains and shift simulation, flat timing and
 the worst paths, IR drop per rail against the chip budget, current density, TopMetal2
-spacing, layout figures, and reset and MBIST runs of the final netlists. `make handoff`
+spacing, off-grid shapes, layout figures, and reset and MBIST runs of the final netlists. `make handoff`
 builds the hand-off views (listed in the integration notes).
 
 The project needs the sign-off command (`signoff`), the team's synthesis, layout,
