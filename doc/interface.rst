@@ -57,7 +57,11 @@ A dropped sample of a discarded interval is still taken with ``smp_ready`` high.
 Result stream
 ~~~~~~~~~~~~~
 
-After each interval the block sends 1,024 results in cell-address order, 0 to 1,023.
+After each interval the block sends its results in cell-address order, 0 to 1,023.
+Revision 1 (release 1.0) sends all 1,024 cells. Revision 2 (release 1.1) sends only
+the cells whose largest magnitude is at least THRESHOLD, so with THRESHOLD at 0 (its
+reset value) it sends all 1,024, exactly as revision 1 does. A cell that is not sent
+leaves no gap in time: the next cell that passes follows as soon as it is read.
 ``res_ready`` may be held low for any time. While the stream has not drained, the next
 interval's samples are still taken and its passes 0 to 3 run up to pass 0's last stage,
 which waits; processing then continues. ``res_valid`` is low while the core is in
@@ -95,6 +99,10 @@ address    name          access  reset     contents
 0x02       STATUS        R/W1C   0x0000    see below
 0x03       INTERVALS     R       0x0000    intervals whose result stream has finished,
                                            wraps at 65,535
+0x04       THRESHOLD     RW      0x0000    revision 2: smallest largest-magnitude that a
+                                           cell needs to be sent
+0x05       DETECTIONS    R       0x0000    revision 2: cells sent in the last interval
+                                           whose result stream has finished, 0 to 1,024
 0x10-0x1F  HYP0-HYP15    RW      0x0000    phase increment of hypothesis n, in
                                            1/65,536 of a turn
 0x20-0x3F  RATIO0-31     RW      0x8000    ratio of step k, UQ1.15; a write is clamped
@@ -116,6 +124,15 @@ bit  name         access  set when
 
 Writing 1 to a W1C bit clears it. A bit that is set again in the same cycle as its
 clearing write stays set.
+
+In revision 1, addresses 0x04 and 0x05 read 0 like any other unlisted address.
+THRESHOLD compares unsigned with ``res_mag``: a cell is sent when its magnitude is
+greater than or equal to THRESHOLD, so 0xFFFF sends only cells at full scale. A
+stream's finish is counted once its last cell has been decided: cell 1,023 was taken
+with ``res_ready``, or it was not sent and every cell that was sent before it has been
+taken. INTERVALS then counts the interval and, in the same cycle, DETECTIONS takes the
+number of cells that the stream sent. A stream that an MBIST start stops is not
+counted, and DETECTIONS keeps its value.
 
 Partition ports
 ---------------
@@ -197,6 +214,20 @@ result stream against the next interval        the next interval's pass 0 stage 
 ``res_`` back-pressure                         the stream holds; pass 0 of the next interval
                                                waits as above
 ``smp_last`` on the wrong sample               see the specification's framing rules
+THRESHOLD write while a result stream runs     the stream keeps the value that THRESHOLD
+                                               held when it started (when the interval's
+                                               last pass ended, before its first cell is
+                                               read); the write applies from the next
+                                               stream. A write acknowledged after an
+                                               interval's ``res_valid`` first rises never
+                                               applies to that interval's stream
+an interval in which no cell passes            no ``res_valid`` at all; once cell 1,023 is
+                                               decided, INTERVALS counts the interval,
+                                               DETECTIONS becomes 0 and BUSY falls unless
+                                               another interval waits or is in processing
+THRESHOLD or DETECTIONS read while the         DETECTIONS gives the last finished stream's
+stream finishes                                count or the new one (order free, as for
+                                               INTERVALS); the two change in the same cycle
 =============================================  ================================================
 
 TAP
@@ -207,7 +238,8 @@ item                value
 ==================  =================================================================
 standard            IEEE 1149.1 state machine, no boundary-scan register
 instruction length  4 bits, captures ``0001``
-IDCODE              ``0x10A51001`` (instruction ``0001``, selected after reset)
+IDCODE              ``0x20A51001`` in revision 2 (release 1.1), ``0x10A51001`` in
+                    revision 1 (instruction ``0001``, selected after reset)
 MBIST_CTRL          instruction ``1000``, 1-bit register; a rising run bit starts MBIST
 MBIST_STATUS        instruction ``1001``, 14 bits: done, pass, fail[11:0] from bit 0
 BYPASS              instruction ``1111`` and every unlisted code

@@ -411,14 +411,14 @@ register is 4 bits and captures ``0001``. After Test-Logic-Reset it holds IDCODE
 =====  ============  ===========================================================
 code   instruction   data register
 =====  ============  ===========================================================
-0001   IDCODE        32 bits, ``0x10A51001``
+0001   IDCODE        32 bits, ``0x20A51001`` (``0x10A51001`` in release 1.0)
 1000   MBIST_CTRL    1 bit, the run bit
 1001   MBIST_STATUS  14 bits, read only
 1111   BYPASS        1 bit
 other  BYPASS        1 bit
 =====  ============  ===========================================================
 
-The IDCODE fields are version 1 (bits 31:28), part number ``0x0A51`` (bits 27:12) and
+The IDCODE fields are version 2 (bits 31:28; 1 in release 1.0), part number ``0x0A51`` (bits 27:12) and
 manufacturer code 0 (bits 11:1), with bit 0 at 1. The manufacturer code is to be
 replaced with the chip's at integration.
 
