@@ -149,6 +149,24 @@ handoff-bad-inputs:
 	cat $(BUILD)/handoff_bad.log
 	grep -q "FAIL mag_valid: late from clk rise" $(BUILD)/handoff_bad.log
 
+# ECO 1: the patched copy of the sources
+# The frozen design's RTL, bench and model stay as they are; the ECO's changes are the
+# patches in eco/eco1, applied in name order to a copy.
+ECO1 := $(BUILD)/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+STAMP_INPUTS_eco1-src = $(ECO1_PATCHES) designs/ascella_rmi.json scripts/eco_design.py \
+  $(wildcard rtl/*.v tb/*.sv tb/*/*.sv tb/*/*.v model/*.py)
+
+.PHONY: eco1-src
+eco1-src: $(ECO1)/ascella_rmi.json
+$(ECO1)/ascella_rmi.json: $(BUILD)/stamps/eco1-src.sha
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model designs $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py designs/ascella_rmi.json $(ECO1_SRC) > $@
+
 # The README's picture of the routed top
 picture:
 	klayout -zz -r flow/gds_picture.py -rd gds=build/ascella_rmi/final.gds \

@@ -1,10 +1,4 @@
-design = "designs/ascella_rmi.json"
 patience = 3
-
-[files]
-synth = "build/ascella_rmi/synth.v"
-def = "build/ascella_rmi/final.def"
-gds = "build/ascella_rmi/final.gds"
 
 # Power and IR drop while the lanes run butterflies and the next interval fills its buffer
 [power]
@@ -46,25 +40,6 @@ hold = { scan_en = 0, test_mode = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added in the layout database, and the chains enter the lanes there"
-
-# Each macro position with a stuck bit, read back through the TAP
-[[extra_bench]]
-top = "ascella_rmi_tb"
-files = ["tb/rmi_tb_pkg.sv", "tb/rmi_tb_bus.sv", "tb/rmi_tb_register_port.sv", "tb/rmi_tb_result_sink.sv", "tb/rmi_tb_sample_source.sv", "tb/rmi_tb_tap.sv", "tb/ascella_rmi_tb.sv"]
-plusargs = [
-  "+test=mbist_fault +fault=u_buf0",
-  "+test=mbist_fault +fault=u_buf1",
-  "+test=mbist_fault +fault=u_max0",
-  "+test=mbist_fault +fault=u_max1",
-  "+test=mbist_fault +fault=u_lane0.u_bank0",
-  "+test=mbist_fault +fault=u_lane0.u_bank1",
-  "+test=mbist_fault +fault=u_lane1.u_bank0",
-  "+test=mbist_fault +fault=u_lane1.u_bank1",
-  "+test=mbist_fault +fault=u_lane2.u_bank0",
-  "+test=mbist_fault +fault=u_lane2.u_bank1",
-  "+test=mbist_fault +fault=u_lane3.u_bank0",
-  "+test=mbist_fault +fault=u_lane3.u_bank1",
-]
 
 # The hardened partition, placed four times, with the views of its routed layout
 [[macro]]

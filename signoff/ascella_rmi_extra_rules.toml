@@ -1,4 +1,4 @@
-include = ["signoff/ascella_rmi.limits.toml", "signoff/ascella_rmi_design.toml"]
+include = ["signoff/ascella_rmi.limits.toml", "signoff/ascella_rmi_design.toml", "signoff/ascella_rmi_release1.toml"]
 name = "ascella_rmi"
 
 # The top's DRC with the kit's extra rules as well as the main deck, run on its own
