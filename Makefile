@@ -167,6 +167,11 @@ $(ECO1)/ascella_rmi.json: $(BUILD)/stamps/eco1-src.sha
 	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
 	python3 scripts/eco_design.py designs/ascella_rmi.json $(ECO1_SRC) > $@
 
+# ECO 1 on the routed top, from release 1.0's layouts
+.PHONY: eco1
+eco1: layouts $(ECO1)/ascella_rmi/synth.v
+	$(FLOW) eco-final
+
 # The README's picture of the routed top
 picture:
 	klayout -zz -r flow/gds_picture.py -rd gds=build/ascella_rmi/final.gds \

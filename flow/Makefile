@@ -240,6 +240,50 @@ $(HANDOFF_WORK)/ascella_rmi_%.ports: $(HANDOFF_WORK)/ascella_rmi_typ.spef $(HAND
 	  SIGNOFF_MODE=$(word 2,$(subst _, ,$*)) VIEW_REPORT=$@ VIEW_PARASITICS=$(HANDOFF_WORK)/ascella_rmi \
 	  RUN_LOG_NAME_STEM=handoff_ports_$* > $(HANDOFF_WORK)/ascella_rmi_$*_ports.log
 
+# ECO 1 on release 1.0's routed top, as the flow variant eco1
+# The plan compares the released top's netlist with the patched RTL's, and the ECO stage
+# applies it to the routed database (flow/eco). The final report and the GDS merge are the
+# stock flow's.
+ECO_VARIANT = eco1
+ECO_NETLIST ?= $(ROOT)/build/eco1/ascella_rmi/synth.v
+ECO_RESULTS = $(RESULTS)/ascella_rmi/$(ECO_VARIANT)
+ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT)
+KIT_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+ECO_LIBS = --lib $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --lib $(SRAM_DIR)/lib/$(BANK_MACRO)_slow_1p08V_125C.lib --lib $(SRAM_DIR)/lib/$(MAX_MACRO)_slow_1p08V_125C.lib \
+  --lib $(LANE_VIEWS)/rmi_lane_slow.lib
+ECO_HOLD_MARGIN = 0.1
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BANK_MACRO ?= RM_IHPSG13_1P_512x64_c2_bm_bist
+MAX_MACRO ?= RM_IHPSG13_2P_512x32_c2_bm_bist
+
+.PHONY: eco-final
+eco-final: $(ROOT)/build/eco1/final.def $(ROOT)/build/eco1/final.gds
+
+$(ECO_RESULTS)/eco_plan.tcl: $(TOP_RESULTS)/6_final.odb $(TOP_NETLIST) $(ECO_NETLIST) $(FLOW_DIR)/eco/eco_plan.py
+	mkdir -p $(@D)
+	python3 $(FLOW_DIR)/eco/eco_plan.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) --layout $(TOP_RESULTS)/6_final.def \
+	  $(ECO_LIBS) --prefix $(ECO_VARIANT) --out $@ > $(@D)/eco_plan.log
+	cat $(@D)/eco_plan.log
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_plan.tcl $(TOP_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.chains \
+  $(FLOW_DIR)/eco/eco.tcl
+	rm -f $@
+	$(ECO_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/eco/eco.tcl ECO_START=../base/6_final ECO_PLAN=$< \
+	  ECO_PREFIX=$(ECO_VARIANT) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) LANE_CHAIN_FILE=$(LANE_RESULTS)/6_final.chains \
+	  RUN_LOG_NAME_STEM=eco > /dev/null
+	test -s $@
+
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds &: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) do-6_report do-gds
+
+$(ROOT)/build/eco1/final.def: $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(FLOW_DIR)/write_def.tcl > $@.log 2>&1
+$(ROOT)/build/eco1/final.gds: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
 # Scan chains, chain checks and the shift simulation
 include $(FLOW_DIR)/scan/scan.mk
 include $(ROOT)/tools/scan_sim.mk

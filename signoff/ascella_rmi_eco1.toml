@@ -13,6 +13,40 @@ gds = "build/eco1/final.gds"
 [decks]
 extra_rules = false
 
+# Release 1.0's routed top is the start. The ECO adds cells named eco1_* (the new flops, the
+# patched and copied gates, their ties and the buffers of their repair) and removes the gates
+# that its rewiring leaves without loads; every other cell keeps its place, the clock tree keeps
+# its cells and sinks, and the pins and outline stay.
+[frozen]
+start = "build/ascella_rmi/final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco1_*"]
+reason = "ECO 1 adds the THRESHOLD and DETECTIONS logic and the IDCODE version on release 1.0's routed top"
+
+# Bounds on the change, from the plan of the first ECO stage: 514 cells placed (55 flops and 459
+# gates), up to half as many again in repair buffers and ties, about 100 gates swept, and the
+# nets of the new cells with their neighbours routed again. Old cells are neither moved nor
+# resized.
+[[goal]]
+figure = "cells_added"
+max = 800
+
+[[goal]]
+figure = "cells_removed"
+max = 200
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2500
+
 # Each macro position with a stuck bit, read back through the TAP
 [[extra_bench]]
 top = "ascella_rmi_tb"
