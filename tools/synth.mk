@@ -27,3 +27,11 @@ build/%/synth.v: build/%/synth.f build/stamps/synth-%.sha
 .PRECIOUS: build/%/synth.f
 .PHONY: synth
 synth: build/rmi_lane/synth.v build/ascella_rmi/synth.v
+
+# ECO 1: the top of the patched copy, with the same script and options
+build/eco1/ascella_rmi/synth.v: build/eco1/ascella_rmi.json $(SYNTH_SCRIPT) constraints/ascella_rmi.sdc
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $(@D)/synth.f
+	gatesyn --run-record $(@D)/synth.run.json $(SYNTH_SCRIPT) ascella_rmi $(@D)/synth.f constraints/ascella_rmi.sdc $(@D) \
+		$(SYNTH_OPTIONS_ascella_rmi) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(@D)/synth.log
