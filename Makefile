@@ -1,7 +1,9 @@
 # ascella-rmi: model, synthesis, layout, checks and sign-off
 #
-#   make ci         what continuous integration runs (about 20 minutes)
-#   make signoff    every level from a clean checkout to GDS, then the sign-off command
+#   make ci         what continuous integration runs (about 10 minutes here; it aims at 20)
+#   make signoff    every level from a clean checkout to GDS, ECO 1 on the top, then the
+#                   sign-off command and our own checks on the lane and the ECO'd top
+#   make handoff    the hand-off views of the lane and the ECO'd top
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -17,6 +19,14 @@ FLOW_WORK := $(abspath $(BUILD)/flow)
 FLOW := $(MAKE) --no-print-directory -C flow WORK=$(FLOW_WORK)
 LANE_PLACED := $(FLOW_WORK)/results/ihp-sg13g2/rmi_lane/base
 TOP_PLACED := $(FLOW_WORK)/results/ihp-sg13g2/ascella_rmi/base
+
+# The released top is ECO 1's layout (flow variant eco1) with its own sign-off run; our own
+# checks and the hand-off read it. Release 1.0's top stays available as signoff-ascella_rmi.
+RELEASE_TOP_VARIANT := eco1
+FINAL_TOP_SIGNOFF := $(BUILD)/signoff/ascella_rmi-eco1
+FINAL_TOP_CONFIG := signoff/ascella_rmi_eco1.toml
+FINAL_TOP_DEF := $(BUILD)/eco1/final.def
+FINAL_TOP_GDS := $(BUILD)/eco1/final.gds
 
 # Tool-specific rules: synthesis, equivalence and the own simulations
 include tools/synth.mk
@@ -56,6 +66,8 @@ function-rmi_lane:
 	signoff run signoff/rmi_lane.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/rmi_lane-function
 function-ascella_rmi:
 	signoff run signoff/ascella_rmi.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/ascella_rmi-function
+function-ascella_rmi-eco1: eco1-src
+	signoff run signoff/ascella_rmi_eco1.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/ascella_rmi-eco1-function
 
 # Layout through placement
 lane-place: build/rmi_lane/synth.v
@@ -89,7 +101,7 @@ early-rmi_lane: lane-place
 early-ascella_rmi: build/ascella_rmi/synth.v
 	signoff run signoff/ascella_rmi.toml --early build/ascella_rmi/synth.v --out $(CI_OUT)/ascella_rmi-early
 
-ci: model-check cases-check function-rmi_lane function-ascella_rmi lane-place lane-ci-checks \
+ci: model-check cases-check function-rmi_lane function-ascella_rmi function-ascella_rmi-eco1 lane-place lane-ci-checks \
   equiv-lane-place top-place floorplan-check lane-scan-check top-scan-check early-rmi_lane early-ascella_rmi
 
 # Every level from its netlist to GDS and views, then the sign-off command at each level,
@@ -107,13 +119,17 @@ signoff-ascella_rmi:
 # shift, current density, TopMetal2 spacing, layout figures, reset and MBIST runs
 final-scan: final-scan-check final-shift
 final-scan-check:
-	$(FLOW) -k lane-scan-check top-scan-check SCAN_STAGE=6_final
+	$(FLOW) -k lane-scan-check top-scan-check SCAN_STAGE=6_final TOP_VARIANT=$(RELEASE_TOP_VARIANT)
 final-shift:
-	$(FLOW) -k lane-shift top-shift SCAN_STAGE=6_final
+	$(FLOW) -k lane-shift top-shift SCAN_STAGE=6_final TOP_VARIANT=$(RELEASE_TOP_VARIANT)
 
-signoff: layouts
+.PHONY: signoff-ascella_rmi-eco1
+signoff-ascella_rmi-eco1:
+	signoff run signoff/ascella_rmi_eco1.toml --record
+
+signoff: layouts eco1
 	$(MAKE) --no-print-directory signoff-rmi_lane
-	$(MAKE) --no-print-directory signoff-ascella_rmi
+	$(MAKE) --no-print-directory signoff-ascella_rmi-eco1
 	$(MAKE) --no-print-directory -k final-scan final-checks final-sims
 
 # Hand-off views of both levels, from the layouts
@@ -124,21 +140,23 @@ HANDOFF_SOURCE ?= $(FLOW_WORK)
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_JOBS ?= 2
 HANDOFF_RESULTS = $(abspath $(HANDOFF_SOURCE))/results/ihp-sg13g2
-HANDOFF_CHAINS = ODB_FILE=$(HANDOFF_RESULTS)/$$level/base/6_final.odb CHAIN_FILE=$(HANDOFF)/$$level.chains \
+HANDOFF_VARIANT = $$([ $$level = rmi_lane ] && echo base || echo $(RELEASE_TOP_VARIANT))
+HANDOFF_CHAINS = ODB_FILE=$(HANDOFF_RESULTS)/$$level/$(HANDOFF_VARIANT)/6_final.odb CHAIN_FILE=$(HANDOFF)/$$level.chains \
   $(OPENROAD_EXE) -exit -no_init -threads 4 flow/scan/write_chains.tcl > $(HANDOFF_WORK)/$$level.chains.log 2>&1
 
-handoff: layouts handoff-bad-inputs
+handoff: layouts eco1 handoff-bad-inputs
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	for level in rmi_lane ascella_rmi; do \
-	  for kind in odb def gds; do cp $(HANDOFF_RESULTS)/$$level/base/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; done; \
+	  for kind in odb def gds; do cp $(HANDOFF_RESULTS)/$$level/$(HANDOFF_VARIANT)/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; done; \
 	done
 	python3 scripts/pin_order.py $(HANDOFF)/rmi_lane.def > $(HANDOFF)/rmi_lane.pins
 	python3 scripts/pin_order.py --taps $(HANDOFF)/ascella_rmi.def > $(HANDOFF)/ascella_rmi.pins
 	level=rmi_lane; $(HANDOFF_CHAINS)
 	level=ascella_rmi; LANE_CHAIN_FILE=$(HANDOFF)/rmi_lane.chains $(HANDOFF_CHAINS)
 	$(MAKE) --no-print-directory -C flow -j $(HANDOFF_JOBS) WORK=$(abspath $(HANDOFF_SOURCE)) \
-	  HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) handoff-views handoff-check
+	  HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) TOP_VARIANT=$(RELEASE_TOP_VARIANT) \
+	  handoff-views handoff-check
 	test $$(grep -c '^ *rmi_lane ' $(HANDOFF)/ascella_rmi.v) -eq 4
 
 # The view check must fail on its bad input, a fast view that carries the slow clock-to-output
@@ -174,7 +192,7 @@ eco1: layouts $(ECO1)/ascella_rmi/synth.v
 
 # The README's picture of the routed top
 picture:
-	klayout -zz -r flow/gds_picture.py -rd gds=build/ascella_rmi/final.gds \
+	klayout -zz -r flow/gds_picture.py -rd gds=$(FINAL_TOP_GDS) \
 	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd png=doc/layout.png
 
 # Figures of the integration notes, from the routed top and its sign-off reports

@@ -15,6 +15,9 @@ TOP_SDC ?= $(ROOT)/constraints/ascella_rmi.sdc
 RESULTS = $(WORK)/results/ihp-sg13g2
 LANE_RESULTS = $(RESULTS)/rmi_lane/base
 TOP_RESULTS = $(RESULTS)/ascella_rmi/base
+# The top's layout that checks and hand-off read: base, or an ECO's variant
+TOP_VARIANT ?= base
+RELEASED_TOP = $(RESULTS)/ascella_rmi/$(TOP_VARIANT)
 LANE_VIEWS = $(WORK)/views/rmi_lane
 
 export FLOW_DIR := $(ROOT)/flow
@@ -162,7 +165,7 @@ HANDOFF_VIEWS = $(HANDOFF_LANE_VIEWS) $(HANDOFF_TOP_VIEWS) \
   $(LANE_HANDOFF_MODES:%=$(HANDOFF_DIR)/rmi_lane_%.sdc) $(TOP_HANDOFF_MODES:%=$(HANDOFF_DIR)/ascella_rmi_%.sdc)
 HANDOFF_REPORTS = $(foreach level,rmi_lane ascella_rmi,$(foreach corner,$(HANDOFF_CORNERS), \
   $(HANDOFF_REPORT_MODES:%=$(HANDOFF_WORK)/$(level)_$(corner)_%.ports)))
-TOP_HANDOFF_FLOW = $(TOP_FLOW) LANE_VIEWS=$(HANDOFF_DIR)
+TOP_HANDOFF_FLOW = $(TOP_FLOW) LANE_VIEWS=$(HANDOFF_DIR) FLOW_VARIANT=$(TOP_VARIANT)
 
 .PHONY: handoff-views handoff-check
 handoff-views: $(HANDOFF_VIEWS)
@@ -173,11 +176,11 @@ $(HANDOFF_WORK)/rmi_lane_typ.spef: $(LANE_VIEWS)/rmi_lane.lef
 	mkdir -p $(@D) $(HANDOFF_DIR)
 	cp $(LANE_VIEWS)/rmi_lane_slow.spef $(LANE_VIEWS)/rmi_lane_typ.spef $(LANE_VIEWS)/rmi_lane_fast.spef $(@D)
 	cp $(LANE_VIEWS)/rmi_lane.v $(HANDOFF_DIR)/rmi_lane.v
-$(HANDOFF_WORK)/%_typ.spef: $(FLOW_DIR)/handoff_layout.tcl
+$(HANDOFF_WORK)/ascella_rmi_typ.spef: $(FLOW_DIR)/handoff_layout.tcl
 	mkdir -p $(@D) $(HANDOFF_DIR)
-	ODB_FILE=$(RESULTS)/$*/base/6_final.odb VERILOG_FILE=$(HANDOFF_DIR)/$*.v SPEF_STEM=$(HANDOFF_WORK)/$* \
+	ODB_FILE=$(RELEASED_TOP)/6_final.odb VERILOG_FILE=$(HANDOFF_DIR)/ascella_rmi.v SPEF_STEM=$(HANDOFF_WORK)/ascella_rmi \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/handoff_layout.tcl \
-	  > $(HANDOFF_WORK)/$*_layout.log 2>&1 || { tail -5 $(HANDOFF_WORK)/$*_layout.log; exit 1; }
+	  > $(HANDOFF_WORK)/ascella_rmi_layout.log 2>&1 || { tail -5 $(HANDOFF_WORK)/ascella_rmi_layout.log; exit 1; }
 $(HANDOFF_DIR)/%.v: $(HANDOFF_WORK)/%_typ.spef
 	test -s $@
 $(HANDOFF_DIR)/%_slow.spef $(HANDOFF_DIR)/%_fast.spef &: $(HANDOFF_WORK)/%_typ.spef
@@ -227,7 +230,7 @@ handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 	  python3 $(ROOT)/scripts/check_views.py --view $(HANDOFF_DIR)/$${level}_$$corner.lib \
 	    $(foreach mode,$(HANDOFF_REPORT_MODES),--report $(HANDOFF_WORK)/$${level}_$${corner}_$(mode).ports) || status=1; \
 	done; done; \
-	python3 $(ROOT)/scripts/check_views.py --lef $(HANDOFF_DIR)/ascella_rmi.lef --def $(TOP_RESULTS)/6_final.def \
+	python3 $(ROOT)/scripts/check_views.py --lef $(HANDOFF_DIR)/ascella_rmi.lef --def $(RELEASED_TOP)/6_final.def \
 	  --taps || status=1; \
 	exit $$status
 
@@ -260,13 +263,13 @@ MAX_MACRO ?= RM_IHPSG13_2P_512x32_c2_bm_bist
 .PHONY: eco-final
 eco-final: $(ROOT)/build/eco1/final.def $(ROOT)/build/eco1/final.gds
 
-$(ECO_RESULTS)/eco_plan.tcl: $(TOP_RESULTS)/6_final.odb $(TOP_NETLIST) $(ECO_NETLIST) $(FLOW_DIR)/eco/eco_plan.py
+$(ECO_RESULTS)/eco_plan.tcl: $(RESULTS)/ascella_rmi/base/6_final.odb $(TOP_NETLIST) $(ECO_NETLIST) $(FLOW_DIR)/eco/eco_plan.py
 	mkdir -p $(@D)
-	python3 $(FLOW_DIR)/eco/eco_plan.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) --layout $(TOP_RESULTS)/6_final.def \
+	python3 $(FLOW_DIR)/eco/eco_plan.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) --layout $(RESULTS)/ascella_rmi/base/6_final.def \
 	  $(ECO_LIBS) --prefix $(ECO_VARIANT) --out $@ > $(@D)/eco_plan.log
 	cat $(@D)/eco_plan.log
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_plan.tcl $(TOP_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.chains \
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_plan.tcl $(RESULTS)/ascella_rmi/base/6_final.odb $(LANE_RESULTS)/6_final.chains \
   $(FLOW_DIR)/eco/eco.tcl
 	rm -f $@
 	$(ECO_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/eco/eco.tcl ECO_START=../base/6_final ECO_PLAN=$< \

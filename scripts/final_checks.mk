@@ -51,8 +51,9 @@ final-flat-timing: $(FINAL_LANE_SIGNOFF)/layout/final.v $(FINAL_TOP_SIGNOFF)/lay
 
 # Off-grid shapes of the top's GDS, lanes included, allowed only inside the kit's SRAMs
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-final-offgrid: $(BUILD)/ascella_rmi/final.gds
-	$(KLAYOUT_PYTHON) scripts/check_offgrid.py $(BUILD)/ascella_rmi/final.gds
+FINAL_TOP_GDS ?= $(BUILD)/ascella_rmi/final.gds
+final-offgrid: $(FINAL_TOP_GDS)
+	$(KLAYOUT_PYTHON) scripts/check_offgrid.py $(FINAL_TOP_GDS)
 
 # Worst setup and hold paths of each level's sign-off run and of the flat timing
 final-margins: final-flat-timing

@@ -3,7 +3,7 @@
 
 SCAN_STAGE ?= 3_place
 LANE_CHAIN_FILE = $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).chains
-TOP_CHAIN_FILE = $(TOP_RESULTS)/$(SCAN_STAGE).chains
+TOP_CHAIN_FILE = $(RELEASED_TOP)/$(SCAN_STAGE).chains
 SCAN_SCRIPTS = $(FLOW_DIR)/scan/trace.tcl $(FLOW_DIR)/scan/cells.tcl
 
 .PHONY: lane-chains top-chains lane-scan-check top-scan-check
@@ -14,14 +14,14 @@ top-chains: $(TOP_CHAIN_FILE)
 $(LANE_RESULTS)/%.chains: $(LANE_RESULTS)/%.odb $(FLOW_DIR)/scan/write_chains.tcl $(SCAN_SCRIPTS)
 	ODB_FILE=$< CHAIN_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(FLOW_DIR)/scan/write_chains.tcl > $@.log 2>&1 \
 	  || { tail -5 $@.log; exit 1; }
-$(TOP_RESULTS)/%.chains: $(TOP_RESULTS)/%.odb $(LANE_CHAIN_FILE) $(FLOW_DIR)/scan/write_chains.tcl $(SCAN_SCRIPTS)
+$(RELEASED_TOP)/%.chains: $(RELEASED_TOP)/%.odb $(LANE_CHAIN_FILE) $(FLOW_DIR)/scan/write_chains.tcl $(SCAN_SCRIPTS)
 	ODB_FILE=$< CHAIN_FILE=$@ LANE_CHAIN_FILE=$(LANE_CHAIN_FILE) $(OPENROAD_EXE) -exit -no_init \
 	  $(FLOW_DIR)/scan/write_chains.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
 # Netlists for the shift simulation
 $(LANE_RESULTS)/%.netlist.v: $(LANE_RESULTS)/%.odb
 	ODB_FILE=$< VERILOG_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(FLOW_DIR)/scan/write_netlist.tcl > $@.log 2>&1
-$(TOP_RESULTS)/%.netlist.v: $(TOP_RESULTS)/%.odb
+$(RELEASED_TOP)/%.netlist.v: $(RELEASED_TOP)/%.odb
 	ODB_FILE=$< VERILOG_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(FLOW_DIR)/scan/write_netlist.tcl > $@.log 2>&1
 
 # Chain checks: count, lengths, link lengths, lockup latches, ports and coverage
@@ -29,6 +29,6 @@ lane-scan-check: $(LANE_RESULTS)/$(SCAN_STAGE).def $(LANE_RESULTS)/$(SCAN_STAGE)
 	python3 $(ROOT)/scripts/check_chains.py --def $< $(CHECK_LEFS) --chains 5 \
 	  --chain-file $(LANE_RESULTS)/$(SCAN_STAGE).chains
 
-top-scan-check: $(TOP_RESULTS)/$(SCAN_STAGE).def $(TOP_CHAIN_FILE) $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).def
+top-scan-check: $(RELEASED_TOP)/$(SCAN_STAGE).def $(TOP_CHAIN_FILE) $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).def
 	python3 $(ROOT)/scripts/check_chains.py --def $< --lane-def $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).def \
 	  $(CHECK_LEFS) --lef $(LANE_VIEWS)/rmi_lane.lef --chains 20 --chain-file $(TOP_CHAIN_FILE)
