@@ -16,7 +16,7 @@ lane-shift: $(LANE_RESULTS)/$(SCAN_STAGE).netlist.v $(LANE_RESULTS)/$(SCAN_STAGE
 	  +chains=$(LANE_RESULTS)/$(SCAN_STAGE).chains > lane_shift.log 2>&1 || { tail -20 lane_shift.log; exit 1; }
 	grep "^scan shift" $(SCAN_SIM_DIR)/lane_shift.log
 
-top-shift: $(TOP_RESULTS)/$(SCAN_STAGE).netlist.v $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).netlist.v $(TOP_CHAIN_FILE)
+top-shift: $(RELEASED_TOP)/$(SCAN_STAGE).netlist.v $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).netlist.v $(TOP_CHAIN_FILE)
 	mkdir -p $(SCAN_SIM_DIR)
 	cd $(SCAN_SIM_DIR) && $(SCAN_SIM) $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).netlist.v $< $(SCAN_TB)/scan_shift_tb.sv \
 	  --top scan_shift_tb +chains=$(TOP_CHAIN_FILE) > top_shift.log 2>&1 || { tail -20 top_shift.log; exit 1; }
