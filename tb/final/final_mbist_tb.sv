@@ -7,14 +7,20 @@ module final_mbist_tb;
     localparam real CLK_PERIOD = 8.5;
     localparam logic [13:0] CLEAN_STATUS = 14'b00_0000_0000_0011;
 
+    // A run with delays (+timed) first lets the netlist settle from its unknown start with the
+    // clocks stopped, so that no timing check fires on the settling itself.
+    localparam real SETTLE_NS = 200.0;
+    bit timed = $test$plusargs("timed");
+    realtime start_ns = $test$plusargs("timed") ? SETTLE_NS : 0.0;
+
     // Clocks
     logic clk = 1'b0;
     logic cfg_clk = 1'b0;
     logic tck = 1'b0;
 
-    always #(CLK_PERIOD / 2.0) clk = ~clk;
-    initial #3.7 forever #(CFG_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
-    initial #11.3 forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
+    initial #(start_ns) forever #(CLK_PERIOD / 2.0) clk = ~clk;
+    initial #(start_ns + 3.7) forever #(CFG_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
+    initial #(start_ns + 11.3) forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
 
     always @(posedge clk)
         cycle <= cycle + 1;
@@ -79,14 +85,42 @@ module final_mbist_tb;
         .tdo(tdo)
     );
 
+    // tdo in a run with delays
+    // The TAP driver's own checks want tdo to change exactly at the falling edge of tck, which
+    // only a zero-delay run gives, so a timed run checks here that tdo changes in the low half
+    // of tck and is known and, outside the shift states, 0 at every rising edge.
+    bit tdo_checking = 1'b0;
+    realtime tck_fall_time = 0.0;
+
+    always @(negedge tck)
+        tck_fall_time = $realtime;
+
+    always @(posedge tck)
+        if (tdo_checking && trst_n) begin
+            if ($isunknown(tdo))
+                fail($sformatf("tdo is %b in TAP state %s", tdo, u_tap.state.name()));
+            else if (u_tap.state.name() != "SHIFT_DR" && u_tap.state.name() != "SHIFT_IR" && tdo !== 1'b0)
+                fail($sformatf("tdo is %b in TAP state %s", tdo, u_tap.state.name()));
+        end
+
+    always @(tdo)
+        if (tdo_checking && trst_n && (tck !== 1'b0 || $realtime - tck_fall_time >= TCK_PERIOD_NS / 2.0))
+            fail($sformatf("tdo changed %.3f ns after the falling edge of tck", $realtime - tck_fall_time));
+
     // Run
+    logic [31:0] expected_idcode;
     logic [31:0] idcode;
     logic [13:0] status;
     longint unsigned start_cycle;
     longint unsigned cycles;
 
     initial begin
-        // All three resets from time 0, each held for its minimum length
+        expected_idcode = IDCODE_VALUE;
+        if ($value$plusargs("idcode=%h", expected_idcode))
+            $display("final MBIST run: expecting IDCODE 0x%08h", expected_idcode);
+
+        // All three resets from the start of the clocks, each held for its minimum length
+        #(start_ns);
         fork
             u_tap.pulse_trst(TAP_RESET_NS);
             #(CFG_RESET_CYCLES * CFG_PERIOD_NS + 0.29) cfg_rst_n = 1'b1;
@@ -95,13 +129,16 @@ module final_mbist_tb;
         u_tap.resume();
         repeat (4)
             @(posedge clk);
-        u_tap.checking = 1;
+        if (timed)
+            tdo_checking = 1;
+        else
+            u_tap.checking = 1;
 
         // IDCODE is selected by the TAP reset
         u_tap.read_idcode(idcode);
         $display("final MBIST run: IDCODE 0x%08h", idcode);
-        if (idcode !== IDCODE_VALUE)
-            fail($sformatf("IDCODE 0x%08h, expected 0x%08h", idcode, IDCODE_VALUE));
+        if (idcode !== expected_idcode)
+            fail($sformatf("IDCODE 0x%08h, expected 0x%08h", idcode, expected_idcode));
 
         // Start, then poll until done
         u_tap.write_run_bit(1'b0);
@@ -133,7 +170,7 @@ module final_mbist_tb;
     end
 
     initial begin
-        #(3 * MBIST_CYCLE_LIMIT * CLK_PERIOD);
+        #(start_ns + 3 * MBIST_CYCLE_LIMIT * CLK_PERIOD);
         $error("final MBIST run: watchdog");
         $finish;
     end
