@@ -27,12 +27,17 @@ FINAL_TOP_SIGNOFF := $(BUILD)/signoff/ascella_rmi-eco1
 FINAL_TOP_CONFIG := signoff/ascella_rmi_eco1.toml
 FINAL_TOP_DEF := $(BUILD)/eco1/final.def
 FINAL_TOP_GDS := $(BUILD)/eco1/final.gds
+FINAL_IDCODE := 20A51001
+FINAL_RTL_DESIGN := $(BUILD)/eco1/ascella_rmi.json
+TIMED_IDCODE := 20A51001
+TIMED_CHAINS := $(abspath $(BUILD))/flow/results/ihp-sg13g2/ascella_rmi/$(RELEASE_TOP_VARIANT)/6_final.chains
 
 # Tool-specific rules: synthesis, equivalence and the own simulations
 include tools/synth.mk
 include tools/equiv.mk
 include tools/flow.mk
 include tools/final_sim.mk
+include tools/timing_sim.mk
 include scripts/final_checks.mk
 
 .PHONY: all ci lane-scan-check top-scan-check final-scan final-scan-check final-shift picture handoff layouts signoff-rmi_lane signoff-ascella_rmi lane-ci-checks model-check cases-check function-rmi_lane function-ascella_rmi \
@@ -130,7 +135,7 @@ signoff-ascella_rmi-eco1:
 signoff: layouts eco1
 	$(MAKE) --no-print-directory signoff-rmi_lane
 	$(MAKE) --no-print-directory signoff-ascella_rmi-eco1
-	$(MAKE) --no-print-directory -k final-scan final-checks final-sims
+	$(MAKE) --no-print-directory -k final-scan final-checks final-sims final-mbist-kit-sim bench-mbist-kit-sim timed-sims
 
 # Hand-off views of both levels, from the layouts
 # HANDOFF_SOURCE is the flow folder whose routed layouts are handed off. HANDOFF_WORK keeps the
