@@ -263,10 +263,14 @@ MAX_MACRO ?= RM_IHPSG13_2P_512x32_c2_bm_bist
 .PHONY: eco-final
 eco-final: $(ROOT)/build/eco1/final.def $(ROOT)/build/eco1/final.gds
 
-$(ECO_RESULTS)/eco_plan.tcl: $(RESULTS)/ascella_rmi/base/6_final.odb $(TOP_NETLIST) $(ECO_NETLIST) $(FLOW_DIR)/eco/eco_plan.py
+# The old netlist is the routed layout's own, since the flow's repairs renamed and restructured
+# synthesis's gates; only its nets can be taken as they are. Scan exists only there.
+ECO_SCAN = --scan 'scan_out*' --scan 'u_lane*/scan_in*' --scan 'scan_lockup_*'
+$(ECO_RESULTS)/eco_plan.tcl: $(RESULTS)/ascella_rmi/base/6_final.odb $(ECO_NETLIST) $(FLOW_DIR)/eco/eco_plan.py
 	mkdir -p $(@D)
-	python3 $(FLOW_DIR)/eco/eco_plan.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) --layout $(RESULTS)/ascella_rmi/base/6_final.def \
-	  $(ECO_LIBS) --prefix $(ECO_VARIANT) --out $@ > $(@D)/eco_plan.log
+	python3 $(FLOW_DIR)/eco/eco_plan.py --old $(RESULTS)/ascella_rmi/base/6_final.v --new $(ECO_NETLIST) \
+	  --layout $(RESULTS)/ascella_rmi/base/6_final.def $(ECO_LIBS) $(ECO_SCAN) --prefix $(ECO_VARIANT) --out $@ \
+	  > $(@D)/eco_plan.log
 	cat $(@D)/eco_plan.log
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_plan.tcl $(RESULTS)/ascella_rmi/base/6_final.odb $(LANE_RESULTS)/6_final.chains \

@@ -23,17 +23,16 @@ keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["eco1_*"]
 reason = "ECO 1 adds the THRESHOLD and DETECTIONS logic and the IDCODE version on release 1.0's routed top"
 
-# Bounds on the change, from the plan of the first ECO stage: 514 cells placed (55 flops and 459
-# gates), up to half as many again in repair buffers and ties, about 100 gates swept, and the
-# nets of the new cells with their neighbours routed again. Old cells are neither moved nor
-# resized.
+# Bounds on the change, from the ECO stage's plan: 566 cells placed (55 flops and 511 gates),
+# with repair buffers and ties up to 800, about 200 gates swept, and the nets of the new cells
+# with their neighbours routed again. Old cells are neither moved nor resized.
 [[goal]]
 figure = "cells_added"
 max = 800
 
 [[goal]]
 figure = "cells_removed"
-max = 200
+max = 300
 
 [[goal]]
 figure = "cells_resized"

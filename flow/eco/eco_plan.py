@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Plan of a functional ECO: the logic of a new synthesized netlist that differs from the old one.
 
-Both netlists come from the same synthesis script, so registers, macros and ports keep their
-names, while gates and nets do not, and synthesis restructures logic well away from the change.
+The old netlist is the routed layout's own and the new one comes from synthesis, so registers,
+macros and ports keep their names, while gates and nets do not, and synthesis restructures logic
+well away from the change.
 So nets are compared by function: both netlists are simulated on the same random values at
 every register, macro and port, and a net's signature is its values. A register, macro or
 output port whose input values changed is an endpoint to rewire. Its new cone is copied gate by
@@ -11,6 +12,7 @@ the layout. Random values can make two different functions look equal, so the EC
 proved equal to the new RTL afterwards. The result is a Tcl file for the layout's ECO stage.
 """
 import argparse
+import fnmatch
 import hashlib
 import random
 import re
@@ -62,8 +64,15 @@ MASK = (1 << PATTERNS) - 1
 
 
 def leaf_value(key):
+    """Random values of a leaf: a quarter of the patterns mostly 0, a quarter mostly 1, so that
+    conditions on many bits at once, such as an idle state, are reached too."""
     seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "big")
-    return random.Random(seed).getrandbits(PATTERNS)
+    draw = random.Random(seed)
+    quarter = PATTERNS // 4
+    uniform = draw.getrandbits(2 * quarter)
+    sparse = draw.getrandbits(quarter) & draw.getrandbits(quarter) & draw.getrandbits(quarter)
+    dense = draw.getrandbits(quarter) | draw.getrandbits(quarter) | draw.getrandbits(quarter)
+    return uniform | (sparse << (2 * quarter)) | (dense << (3 * quarter))
 
 
 FUNCTIONS = {}
@@ -204,6 +213,22 @@ class Netlist:
         self.values[net] = result
         return result
 
+    def depends_on(self, net, names, memo):
+        """Whether a net's cone reaches the output of one of the named cells."""
+        if net in memo:
+            return memo[net]
+        memo[net] = False
+        if net in self.inputs or net not in self.driver:
+            return False
+        name = self.driver[net][0]
+        if name in names:
+            memo[net] = True
+        elif not self.is_boundary(name):
+            master, connections = self.cells[name]
+            memo[net] = any(self.depends_on(input_net, names, memo) for input_pin, input_net in connections.items()
+                            if input_pin not in self.library[master]["outputs"])
+        return memo[net]
+
     def kind(self, net):
         """How a net is driven: port, tie, boundary, buffer or gate."""
         if net in self.inputs:
@@ -259,6 +284,8 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--layout", required=True, help="DEF of the layout that the ECO changes")
     parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--scan", action="append", default=[],
+                        help="pattern of a port, INSTANCE/PIN or instance that only the layout's scan has")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -289,16 +316,27 @@ def main():
 
     old_endpoints = old.endpoints()
     new_endpoints = new.endpoints()
+    # A net that reads a new register changed, however rarely that shows in the values
+    added = sorted(name for name in new.cells if name not in old.cells)
+    added_names = {name for name in added if new.kind_of_cell(name) == "register"}
+    added_memo = {}
+
+    def scan_only(text):
+        return any(fnmatch.fnmatchcase(text, pattern) for pattern in args.scan)
+
     changed = []
     for key, net in sorted(new_endpoints.items()):
         if key[0] != "port" and key[0] not in old.cells:
             continue
-        if key not in old_endpoints or old.value(old_endpoints[key]) != new.value(net):
+        if scan_only(key[1] if key[0] == "port" else f"{key[0]}/{key[1]}"):
+            continue
+        if (key not in old_endpoints or old.value(old_endpoints[key]) != new.value(net)
+                or new.depends_on(net, added_names, added_memo)):
             changed.append(key)
-    added = sorted(name for name in new.cells if name not in old.cells)
     removed = sorted(name for name in old.cells if name not in new.cells)
     added_state = [name for name in added if new.is_boundary(name) and new.kind_of_cell(name) == "register"]
-    removed_state = [name for name in removed if old.is_boundary(name) and old.kind_of_cell(name) == "register"]
+    removed_state = [name for name in removed if old.is_boundary(name) and old.kind_of_cell(name) == "register"
+                     and not scan_only(name)]
     unexpected = [name for name in added if new.kind_of_cell(name) == "macro"]
     if unexpected:
         sys.exit(f"eco_plan: macros added: {unexpected}")
@@ -326,7 +364,7 @@ def main():
             result = ("tie", "hi" if value else "lo")
         elif kind == "boundary" and new.driver[net][0] in old.cells:
             result = ("pin",) + new.driver[net]
-        elif kind != "boundary" and value in old_by_value:
+        elif kind != "boundary" and value in old_by_value and not new.depends_on(net, added_names, added_memo):
             result = old_reference(old_by_value[value])
         else:
             name, pin = new.driver[net]
@@ -352,7 +390,7 @@ def main():
         kind = new.kind(net)
         if kind in ("port", "tie") or (kind == "boundary" and new.driver[net][0] in old.cells):
             return 0
-        if kind != "boundary" and new.value(net) in old_by_value:
+        if kind != "boundary" and new.value(net) in old_by_value and not new.depends_on(net, added_names, added_memo):
             return 0
         name = new.driver[net][0]
         master, connections = new.cells[name]
