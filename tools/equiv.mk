@@ -63,3 +63,88 @@ $(EQUIV_LANE_DIR)/equivalent: $(EQUIV_LANE_ODB) $(EQUIV_LANE_SYNTH)/synth.v buil
 	  echo "equivalence of the placed lane: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	  test $$status -eq 0
 	touch $@
+
+# equiv-eco1 proves ECO 1's routed top equal to the patched RTL of build/eco1/ascella_rmi.json,
+# with the lanes as black boxes at their layout boundary. equiv-eco1-bad runs the same job on a
+# copy of the netlist with one gate of the patched read mux changed, where it must fail.
+# Inputs, each with its default:
+#   EQUIV_ECO1_ODB      the ECO stage's final top, build/flow/results/ihp-sg13g2/ascella_rmi/eco1/6_final.odb
+#   EQUIV_ECO1_SYNTH    the synthesis folder of the patched top, build/eco1/ascella_rmi (its stages/)
+#   EQUIV_ECO1_DIR      the run folder, build/equiv-eco1 (report.json, eqcheck.log)
+EQUIV_ECO1_DESIGN = build/eco1/ascella_rmi.json
+EQUIV_ECO1_ODB ?= $(abspath build/flow/results/ihp-sg13g2/ascella_rmi/eco1/6_final.odb)
+EQUIV_ECO1_SYNTH ?= build/eco1/ascella_rmi
+EQUIV_ECO1_DIR ?= build/equiv-eco1
+EQUIV_ECO1_INPUTS = $(EQUIV_ECO1_DIR)-inputs
+EQUIV_ECO1_BAD_DIR = $(EQUIV_ECO1_DIR)-bad
+
+EQUIV_ECO1_TOP = $(shell $(equiv_design) $(EQUIV_ECO1_DESIGN) top)
+EQUIV_ECO1_CLOCKS = $(shell $(equiv_design) $(EQUIV_ECO1_DESIGN) clocks port)
+EQUIV_ECO1_FILES = $(shell $(equiv_design) $(EQUIV_ECO1_DESIGN) files)
+EQUIV_ECO1_LIBS = $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(filter RM_%,$(shell $(equiv_design) $(EQUIV_ECO1_DESIGN) macros)),$(EQUIV_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+EQUIV_ECO1_BOXES = rmi_lane
+EQUIV_ECO1_LANES = 4
+EQUIV_ECO1_DROPPED = scan_out
+
+EQUIV_ECO1_BAD_GATE = eco1__12426_
+EQUIV_ECO1_BAD_CELL = sg13g2_or2_1
+
+.PHONY: equiv-eco1 equiv-eco1-bad
+equiv-eco1: $(EQUIV_ECO1_DIR)/equivalent
+equiv-eco1-bad: $(EQUIV_ECO1_BAD_DIR)/refuted
+
+# Reference, netlist and search hints, shared by both runs
+# The lanes' scan inputs come from the top's chains in the layout and are tied low in the RTL.
+# The copy of the netlist ties them low as well. This is safe because a lane with scan_en low
+# ignores scan_in, which equiv-lane-place checks with scan_in left free.
+# The ECO stage puts eco1_ in front of the names of the registers it adds. The copy drops it,
+# so that they pair by name with the RTL's registers and with the synthesis stages.
+$(EQUIV_ECO1_INPUTS)/ready: $(EQUIV_ECO1_DESIGN) $(EQUIV_ECO1_SYNTH)/synth.v $(EQUIV_ECO1_ODB) \
+  tools/equiv.mk tools/equiv_netlist.tcl tools/equiv_top_job.yaml
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(EQUIV_ECO1_SYNTH)/stages $(@D)/stages
+	gatesyn ref --top $(EQUIV_ECO1_TOP) $(addprefix --lib ,$(EQUIV_ECO1_LIBS)) $(addprefix --blackbox ,$(EQUIV_ECO1_BOXES)) \
+	  $(addprefix --remove-port ,$(EQUIV_ECO1_DROPPED)) --threads $(EQUIV_THREADS) --findings $(@D)/ref.found \
+	  -o $(@D)/ref.v $(EQUIV_ECO1_FILES) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+	NETLIST_ODB=$(EQUIV_ECO1_ODB) NETLIST_OUT=$(@D)/netlist.v NETLIST_DROPPED="$(EQUIV_ECO1_DROPPED)" \
+	  laypnr -exit -no_init -threads $(EQUIV_THREADS) tools/equiv_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -20 $(@D)/netlist.log; exit 1; }
+	perl -0 -pi -e 's/\.scan_in\((\{[^}]*\}|[^()]*)\)/.scan_in(5'"'"'b00000)/g' $(@D)/netlist.v
+	test $$(grep -c "\.scan_in(5'b00000)" $(@D)/netlist.v) -eq $(EQUIV_ECO1_LANES)
+	sed -i 's/\\eco1_u_/\\u_/g' $(@D)/netlist.v
+	sed -e "s|@TOP@|$(EQUIV_ECO1_TOP)|" -e "s|@LIBERTY@|$(call equiv_yaml_list,$(EQUIV_ECO1_LIBS))|" \
+	  -e "s|@CLOCKS@|$(call equiv_yaml_list,$(EQUIV_ECO1_CLOCKS))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	  -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" tools/equiv_top_job.yaml > $(@D)/job.yaml
+	touch $@
+
+# eqcheck runs in the real folder with its inputs one level down, in in/.
+$(EQUIV_ECO1_DIR)/equivalent: $(EQUIV_ECO1_INPUTS)/ready
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	cp -r $(EQUIV_ECO1_INPUTS)/stages $(EQUIV_ECO1_INPUTS)/ref.v $(EQUIV_ECO1_INPUTS)/ref.v.boxes \
+	  $(EQUIV_ECO1_INPUTS)/netlist.v $(@D)/in/
+	cp $(EQUIV_ECO1_INPUTS)/job.yaml $(@D)/job.yaml
+	cd $$(realpath $(@D)) || exit 1; start=$$(date +%s); \
+	  eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.out; \
+	  echo "equivalence of the ECO 1 top: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  test $$status -eq 0
+	touch $@
+
+# Only exit 1, a difference found, counts here. A refused job or a run out of budget is no
+# evidence that the check sees the changed gate.
+$(EQUIV_ECO1_BAD_DIR)/refuted: $(EQUIV_ECO1_INPUTS)/ready tests/cases/eco1_netlist_bad.py
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	cp -r $(EQUIV_ECO1_INPUTS)/stages $(EQUIV_ECO1_INPUTS)/ref.v $(EQUIV_ECO1_INPUTS)/ref.v.boxes $(@D)/in/
+	python3 tests/cases/eco1_netlist_bad.py --instance $(EQUIV_ECO1_BAD_GATE) --cell $(EQUIV_ECO1_BAD_CELL) \
+	  $(EQUIV_ECO1_INPUTS)/netlist.v $(@D)/in/netlist.v
+	cp $(EQUIV_ECO1_INPUTS)/job.yaml $(@D)/job.yaml
+	cd $$(realpath $(@D)) || exit 1; start=$$(date +%s); \
+	  eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.out; \
+	  echo "equivalence of the changed ECO 1 top: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  test $$status -eq 1
+	touch $@
