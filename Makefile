@@ -135,7 +135,8 @@ signoff-ascella_rmi-eco1:
 signoff: layouts eco1
 	$(MAKE) --no-print-directory signoff-rmi_lane
 	$(MAKE) --no-print-directory signoff-ascella_rmi-eco1
-	$(MAKE) --no-print-directory -k final-scan final-checks final-sims final-mbist-kit-sim bench-mbist-kit-sim timed-sims
+	$(MAKE) --no-print-directory -k final-scan final-checks final-sims final-mbist-kit-sim bench-mbist-kit-sim timed-sims \
+	  equiv-eco1
 
 # Hand-off views of both levels, from the layouts
 # HANDOFF_SOURCE is the flow folder whose routed layouts are handed off. HANDOFF_WORK keeps the
