@@ -200,6 +200,11 @@ eco1: layouts $(ECO1)/ascella_rmi/synth.v
 picture:
 	klayout -zz -r flow/gds_picture.py -rd gds=$(FINAL_TOP_GDS) \
 	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd png=doc/layout.png
+	klayout -zz -r flow/eco/eco_picture.py -rd layout=$(FINAL_TOP_DEF) -rd prefix=eco1_ -rd png=doc/eco1_cells.png \
+	  -rd lefs="$(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef) \
+	  $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/,RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	  RM_IHPSG13_2P_512x32_c2_bm_bist.lef) $(BUILD)/rmi_lane/rmi_lane.lef" > $(BUILD)/eco1/picture.log 2>&1
+	tail -1 $(BUILD)/eco1/picture.log
 
 # Figures of the integration notes, from the routed top and its sign-off reports
 .PHONY: integration-figures integration-figures-bad
