@@ -86,9 +86,9 @@ foreach cell $eco_cells {
   dict set positions $name [list $x $y]
   foreach mterm [$master getMTerms] {
     if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} {
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       [$inst findITerm [$mterm getName]] connect $net
-      dict set touched $name 1
+      dict set touched ${name}_net 1
     }
   }
 }
@@ -151,9 +151,9 @@ proc eco_reference {reference x y {clock 0}} {
   switch -- $kind {
     new {
       lassign $rest name pin
-      set net [$block findNet $name]
+      set net [$block findNet ${name}_net]
       if {$net eq "NULL"} {
-        eco_error "no new net $name"
+        eco_error "no new net ${name}_net"
       }
       return $net
     }
@@ -192,9 +192,9 @@ proc eco_reference {reference x y {clock 0}} {
       set inst [odb::dbInst_create $block $master $name]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       [$inst getFirstOutput] connect $net
-      dict set touched $name 1
+      dict set touched ${name}_net 1
       return $net
     }
   }
