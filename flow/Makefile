@@ -284,7 +284,14 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_plan.tcl $(RESULTS)/ascella_rmi/
 $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds &: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_FLOW) do-6_report do-gds
 
+# The sign-off configuration's [frozen] except list must name exactly the cells that the ECO
+# removed (flow/eco/frozen_except.py without --check rewrites it), and the check must fail on a
+# list that misses them.
+ECO_EXCEPT = python3 $(FLOW_DIR)/eco/frozen_except.py --check --prefix $(ECO_VARIANT) \
+  --cells $(WORK)/reports/ihp-sg13g2/ascella_rmi/$(ECO_VARIANT)/eco_cells.txt
 $(ROOT)/build/eco1/final.def: $(ECO_RESULTS)/6_final.odb
+	$(ECO_EXCEPT) --config $(ROOT)/signoff/ascella_rmi_eco1.toml
+	! $(ECO_EXCEPT) --config $(ROOT)/tests/cases/eco1_except_bad.toml
 	mkdir -p $(@D)
 	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(FLOW_DIR)/write_def.tcl > $@.log 2>&1
 $(ROOT)/build/eco1/final.gds: $(ECO_RESULTS)/6_final.gds
