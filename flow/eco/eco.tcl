@@ -213,6 +213,61 @@ foreach cell $eco_cells {
   }
 }
 
+# Clock leaves
+# The tree's leaf drivers already carry the library's fanout limit, so the new flops on a leaf
+# get drivers of their own: a copy of that leaf's driver, on the same input net, so the same
+# depth and polarity of the tree, for each group of at most eight flops, placed among them.
+set leaf_groups {}
+foreach cell $eco_cells {
+  set inst [$block findInst [lindex $cell 0]]
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  dict lappend leaf_groups [[$clock_pin getNet] getName] $inst
+}
+set leaf_count 0
+dict for {leaf_name flops} $leaf_groups {
+  set leaf [$block findNet $leaf_name]
+  set driver "NULL"
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    eco_error "clock leaf $leaf_name has no driver"
+  }
+  set feed [[$driver findITerm A] getNet]
+  set flops [lsort -command {apply {{a b} {
+    expr {[lindex [eco_location $a] 0] - [lindex [eco_location $b] 0]}
+  }}} $flops]
+  for {set first 0} {$first < [llength $flops]} {incr first 8} {
+    set group [lrange $flops $first [expr {$first + 7}]]
+    set name ${prefix}_clock_leaf_[incr leaf_count]
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $feed
+    [$copy getFirstOutput] connect $net
+    set xs 0
+    set ys 0
+    foreach flop $group {
+      lassign [eco_location $flop] x y
+      incr xs $x
+      incr ys $y
+      [$flop findITerm CLK] disconnect
+      [$flop findITerm CLK] connect $net
+    }
+    $copy setLocation [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    foreach touched_net [list $net $feed $leaf] {
+      dict set touched [$touched_net getName] 1
+    }
+  }
+}
+utl::info FLW 966 "$leaf_count clock leaf drivers added for the new flops"
+
 # Rewires, then the sweep of what they left without loads
 set sweep {}
 foreach rewire $eco_rewires {

@@ -516,7 +516,7 @@ def main():
     def ref_text(ref):
         kind = ref[0]
         if kind == "new":
-            return f"new {tcl_word(ref[1])} {ref[2]}"
+            return f"new {tcl_word(tcl_name(ref[1]))} {ref[2]}"
         if kind == "pin":
             return f"pin {tcl_word(tcl_name(ref[1]))} {ref[2]}"
         if kind in ("net", "port"):
@@ -533,7 +533,7 @@ def main():
             pins = " ".join(f"{{{pin} {ref_text(ref)}}}" for pin, ref in sorted(copies[name].items()))
             anchor = " ".join(tcl_word(tcl_name(a)) for a in sorted(anchors[name])[:8])
             state = 1 if new.is_boundary(name) else 0
-            out.write(f"  {{{tcl_word(args.prefix + '_' + name)} {master} {state} {{{pins}}} {{{anchor}}}}}\n")
+            out.write(f"  {{{tcl_word(tcl_name(args.prefix + '_' + name))} {master} {state} {{{pins}}} {{{anchor}}}}}\n")
         out.write("}\n")
         out.write("set eco_rewires {\n")
         for (name, pin), ref in rewires:
