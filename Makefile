@@ -59,6 +59,10 @@ FORCE:
 model-check:
 	python3 model/check_model.py
 
+# ECO 1's patched model
+model-check-eco1: eco1-src
+	python3 $(ECO1_SRC)/model/check_model.py
+
 # The committed vectors must be what the generator writes
 cases-check:
 	rm -rf $(BUILD)/cases
@@ -106,7 +110,7 @@ early-rmi_lane: lane-place
 early-ascella_rmi: build/ascella_rmi/synth.v
 	signoff run signoff/ascella_rmi.toml --early build/ascella_rmi/synth.v --out $(CI_OUT)/ascella_rmi-early
 
-ci: model-check cases-check function-rmi_lane function-ascella_rmi function-ascella_rmi-eco1 lane-place lane-ci-checks \
+ci: model-check model-check-eco1 cases-check function-rmi_lane function-ascella_rmi function-ascella_rmi-eco1 lane-place lane-ci-checks \
   equiv-lane-place top-place floorplan-check lane-scan-check top-scan-check early-rmi_lane early-ascella_rmi
 
 # Every level from its netlist to GDS and views, then the sign-off command at each level,
@@ -182,7 +186,7 @@ ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 STAMP_INPUTS_eco1-src = $(ECO1_PATCHES) designs/ascella_rmi.json scripts/eco_design.py \
   $(wildcard rtl/*.v tb/*.sv tb/*/*.sv tb/*/*.v model/*.py)
 
-.PHONY: eco1-src
+.PHONY: eco1-src model-check-eco1
 eco1-src: $(ECO1)/ascella_rmi.json
 $(ECO1)/ascella_rmi.json: $(BUILD)/stamps/eco1-src.sha
 	rm -rf $(ECO1_SRC)

@@ -74,7 +74,8 @@ max = 0
 figure = "nets_rerouted"
 max = 2500
 
-# Each macro position with a stuck bit, read back through the TAP
+# Each macro position with a stuck bit, read back through the TAP; lane 1's bank 1 at an even
+# word address, which catches a mutant of the MBIST address that the odd default leaves
 [[extra_bench]]
 top = "ascella_rmi_tb"
 files = ["build/eco1/src/tb/rmi_tb_pkg.sv", "build/eco1/src/tb/rmi_tb_bus.sv", "build/eco1/src/tb/rmi_tb_register_port.sv", "build/eco1/src/tb/rmi_tb_result_sink.sv", "build/eco1/src/tb/rmi_tb_sample_source.sv", "build/eco1/src/tb/rmi_tb_tap.sv", "build/eco1/src/tb/ascella_rmi_tb.sv"]
@@ -86,7 +87,7 @@ plusargs = [
   "+test=mbist_fault +fault=u_lane0.u_bank0",
   "+test=mbist_fault +fault=u_lane0.u_bank1",
   "+test=mbist_fault +fault=u_lane1.u_bank0",
-  "+test=mbist_fault +fault=u_lane1.u_bank1",
+  "+test=mbist_fault +fault=u_lane1.u_bank1 +fault_addr=0a4",
   "+test=mbist_fault +fault=u_lane2.u_bank0",
   "+test=mbist_fault +fault=u_lane2.u_bank1",
   "+test=mbist_fault +fault=u_lane3.u_bank0",
