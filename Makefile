@@ -67,7 +67,7 @@ model-check-eco1: eco1-src
 cases-check:
 	rm -rf $(BUILD)/cases
 	python3 model/gen_cases.py --out $(BUILD)/cases
-	diff -r -q -x 'floorplan_*' -x 'integration_*' -x 'ci_*' -x 'chains_*' -x 'scan_*' -x 'final_*' -x 'views_*' tests/cases $(BUILD)/cases
+	diff -r -q -x 'floorplan_*' -x 'integration_*' -x 'ci_*' -x 'chains_*' -x 'scan_*' -x 'final_*' -x 'views_*' -x 'eco1_*' tests/cases $(BUILD)/cases
 
 # Sign-off's function checks on the sources
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants

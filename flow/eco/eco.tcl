@@ -215,8 +215,65 @@ foreach cell $eco_cells {
 
 # Clock leaves
 # The tree's leaf drivers already carry the library's fanout limit, so the new flops on a leaf
-# get drivers of their own: a copy of that leaf's driver, on the same input net, so the same
-# depth and polarity of the tree, for each group of at most eight flops, placed among them.
+# get drivers of their own: a copy of a leaf driver of the same tree, on that driver's input
+# net, so at the same depth and polarity, for each group of at most eight flops. The copy goes
+# on the nearest leaf driver whose input net still has room below the limit, and sits among
+# its flops.
+set fanout_limit 8
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc eco_load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The net at the top of the buffers and inverters above a clock net
+proc eco_tree_root {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [eco_driver $net]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+# Leaf drivers of every tree, by the tree's root
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set out [[$inst getFirstOutput] getNet]
+  if {$out eq "NULL"} {
+    continue
+  }
+  set clocks_flops 0
+  foreach iterm [$out getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set clocks_flops 1
+      break
+    }
+  }
+  if {$clocks_flops && [dict exists $start_cells [$inst getName]]} {
+    dict lappend leaf_drivers [eco_tree_root $out] $inst
+  }
+}
+
 set leaf_groups {}
 foreach cell $eco_cells {
   set inst [$block findInst [lindex $cell 0]]
@@ -224,46 +281,63 @@ foreach cell $eco_cells {
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
     continue
   }
-  dict lappend leaf_groups [[$clock_pin getNet] getName] $inst
+  dict lappend leaf_groups [eco_tree_root [$clock_pin getNet]] $inst
 }
 set leaf_count 0
-dict for {leaf_name flops} $leaf_groups {
-  set leaf [$block findNet $leaf_name]
-  set driver "NULL"
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
+dict for {root flops} $leaf_groups {
+  if {![dict exists $leaf_drivers $root]} {
+    eco_error "no leaf driver in the clock tree of $root"
   }
-  if {$driver eq "NULL"} {
-    eco_error "clock leaf $leaf_name has no driver"
-  }
-  set feed [[$driver findITerm A] getNet]
   set flops [lsort -command {apply {{a b} {
     expr {[lindex [eco_location $a] 0] - [lindex [eco_location $b] 0]}
   }}} $flops]
-  for {set first 0} {$first < [llength $flops]} {incr first 8} {
-    set group [lrange $flops $first [expr {$first + 7}]]
-    set name ${prefix}_clock_leaf_[incr leaf_count]
-    set copy [odb::dbInst_create $block [$driver getMaster] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$copy findITerm A] connect $feed
-    [$copy getFirstOutput] connect $net
+  for {set first 0} {$first < [llength $flops]} {incr first $fanout_limit} {
+    set group [lrange $flops $first [expr {$first + $fanout_limit - 1}]]
     set xs 0
     set ys 0
     foreach flop $group {
       lassign [eco_location $flop] x y
       incr xs $x
       incr ys $y
+    }
+    set x [expr {$xs / [llength $group]}]
+    set y [expr {$ys / [llength $group]}]
+    set best "NULL"
+    set best_distance -1
+    foreach driver [dict get $leaf_drivers $root] {
+      set feed [[$driver findITerm A] getNet]
+      if {[eco_load_count $feed] >= $fanout_limit} {
+        continue
+      }
+      lassign [eco_location $driver] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $driver
+        set best_distance $distance
+      }
+    }
+    if {$best eq "NULL"} {
+      eco_error "no leaf driver of $root has room for another copy"
+    }
+    set feed [[$best findITerm A] getNet]
+    set name ${prefix}_clock_leaf_[incr leaf_count]
+    set copy [odb::dbInst_create $block [$best getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $feed
+    [$copy getFirstOutput] connect $net
+    foreach flop $group {
+      set old [[$flop findITerm CLK] getNet]
       [$flop findITerm CLK] disconnect
       [$flop findITerm CLK] connect $net
+      dict set touched [$old getName] 1
     }
-    $copy setLocation [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]
+    $copy setLocation $x $y
     $copy setPlacementStatus PLACED
-    foreach touched_net [list $net $feed $leaf] {
-      dict set touched [$touched_net getName] 1
-    }
+    dict set touched [$net getName] 1
+    dict set touched [$feed getName] 1
+    utl::info FLW 967 "clock: [llength $group] new flops on $name, a copy of [$best getName]\
+      ([format %.1f [expr {$best_distance / double($dbu)}]] um away)"
   }
 }
 utl::info FLW 966 "$leaf_count clock leaf drivers added for the new flops"
