@@ -212,7 +212,8 @@ picture:
 
 # Figures of the integration notes, from the routed top and its sign-off reports
 .PHONY: integration-figures integration-figures-bad
-INTEGRATION_FIGURES = python3 scripts/integration_figures.py
+INTEGRATION_FIGURES = python3 scripts/integration_figures.py --def $(FINAL_TOP_DEF) \
+  --top-report $(FINAL_TOP_SIGNOFF)/report.json --timing $(FINAL_TOP_SIGNOFF)/timing
 integration-figures:
 	$(INTEGRATION_FIGURES)
 
