@@ -249,7 +249,7 @@ register shifts least significant bit first.
 =====  ============  =======  ======================================================
 code   instruction   length   captures
 =====  ============  =======  ======================================================
-0001   IDCODE        32       ``0x10A51001``
+0001   IDCODE        32       ``0x20A51001`` (``0x10A51001`` in release 1.0)
 1000   MBIST_CTRL    1        the run bit
 1001   MBIST_STATUS  14       done, pass and the 12 fail bits
 1111   BYPASS        1        0
@@ -262,14 +262,16 @@ instruction scan are 1, 0, 0, 0. IDCODE is selected after Test-Logic-Reset.
 =====  ====================  ==========================================================
 bits   field                 value
 =====  ====================  ==========================================================
-31:28  version               1
+31:28  version               2 from release 1.1, 1 in release 1.0
 27:12  part number           ``0x0A51``
 11:1   manufacturer ID       0, a placeholder to be replaced with the chip's at
                              integration
 0      fixed                 1
 =====  ====================  ==========================================================
 
-Out of ``tdo``, bit 0 first, IDCODE reads ``1000 0000 0000 1000 1010 0101 0000 1000``.
+Out of ``tdo``, bit 0 first, IDCODE reads ``1000 0000 0000 1000 1010 0101 0000 0100``
+(release 1.0: ``... 0000 1000``), so a tester tells the two revisions apart by bits 28 and
+29.
 
 Access sequence
 ~~~~~~~~~~~~~~~
