@@ -208,6 +208,28 @@ A max-table word holds the magnitude in bits [15:0] and the hypothesis in bits
 and cells with ``r[4] = 1`` in ``u_max1``, at word address ``{d, r[3:0]}``, so the two
 cells of one cycle go to different macros.
 
+Result threshold (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 lets software keep the weak cells off the result stream. The result output
+copies THRESHOLD when a stream starts and keeps that copy for the whole stream, so a
+write never splits one interval's stream between two thresholds. Each cell is compared
+as it leaves the result queue. A cell whose magnitude is below the copy is dropped there
+and never enters the skid buffer, so the reads from the max table and the queue work as
+in release 1.0 and a stream still takes 1,024 reads. The stream counts the cells that
+are taken with ``res_ready``, and at its end the register file copies that count into
+DETECTIONS in the same cycle in which INTERVALS counts the interval.
+
+The stream ends with the handshake of cell 1,023, as before. Where cell 1,023 is dropped,
+a flag marks the stream's last cell as decided, and the stream ends once the output
+register and the skid buffer are both empty. The flag keeps the result clock gate open
+and BUSY high until then. With THRESHOLD at 0 no cell is dropped, and the stream is
+cycle for cycle that of release 1.0.
+
+The change was made as an ECO on release 1.0's routed top (ECO 1): 55 registers were
+added (THRESHOLD and its per-stream copy, 16 each, DETECTIONS and the stream's count, 11
+each, and the flag), and the IDCODE version went from 1 to 2.
+
 Interval framing
 ----------------
 
