@@ -274,9 +274,10 @@ $(ECO_RESULTS)/eco_plan.tcl: $(RESULTS)/ascella_rmi/base/6_final.odb $(ECO_NETLI
 	cat $(@D)/eco_plan.log
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_plan.tcl $(RESULTS)/ascella_rmi/base/6_final.odb $(LANE_RESULTS)/6_final.chains \
-  $(FLOW_DIR)/eco/eco.tcl
+  $(FLOW_DIR)/eco/eco.tcl $(FLOW_DIR)/eco/eco1_hold.txt
 	rm -f $@
 	$(ECO_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/eco/eco.tcl ECO_START=../base/6_final ECO_PLAN=$< \
+	  ECO_HOLD_FILE=$(FLOW_DIR)/eco/eco1_hold.txt \
 	  ECO_PREFIX=$(ECO_VARIANT) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) LANE_CHAIN_FILE=$(LANE_RESULTS)/6_final.chains \
 	  RUN_LOG_NAME_STEM=eco > /dev/null
 	test -s $@

@@ -502,6 +502,39 @@ foreach line $stitched {
 }
 utl::info FLW 963 "[llength $new_flops] flops stitched; chain lengths now [lsort -integer $lengths], limit $limit"
 
+# Hold margin
+# Each input listed in ECO_HOLD_FILE gets a delay cell in front of it, placed beside it.
+set hold_count 0
+if {[info exists ::env(ECO_HOLD_FILE)]} {
+  set channel [open $::env(ECO_HOLD_FILE)]
+  set delay_master [$db findMaster sg13g2_dlygate4sd1_1]
+  while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name pin
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      eco_error "no instance $name for a delay cell"
+    }
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    set delay [odb::dbInst_create $block $delay_master ${prefix}_hold_[incr hold_count]]
+    set delayed [odb::dbNet_create $block ${prefix}_hold_${hold_count}_net]
+    $iterm disconnect
+    $iterm connect $delayed
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $delayed
+    lassign [eco_location $inst] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    dict set touched [$net getName] 1
+    dict set touched [$delayed getName] 1
+  }
+  close $channel
+}
+utl::info FLW 968 "$hold_count delay cells added for hold"
+
 # Placement
 # Cells that were there before are locked, so that only new cells take sites.
 set locked {}
