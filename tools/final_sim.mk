@@ -39,7 +39,7 @@ final-reset-sim: $(FINAL_LANE_NETLIST) $(FINAL_TOP_NETLIST)
 # IDCODE and MBIST on all 12 SRAMs through the TAP
 final-mbist-sim: $(FINAL_LANE_NETLIST) $(FINAL_TOP_NETLIST)
 	mkdir -p $(FINAL_DIR)
-	$(FINAL_SIM) $^ $(FINAL_TAP_BENCH) tb/final/final_mbist_tb.sv --top final_mbist_tb > $(FINAL_DIR)/mbist_sim.log 2>&1 \
+	$(FINAL_SIM) $^ $(FINAL_TAP_BENCH) tb/final/final_mbist_tb.sv --top final_mbist_tb +idcode=$(FINAL_IDCODE) > $(FINAL_DIR)/mbist_sim.log 2>&1 \
 	  || { cat $(FINAL_DIR)/mbist_sim.log; exit 1; }
 	cat $(FINAL_DIR)/mbist_sim.log
 	grep -q "final MBIST run: PASS" $(FINAL_DIR)/mbist_sim.log
@@ -72,7 +72,7 @@ final-sim-bad-inputs: $(FINAL_LANE_NETLIST) $(FINAL_TOP_NETLIST)
 	grep "is x" $(FINAL_DIR)/bad/reset_sim.log
 	python3 tests/cases/final_netlist_bad.py $(FINAL_LANE_NETLIST) $(FINAL_DIR)/bad/lane.v u_bank1.u_mem A_BIST_WEN 0
 	! $(FINAL_SIM) $(FINAL_DIR)/bad/lane.v $(FINAL_TOP_NETLIST) $(FINAL_TAP_BENCH) tb/final/final_mbist_tb.sv \
-	  --top final_mbist_tb > $(FINAL_DIR)/bad/mbist_sim.log 2>&1
+	  --top final_mbist_tb +idcode=$(FINAL_IDCODE) > $(FINAL_DIR)/bad/mbist_sim.log 2>&1
 	grep "MBIST_STATUS" $(FINAL_DIR)/bad/mbist_sim.log
 
 # The kit-model runs on a lane netlist and on RTL whose bank 1 never writes in MBIST, where they must fail
