@@ -40,29 +40,31 @@ lockup latch, and finishes with a share of the band beside the lane's exit (the 
 band for ``u_lane0`` and ``u_lane1``, the south band for ``u_lane2`` and ``u_lane3``).
 The 290 flops of the bus pipe are in the band shares.
 
-The top has 2,542 scan flops of its own and each lane 2,627, so the chains hold 13,050
-flops, a mean of 652.5. The counts below are taken from the top's chain file.
+The top has 2,597 scan flops of its own and each lane 2,627, so the chains hold 13,105
+flops, a mean of 655.25. Release 1.1 added 55 flops to the top (ECO 1), each on the chain
+whose link passed nearest it: chain 16 took the 16 THRESHOLD flops and is the longest,
+3.9% over the mean. The counts below are taken from the ECO'd top's chain file.
 
 =====  ==========  ======  ====  ====  =====
 chain  lane chain  centre  lane  band  total
 =====  ==========  ======  ====  ====  =====
-0      u_lane0 0   95      526   33    654
+0      u_lane0 0   96      526   33    655
 1      u_lane0 1   105     525   24    654
-2      u_lane0 2   90      526   30    646
-3      u_lane0 3   101     525   26    652
-4      u_lane0 4   99      525   33    657
+2      u_lane0 2   97      526   30    653
+3      u_lane0 3   107     525   26    658
+4      u_lane0 4   106     525   33    664
 5      u_lane1 0   98      526   33    657
 6      u_lane1 1   99      525   27    651
 7      u_lane1 2   97      526   28    651
-8      u_lane1 3   98      525   27    650
+8      u_lane1 3   100     525   27    652
 9      u_lane1 4   98      525   30    653
 10     u_lane2 0   97      526   29    652
-11     u_lane2 1   100     525   35    660
+11     u_lane2 1   101     525   35    661
 12     u_lane2 2   96      526   33    655
 13     u_lane2 3   99      525   24    648
 14     u_lane2 4   98      525   25    648
-15     u_lane3 0   97      526   28    651
-16     u_lane3 1   101     525   25    651
+15     u_lane3 0   98      526   28    652
+16     u_lane3 1   131     525   25    681
 17     u_lane3 2   95      526   24    645
 18     u_lane3 3   100     525   31    656
 19     u_lane3 4   97      525   37    659
@@ -462,7 +464,7 @@ bits before the first full load are not compared. The last run gave these result
 =====  ======  ===================================================  ====================
 level  cycles  bits compared per chain                               result
 =====  ======  ===================================================  ====================
-top    730     65 (chain 11) to 80 (chain 17)                        20 passed, 0 failed
+top    745     65 (chain 16) to 101 (chain 17)                       20 passed, 0 failed
 lane   590     65 or 66                                              5 passed, 0 failed
 =====  ======  ===================================================  ====================
 
@@ -480,7 +482,8 @@ access in the cycle before or after a change of ``BIST_EN``. clk runs at 8.5 ns,
 cfg_clk at 40 ns and tck at 50 ns, with ``test_mode`` and ``scan_en`` at 0.
 
 ``final-mbist-sim`` applies the resets at their minimum lengths, then the sequence in
-the table above with polling. It checks that IDCODE reads ``0x10A51001``, that the
+the table above with polling. It checks that IDCODE reads the value that ``+idcode``
+gives (``0x20A51001`` for release 1.1, ``0x10A51001`` for 1.0), that the
 final status is ``0x0003``, that the run took at most 20,000 clk cycles and at least
 10,240 (two marches of 5,120 operations), that ``tdo`` is 0 outside the shift states,
 and that ``tdo`` changes only on falling edges of tck. ``final-reset-sim`` holds all
@@ -488,16 +491,84 @@ three resets low for about 400 ns from an unknown start, releases them and check
 control outputs of the top and the lanes, ``tdo`` among them, at every falling clk edge
 from two cycles into the reset until 400 cycles after its release. ``make
 final-sim-bad-inputs`` runs both benches on netlists with one pin tied off, where they
-must fail. Its last logs are older than the r12 layout, and show ``cfg_ack`` unknown in
-the reset bench and an unknown status in the MBIST bench.
+must fail. In run r15 they show ``cfg_ack`` unknown in the reset bench and an unknown
+status in the MBIST bench.
 
 =====================  ==============================================================
 run                    last result
 =====================  ==============================================================
-``final-mbist-sim``    IDCODE 0x10a51001, status 0x0003 (done 1, pass 1, fail bits
+``final-mbist-sim``    IDCODE 0x20a51001, status 0x0003 (done 1, pass 1, fail bits
                        000000000000) after 10362 core cycles, PASS
 ``final-reset-sim``    447 samples of 16 control outputs, 0 unknown, PASS
 =====================  ==============================================================
+
+MBIST with the kit's SRAM models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make final-mbist-kit-sim`` repeats ``final-mbist-sim`` with the kit's own functional
+models of both macros, read where the kit installs them, and ``make bench-mbist-kit-sim``
+runs the top bench's ``mbist`` test on the RTL with them. The kit's models and ours have
+the same pins and behave alike on reads, masked writes, a read during a write and the
+switch to the BIST port, so our bench models were left as they are. Ours add checks that
+the kit's lack (an access next to a change of ``BIST_EN``, and same-address collisions in
+the two-port macro). Every test of both RTL benches but the fault runs passes with either
+set. The fault runs stay on our models, which hold the stuck bit.
+
+=========================  ========================================================
+run                        result (run r15)
+=========================  ========================================================
+``final-mbist-kit-sim``    IDCODE 0x20a51001, status 0x0003 after 10,362 core cycles
+``bench-mbist-kit-sim``    BENCH PASS, status 0x0003 in both runs of the test
+=========================  ========================================================
+
+Runs with routed timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make timed-sims`` writes SDF of both routed levels at the slow and fast corners, one
+corner to a session, from sign-off's final netlists and extraction, and runs the final
+netlists with the kit's cell models and the kit's SRAM models in their timed form, timing
+checks on. Each lane instance gets the lane's SDF at its own scope and the top its own.
+Slow runs take the SDF's maximum delays and fast runs its minimum.
+
+- ``timed-scan-slow`` and ``timed-scan-fast`` shift through all 20 chains at 40 ns, then
+  load the chains, apply two capture cycles at 8.5 ns and unload. The unloaded bits are
+  compared with a zero-delay run of the same netlist and load (``timed-scan-zero``).
+  Before the capture the bench writes a fixed pattern into all 12 SRAMs, since the load
+  leaves their words partly unknown and the capture reads them.
+- ``timed-tap-slow`` and ``timed-tap-fast`` read IDCODE with tck at 50 ns and run MBIST to
+  the end. The bench lets the netlist settle for 200 ns with the clocks stopped first.
+
+A timing-check violation or an unknown bit on ``scan_out`` or ``tdo`` fails a run. The
+simulator reports a violation only as a warning, so the rule reads its violation report
+and fails on any row.
+
+==================  ============================================  =========================
+run                 slow                                          fast
+==================  ============================================  =========================
+shift, 745 cycles   20 of 20 chains pass                          20 of 20 chains pass
+capture             0 unknown, 0 of 13,105 bits differ from the   the same
+                    zero-delay unload
+IDCODE              0x20a51001                                    0x20a51001
+MBIST               0x0003 after 10,362 cycles                    the same
+violations          0                                             0
+==================  ============================================  =========================
+
+``make timed-sim-bad-inputs`` shows each part failing: a lane SDF three times too slow
+gives timing-check violations, a lockup latch with an unknown data pin breaks its chain,
+a wrong IDCODE is reported, 30 ns on the buffer that drives ``tdo`` moves ``tdo`` out of
+the low half of tck, and a cut SPEF stops the SDF writer.
+
+These runs leave some timing out:
+
+- The 320 wires from the top into the lanes' input pins are not applied (the simulator
+  cannot annotate a wire that ends on a pin inside another scope). The longest is
+  0.145 ns at the slow corner.
+- The kit's SRAM Liberty has no arc from the BIST clock to the data out, so MBIST reads
+  keep the model's default of 1.0 ns instead of the functional port's 6.4 ns. One run
+  outside make, with the functional clock's delay copied to the BIST clock, passed too.
+- The simulator could not satisfy 4 timing checks with negative limits in the top and 2
+  in each lane at the slow corner, none at the fast corner. They were not looked into.
+- Two capture cycles of one pattern are no ATPG.
 
 RTL bench
 ~~~~~~~~~
@@ -515,12 +586,37 @@ status table after 10,362 cycles. The same run simulated the top bench on the fi
 netlist too, where ``mbist`` read ``0x0003`` and ``mbist_fault`` with a fault in
 ``u_bank1`` of every lane read ``0x2A81``, both after 10,362 cycles.
 
+Release 1.1's bench is release 1.0's with ECO 1's patch (``eco/eco1/bench.patch``), and
+``make function-ascella_rmi-eco1`` runs it on the patched RTL. Its ``tap`` test expects
+``0x20A51001``, and its ``mbist_fault`` run for ``u_lane1/u_bank1`` puts the stuck bit
+at the even word ``0x0a4``, which catches a mutant of the MBIST address that the odd
+default leaves. The new registers join existing runs: ``config`` checks the reset values
+of THRESHOLD and DETECTIONS, 36 THRESHOLD patterns, that a write to DETECTIONS is
+ignored and that neither address aliases another; ``backpressure`` runs intervals at
+thresholds of 149 and 300, one written during its passes, checks every cell sent against
+the model's results in ``tests/cases`` and DETECTIONS against the model's count, writes
+THRESHOLD during a stream and checks that the write applies from the next interval, and
+runs an interval in which no cell passes; ``reset_all`` and ``mbist`` check that the
+resets clear both registers and that an MBIST start leaves DETECTIONS as it was. The
+``workload`` run keeps THRESHOLD at 0 and gives the same figures as in release 1.0. On
+release 1.0's RTL the patched bench fails 11 of its 12 runs (``register 0x04 reads
+0x0000, expected 0xf0fd`` in ``config``).
+
+Mutants of release 1.1's RTL (the sign-off command's figures in CI): 90% of those drawn
+over all modules caught and 100% in control logic, against bars of 26 of 30 and 14 of 20.
+Both survivors are in logic that release 1.0 already had. ``u_lane1.u_mbist.fail``
+never reset, and ``u_max_tracker.busy`` stuck at 0 in the STATUS.BUSY term, did not show
+at the ports in any test we found, since another term covers each of them. A third, an
+address bit of the MBIST, survived with the odd fault address and is caught by the even
+one above.
+
 Not run
 ~~~~~~~
 
-- No ATPG patterns exist, so no capture cycle has been simulated and there is no
-  fault coverage figure.
-- None of these simulations used timing. Shift at 40 ns, capture at 8.5 ns and the TAP
-  at 50 ns are covered only by the timing of each mode in sign-off.
-- MBIST has run only against the bench models of the SRAMs, not the kit's own models
-  of the macros.
+- No ATPG patterns exist, so there is no fault coverage figure. The only capture cycles
+  simulated are the two of the timed scan run.
+- MBIST through the BIST port has not run with the SRAMs' real read timing (see Runs with
+  routed timing).
+- Register reads that race a stream's finish, and a THRESHOLD write between the last
+  pass and the stream's first ``res_valid``, are not tested; the interface leaves the
+  order free in the first case.
