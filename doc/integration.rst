@@ -8,7 +8,7 @@ These notes are for the chip team that places and connects it, and for the test
 engineers who run its scan and memory tests. The ports, registers and TAP are in the
 interface specification.
 
-The figures below come from run r12, the release run on the final layout. A new
+The figures below come from run r15, the release run of release 1.1 on the ECO'd layout. A new
 layout changes them slightly, and ``make integration-figures`` prints every one of them
 again from that layout's DEF and sign-off reports.
 
@@ -19,8 +19,8 @@ The outline runs from (0, 0) to (2,915.04, 2,434.32) um. All positions in these 
 in the block's own coordinates, as placed in R0.
 
 Inside the outline the block uses every layer from Metal1 to TopMetal1 for its cells and
-signals. In run r12 the top's own routing has 207 mm of wire on Metal2, 398 mm on
-Metal3, 443 mm on Metal4, 541 mm on Metal5 and 295 mm on TopMetal1, and the lanes
+signals. In run r15 the top's own routing has 215 mm of wire on Metal2, 440 mm on
+Metal3, 471 mm on Metal4, 556 mm on Metal5 and 295 mm on TopMetal1, and the lanes
 (whose abstract blocks Metal1 to TopMetal1 over their whole area) add their own on
 Metal2 to Metal5. TopMetal2 carries the supply straps and nothing else. The chip
 therefore routes nothing across the block. On TopMetal2 it only brings its supply to the
@@ -52,7 +52,7 @@ The lanes are merged into the block's GDS and are instances in its netlist, and 
 their pins reaches the outline. They matter to the chip in two ways. The 40 um channels
 between the north and south lanes carry the west and east ports' wires to the spine,
 which is why those pins gather around y = 1,215 um. And the lanes draw most of the
-block's power (32.1 mW each of the 158.1 mW), which reaches them from the TopMetal2
+block's power (32.1 mW each of the 158.4 mW), which reaches them from the TopMetal2
 straps through their TopMetal1 supply pins.
 
 Pins
@@ -152,7 +152,7 @@ the heaviest workload. The drops of the chip's grid, the block's top and a lane 
 along the way to a cell, so the 2% is shared between them. The heaviest workload we
 measured is the functional one (the top bench's workload test, read over the span in
 which all four engines run butterflies while the next interval fills the input buffer),
-at 158.1 mW for the block. At 1.20 V that is 131.8 mA on each rail, or 164.7 mA at 1.25
+at 158.4 mW for the block. At 1.20 V that is 132.0 mA on each rail, or 165.0 mA at 1.25
 times.
 
 We measured the block's share in two parts. The top was fed at the five taps per rail,
@@ -176,7 +176,7 @@ of 1.20 V (18.1 mV) on either rail with the chip at 1.25 times its heaviest work
 Note that the split given in the specification's Floorplan section (1.0% for the top and
 0.6% for a lane, at the workload's power) takes the whole 2% for the block. The chip's
 share rests on the measured drop instead, and a new layout's figures replace it. Scan
-shift draws less (60.3 mW). The power of a memory BIST run has not been measured.
+shift draws less (60.6 mW). The power of a memory BIST run has not been measured.
 
 Clocks
 ------
@@ -194,21 +194,26 @@ are not counted.
 clock      corner                   mean (ns)    range (ns)             port registers
                                                                         within (ns)
 =========  =======================  ===========  =====================  ================
-clk        slow, 1.08 V, 125 °C     2.300        2.225 to 2.371         0.071
-clk        typical, 1.20 V, 25 °C   1.473        1.426 to 1.504         0.047
-clk        fast, 1.32 V, -40 °C     1.006        0.975 to 1.025         0.031
-cfg_clk    slow                     0.912        0.896 to 0.937         0.022
-cfg_clk    typical                  0.573        0.562 to 0.592         0.015
-cfg_clk    fast                     0.378        0.370 to 0.389         0.010
-tck        slow                     0.880        0.849 to 0.885         0.032
-tck        typical                  0.570        0.568 to 0.573         0.002
-tck        fast                     0.392        0.390 to 0.406         0.014
+clk        slow, 1.08 V, 125 °C     2.334        2.256 to 2.518         0.143
+clk        typical, 1.20 V, 25 °C   1.502        1.453 to 1.612         0.101
+clk        fast, 1.32 V, -40 °C     1.030        0.997 to 1.105         0.074
+cfg_clk    slow                     0.913        0.896 to 0.937         0.022
+cfg_clk    typical                  0.573        0.562 to 0.592         0.014
+cfg_clk    fast                     0.378        0.371 to 0.389         0.010
+tck        slow                     0.889        0.863 to 0.892         0.026
+tck        typical                  0.575        0.573 to 0.579         0.005
+tck        fast                     0.394        0.393 to 0.416         0.022
 =========  =======================  ===========  =====================  ================
 
 With ``test_mode`` at 1 (scan shift and capture) the register port runs on clk, which
-then reaches 2,563 registers with a mean of 2.300, 1.473 and 1.006 ns at the slow,
-typical and fast corners, and its port registers lie within 0.072, 0.047 and 0.031 ns
-of the mean. The memory BIST and TAP modes have the functional figures.
+then reaches 2,618 registers with a mean of 2.334, 1.502 and 1.030 ns at the slow,
+typical and fast corners, and its port registers lie within 0.144, 0.101 and 0.074 ns
+of the mean. The memory BIST and TAP modes have the functional figures. ECO 1 widened the
+range of clk: its 55 new flops hang on eight new leaf drivers, copies of leaf drivers
+of the tree placed among the new flops, up to 212 um from the driver that feeds them,
+so they are clocked up to 0.15 ns after the rest at the slow corner. The port
+registers' largest offset from the mean went from 0.071 ns in release 1.0 to 0.143 ns
+at the slow corner, against sign-off's limit of 0.5 ns.
 
 Port budgets
 ------------
@@ -218,10 +223,10 @@ registers, which is the latency in the table above, at each corner. A chip regis
 clocked at that same arrival has the budgets as written. A chip register clocked
 earlier, such as one clocked right at the block's clock pin, gains the difference on an
 input's setup but loses it on an input's hold and on an output's setup. For example, a chip
-register clocked at the clk pin may take up to 3.40 + 2.30 = 5.70 ns to bring ``smp_i``
-to its pin at the slow corner, but that path must also take at least 1.01 ns at the fast
+register clocked at the clk pin may take up to 3.40 + 2.33 = 5.73 ns to bring ``smp_i``
+to its pin at the slow corner, but that path must also take at least 1.03 ns at the fast
 corner. A chip register clocked at the clk pin that captures ``res_mag`` has only
-4.25 - 2.30 = 1.95 ns from the pin at the slow corner.
+4.25 - 2.33 = 1.92 ns from the pin at the slow corner.
 
 All budgets in ns, in the functional mode:
 

@@ -574,11 +574,14 @@ level                                    cells         SRAMs
 rmi_lane                                 20,098        2
 ascella_rmi without its lanes            13,621        4
 whole design (four lanes and the top)    94,013        12
+ascella_rmi after ECO 1 (release 1.1)    14,152        4
+whole design, release 1.1                94,544        12
 =======================================  ============  ======
 
 Against the block's size of about 84,000 cells, the whole design has 80,253 cells at
 synthesis (four lanes of 17,805 and the top's 9,033) and 94,013 as placed. The top's
-count includes 523 antenna diodes beside the lanes' pins.
+count includes 523 antenna diodes beside the lanes' pins. ECO 1 added 728 cells to the
+top and removed 198 (run r15), and the ECO'd top has 524 antenna diodes.
 
 RTL freeze
 ----------

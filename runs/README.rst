@@ -134,3 +134,21 @@ Each run's record is the file of its name.
      - ..
      - 8,192 (kit SRAM cells only, tool row)
      - ..
+   * - r14
+     - top
+     - ECO 1 stage on release 1.0's routed top, to sign-off checks
+     - +0.35 (flow's report)
+     - 0
+     - ..
+     - 0
+     - 0
+     - ..
+   * - r15
+     - both
+     - release 1.1: ECO 1 on the routed top; sign-off and release runs PASS
+     - +0.254 (lane), +0.493 (ECO'd top)
+     - 0
+     - +0.033 (lane), +0.038 (ECO'd top)
+     - 0
+     - 0
+     - 331,665 (lane), 270,097 (ECO'd top)
