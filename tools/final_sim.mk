@@ -82,10 +82,11 @@ final-kit-sim-bad-inputs: $(FINAL_LANE_NETLIST) $(FINAL_TOP_NETLIST)
 	! $(FINAL_KIT_SIM) $(FINAL_DIR)/bad/lane.v $(FINAL_TOP_NETLIST) $(FINAL_TAP_BENCH) tb/final/final_mbist_tb.sv \
 	  --top final_mbist_tb +idcode=$(FINAL_IDCODE) > $(FINAL_DIR)/bad/mbist_kit_sim.log 2>&1
 	grep "MBIST_STATUS" $(FINAL_DIR)/bad/mbist_kit_sim.log
-	sed 's/\.A_BIST_WEN(bist_wen)/.A_BIST_WEN(1'"'"'b0)/' rtl/rmi_sram_1p.v > $(FINAL_DIR)/bad/rmi_sram_1p.v
-	! cmp -s rtl/rmi_sram_1p.v $(FINAL_DIR)/bad/rmi_sram_1p.v
+	sed 's/\.A_BIST_WEN(bist_wen)/.A_BIST_WEN(1'"'"'b0)/' $(filter %/rmi_sram_1p.v,$(FINAL_RTL_FILES)) \
+	  > $(FINAL_DIR)/bad/rmi_sram_1p.v
+	! cmp -s $(filter %/rmi_sram_1p.v,$(FINAL_RTL_FILES)) $(FINAL_DIR)/bad/rmi_sram_1p.v
 	poppy sim --threads 4 --seed 1 --timescale 1ns/1ps $(FINAL_KIT_SRAM_MODELS) tb/models/kit_cells.v \
-	  $(FINAL_DIR)/bad/rmi_sram_1p.v $(filter-out rtl/rmi_sram_1p.v,$(FINAL_RTL_FILES)) --top ascella_rmi_tb +test=mbist \
+	  $(FINAL_DIR)/bad/rmi_sram_1p.v $(filter-out %/rmi_sram_1p.v,$(FINAL_RTL_FILES)) --top ascella_rmi_tb +test=mbist \
 	  > $(FINAL_DIR)/bad/bench_mbist_kit_sim.log 2>&1 || true
 	grep "MBIST_STATUS" $(FINAL_DIR)/bad/bench_mbist_kit_sim.log
 	! grep -q "^BENCH PASS" $(FINAL_DIR)/bad/bench_mbist_kit_sim.log

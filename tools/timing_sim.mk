@@ -24,6 +24,8 @@ TIMED_TOP_SDF_slow ?= $(TIMED_DIR)/ascella_rmi_slow.sdf
 TIMED_TOP_SDF_fast ?= $(TIMED_DIR)/ascella_rmi_fast.sdf
 TIMED_CHAINS ?= $(BUILD)/handoff/ascella_rmi.chains
 TIMED_IDCODE ?= 10A51001
+# The other revision's IDCODE, which the bad-input run expects
+TIMED_WRONG_IDCODE = $(if $(filter 10A51001,$(TIMED_IDCODE)),20A51001,10A51001)
 
 # Each corner's SDF is read at its own end of the triplets: the slow corner's late values, the
 # fast corner's early ones.
@@ -137,9 +139,9 @@ timed-sim-bad-inputs: $(TIMED_LANE_SDF_slow) $(TIMED_TOP_SDF_slow) $(TIMED_DIR)/
 	! $(TIMED_VERDICT) $(TIMED_BAD)/scan_lockup.log $(TIMED_BAD)/scan_lockup.violations 5 "final scan run: PASS"
 	$(TIMED_POPPY) $(call timed_sdf,final_mbist_tb,slow,$(TIMED_TOP_SDF_slow),$(TIMED_LANE_SDF_slow)) \
 	  -tchk_report $(TIMED_BAD)/tap_idcode.violations $(TIMED_MODELS) $(TIMED_LANE_NETLIST) $(TIMED_TOP_NETLIST) \
-	  $(FINAL_TAP_BENCH) tb/final/final_mbist_tb.sv --top final_mbist_tb +timed +idcode=20A51001 \
+	  $(FINAL_TAP_BENCH) tb/final/final_mbist_tb.sv --top final_mbist_tb +timed +idcode=$(TIMED_WRONG_IDCODE) \
 	  > $(TIMED_BAD)/tap_idcode.log 2>&1 || true
-	grep "IDCODE 0x10a51001, expected 0x20a51001" $(TIMED_BAD)/tap_idcode.log
+	grep -i "IDCODE 0x$(TIMED_IDCODE), expected 0x$(TIMED_WRONG_IDCODE)" $(TIMED_BAD)/tap_idcode.log
 	! $(TIMED_VERDICT) $(TIMED_BAD)/tap_idcode.log $(TIMED_BAD)/tap_idcode.violations 5 "final MBIST run: PASS"
 	python3 tests/cases/final_sdf_late.py $(TIMED_TOP_SDF_slow) $(TIMED_BAD)/ascella_rmi_late.sdf +30 tdo
 	$(TIMED_POPPY) $(call timed_sdf,final_mbist_tb,slow,$(TIMED_BAD)/ascella_rmi_late.sdf,$(TIMED_LANE_SDF_slow)) \
