@@ -602,8 +602,9 @@ resets clear both registers and that an MBIST start leaves DETECTIONS as it was.
 release 1.0's RTL the patched bench fails 11 of its 12 runs (``register 0x04 reads
 0x0000, expected 0xf0fd`` in ``config``).
 
-Mutants of release 1.1's RTL (the sign-off command's figures in CI): 90% of those drawn
-over all modules caught and 100% in control logic, against bars of 26 of 30 and 14 of 20.
+Mutants of release 1.1's RTL (run r15): 28 of 30 drawn over all modules caught (93%, and
+90% by the design's own bench alone, which is what binds at a release) and 20 of 20 in
+control logic, against bars of 26 of 30 and 14 of 20.
 Both survivors are in logic that release 1.0 already had. ``u_lane1.u_mbist.fail``
 never reset, and ``u_max_tracker.busy`` stuck at 0 in the STATUS.BUSY term, did not show
 at the ports in any test we found, since another term covers each of them. A third, an

@@ -16,6 +16,23 @@ ascella_rmi,setup_slack_ns,0.595149
 ascella_rmi,synth_cells,9204
 ascella_rmi,timed_endpoints,39871
 ascella_rmi,wire_length_um,1.88379e+06
+ascella_rmi-eco1,bench_heavy_from_ns,41489
+ascella_rmi-eco1,bench_heavy_to_ns,50184
+ascella_rmi-eco1,bench_interval_cycles,24951
+ascella_rmi-eco1,bench_mbist_cycles,10362
+ascella_rmi-eco1,cell_area_um2,270097
+ascella_rmi-eco1,core_area_um2,7.06944e+06
+ascella_rmi-eco1,die_area_um2,7.09614e+06
+ascella_rmi-eco1,excepted_endpoints,10142
+ascella_rmi-eco1,exceptions,16
+ascella_rmi-eco1,hold_slack_ns,0.037648
+ascella_rmi-eco1,max_delays_ns,98.5
+ascella_rmi-eco1,period_ns,8.5
+ascella_rmi-eco1,power_mw,158.365
+ascella_rmi-eco1,setup_slack_ns,0.493009
+ascella_rmi-eco1,synth_cells,9463
+ascella_rmi-eco1,timed_endpoints,40751
+ascella_rmi-eco1,wire_length_um,1.97806e+06
 rmi_lane,bench_heavy_from_ns,9474
 rmi_lane,bench_heavy_to_ns,53494
 rmi_lane,bench_hypothesis_cycles,6220
