@@ -58,6 +58,9 @@ wire length (mm)            1,883.8            1,978.1
 power at the workload (mW)  158.1              158.4
 ==========================  =================  =========  ==========
 
+``doc/eco1_cells.png`` shows the ECO's cells (in red) on the routed top, and
+``doc/layout.png`` the whole ECO'd top, both from this run (``make picture``).
+
 The wire grew by 94 mm (5%), mostly on Metal3 (+42 mm) and Metal4 (+28 mm). Most of it is
 the copied read mux of ``port_rdata``: its gates sit beside the read register, and their
 inputs are the table registers spread along the spine.
