@@ -100,8 +100,10 @@ Release 1.1 is commit `e7226a9`, recorded as run r15 (`runs/r15-release-1-1.rst`
   logic, 27 delay cells for hold on the bus inputs, 198 gates swept. The lanes, the
   outline, the pins and their order, the placement of every other cell and the clock tree
   are release 1.0's. Its hand-off views come from the ECO'd top.
-- Release 1.0's top sign-off stays available as `make signoff-ascella_rmi` (its RTL,
-  bench and configuration are unchanged).
+- Release 1.0's top sign-off stays available as `make signoff-ascella_rmi`: its RTL and
+  bench are unchanged, and its configuration holds the same settings, now split into a
+  part shared with ECO 1's (`signoff/ascella_rmi_design.toml`) and its own
+  (`signoff/ascella_rmi_release1.toml`).
 
 ## Release 1.0
 
