@@ -39,6 +39,7 @@ include tools/flow.mk
 include tools/final_sim.mk
 include tools/timing_sim.mk
 include scripts/final_checks.mk
+include b2/bench.mk
 
 .PHONY: all ci lane-scan-check top-scan-check final-scan final-scan-check final-shift picture handoff layouts signoff-rmi_lane signoff-ascella_rmi lane-ci-checks model-check cases-check function-rmi_lane function-ascella_rmi \
   lane-place top-place floorplan-check early-rmi_lane early-ascella_rmi signoff handoff-bad-inputs
@@ -67,7 +68,7 @@ model-check-eco1: eco1-src
 cases-check:
 	rm -rf $(BUILD)/cases
 	python3 model/gen_cases.py --out $(BUILD)/cases
-	diff -r -q -x 'floorplan_*' -x 'integration_*' -x 'ci_*' -x 'chains_*' -x 'scan_*' -x 'final_*' -x 'views_*' -x 'eco1_*' tests/cases $(BUILD)/cases
+	diff -r -q -x 'floorplan_*' -x 'integration_*' -x 'ci_*' -x 'chains_*' -x 'scan_*' -x 'final_*' -x 'views_*' -x 'eco1_*' -x 'b2_*' tests/cases $(BUILD)/cases
 
 # Sign-off's function checks on the sources
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -222,3 +223,18 @@ integration-figures-bad:
 	output=$$($(INTEGRATION_FIGURES) --taps-report tests/cases/integration_bad_taps.json 2>&1); status=$$?; \
 	echo "$$output" | tail -1; \
 	test $$status -ne 0 && echo "$$output" | grep -q "has no item drop/VSS"
+
+# Derivative B2
+# The memory traffic of a B2 lane pass against the reference model, the same check on
+# two bad mappings, where it must fail, and B2's fault vectors against their generator
+.PHONY: b2-model-check b2-model-bad b2-cases-check
+b2-model-check:
+	python3 model/b2_traffic.py
+b2-model-bad:
+	! python3 model/b2_traffic.py --seeds 1 --hypotheses 1 --flip-bit 3 --flip-layout 9
+	! python3 model/b2_traffic.py --seeds 1 --hypotheses 1 --shared-address
+b2-cases-check:
+	rm -rf $(BUILD)/b2/cases
+	python3 model/b2_traffic.py --cases $(BUILD)/b2/cases
+	for file in $(BUILD)/b2/cases/*; do cmp $$file tests/cases/$${file##*/} || exit 1; done
+	test $$(ls tests/cases/b2_* | wc -l) -eq $$(ls $(BUILD)/b2/cases | wc -l)
