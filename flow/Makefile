@@ -302,3 +302,7 @@ $(ROOT)/build/eco1/final.gds: $(ECO_RESULTS)/6_final.gds
 # Scan chains, chain checks and the shift simulation
 include $(FLOW_DIR)/scan/scan.mk
 include $(ROOT)/tools/scan_sim.mk
+
+# Derivative B2's levels
+include $(ROOT)/flow/b2_lane.mk
+include $(ROOT)/flow/b2_top.mk

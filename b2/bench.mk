@@ -1,0 +1,1 @@
+# Derivative B2: bench copies and function checks

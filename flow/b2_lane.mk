@@ -1,0 +1,1 @@
+# Derivative B2: lane layout targets

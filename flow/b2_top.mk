@@ -1,0 +1,1 @@
+# Derivative B2: top layout targets
