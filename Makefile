@@ -238,3 +238,18 @@ b2-cases-check:
 	python3 model/b2_traffic.py --cases $(BUILD)/b2/cases
 	for file in $(BUILD)/b2/cases/*; do cmp $$file tests/cases/$${file##*/} || exit 1; done
 	test $$(ls tests/cases/b2_* | wc -l) -eq $$(ls $(BUILD)/b2/cases | wc -l)
+
+# Release 1.1's sources and scripts stay as released: their digests at the release
+# commit, and a check that the work tree still has them. Make includes gain B2's
+# targets and are not listed.
+RELEASE_1_1 := e7226a9
+RELEASE_1_1_DIGESTS := runs/release-1.1.sha256
+.PHONY: release-1.1-digests release-1.1-check
+release-1.1-digests:
+	git ls-tree -r --name-only $(RELEASE_1_1) -- rtl tb eco constraints flow signoff designs model scripts tools \
+	  | grep -v -E '(\.mk|^flow/Makefile|^tools/README\.rst|^tools/check_tools\.sh|^signoff/pending)$$' \
+	  | while read -r path; do printf '%s  %s\n' "$$(git show $(RELEASE_1_1):$$path | sha256sum | cut -d' ' -f1)" "$$path"; done \
+	  > $(RELEASE_1_1_DIGESTS)
+release-1.1-check:
+	sha256sum --check --quiet $(RELEASE_1_1_DIGESTS)
+	@echo "release 1.1: $$(wc -l < $(RELEASE_1_1_DIGESTS)) files as released"
