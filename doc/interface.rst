@@ -256,3 +256,40 @@ every engine), wait at least 20,000 core cycles, select MBIST_STATUS and shift o
 14 bits. To run again, shift 0 into MBIST_CTRL first. The fail bits are, from bit 2:
 ``u_buf0``, ``u_buf1``, ``u_max0``, ``u_max1``, then ``u_bank0`` and ``u_bank1`` of
 ``u_lane0`` to ``u_lane3``.
+
+Derivative B2
+-------------
+
+B2's levels are ``ascella_rmi_b2`` and ``rmi_lane_b2``. What their users see is
+release 1.1's, ports, registers and the outcomes where requests meet included, with
+the differences below. Results are the same bit for bit for the same inputs and
+configuration, so only their timing changes: a pass takes about 4,000 cycles instead
+of about 6,200, and an interval about 16,200 instead of about 25,000.
+
+==================  ============================================================
+item                B2
+==================  ============================================================
+top ports           ``ascella_rmi``'s, unchanged
+lane ports          ``rmi_lane``'s, with ``mbist_fail`` 4 bits wide
+``mbist_fail``      one bit per macro, valid with ``mbist_done``: bit 0
+                    ``u_bank0_0``, bit 1 ``u_bank0_1``, bit 2 ``u_bank1_0``, bit 3
+                    ``u_bank1_1``
+``mbist_start``     starts March C- on all four macros of the lane
+IDCODE              ``0x10A52001``: version 1, part number ``0x0A52``
+MBIST_STATUS        instruction ``1001``, 22 bits, read only
+==================  ============================================================
+
+MBIST_STATUS is, from bit 0: done, pass, then 20 fail bits, one per macro:
+
+=========  ===========================================================================
+bits       macros
+=========  ===========================================================================
+2 to 5     ``u_buf0``, ``u_buf1``, ``u_max0``, ``u_max1``
+6 to 9     ``u_lane0``'s ``u_bank0_0``, ``u_bank0_1``, ``u_bank1_0``, ``u_bank1_1``
+10 to 13   ``u_lane1``'s, in the same order
+14 to 17   ``u_lane2``'s, in the same order
+18 to 21   ``u_lane3``'s, in the same order
+=========  ===========================================================================
+
+To run the memory test on B2, follow the MBIST access sequence above and shift out
+22 bits instead of 14. Pass is 1 only with done and all 20 fail bits at 0.

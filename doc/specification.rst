@@ -590,3 +590,137 @@ The RTL of both levels is frozen at commit ``52e39ef``, the last RTL change, aft
 the first full layouts and sign-off runs of both levels. A later RTL change needs a
 reason from a sign-off report, a review finding or a failing test, and is made as
 an ECO on the frozen layouts.
+
+Derivative B2
+-------------
+
+B2 is a second product built from this repository. Each lane's FFT engine runs two
+butterflies per cycle, each bank is two RM_IHPSG13_1P_256x64_c2_bm_bist macros side by
+side, and the block has 20 SRAMs. Its function at the ports is release 1.1's, with
+the result threshold, and for the same inputs and configuration it gives the same
+results bit for bit. Only the cycle counts, the memories, the MBIST status, the
+IDCODE and the layout differ. Release 1.1 stays as it is and is still built and
+signed off by make.
+
+==========  ==================  =================================  ==========================
+level       top module          configuration                      instances
+==========  ==================  =================================  ==========================
+lane B2     ``rmi_lane_b2``     ``signoff/rmi_lane_b2.toml``       ``u_lane0`` to ``u_lane3``
+top B2      ``ascella_rmi_b2``  ``signoff/ascella_rmi_b2.toml``    one
+==========  ==================  =================================  ==========================
+
+Clocks, resets, modes, port names and the top's pins are release 1.1's. A module
+that B2 changes has its own file and a name ending in ``_b2``, and so has every
+module that ECO 1 patched (the top, the register file, the result output and the
+TAP), so that B2 carries ECO 1's function in ordinary sources. Every other module is
+read from release 1.1's file.
+
+B2 memories
+~~~~~~~~~~~
+
+=============================================  ===================================  ======
+instance                                       macro                                level
+=============================================  ===================================  ======
+``u_buf0``, ``u_buf1``                         RM_IHPSG13_1P_512x64_c2_bm_bist      top
+``u_max0``, ``u_max1``                         RM_IHPSG13_2P_512x32_c2_bm_bist      top
+``u_bank0_0``, ``u_bank0_1`` (bank 0),         RM_IHPSG13_1P_256x64_c2_bm_bist      lane
+``u_bank1_0``, ``u_bank1_1`` (bank 1)          (784.48 x 118.78 um)
+=============================================  ===================================  ======
+
+The lane macros have the wrapper, read-data register, tied ``A_DLY`` and ``B_DLY``
+and ``BIST_EN`` sequencing of release 1.1's banks.
+
+B2 bank addressing
+~~~~~~~~~~~~~~~~~~
+
+Words keep release 1.1's format and layouts: in the layout with in-word bit ``w``
+a word holds the two points that differ only in bit ``w`` of ``p``, and its nine-bit
+index ``W`` is ``p`` with bit ``w`` removed. B2 splits the 512 words of a bank over its
+two macros:
+
+- the macro is the parity of ``W`` (the XOR of its nine bits): ``u_bankN_0`` for even,
+  ``u_bankN_1`` for odd
+- the address in the macro is ``W[7:0]``, so the bit left out is ``W[8]``, which the
+  parity and the other eight bits give back
+
+The writer and the reader of a layout use the same rule with the layout's own ``w``,
+so each word is read where it was written. Two words whose indices differ in exactly
+one bit always lie in different macros. The two macros of a bank get their own
+addresses, because the two words of a cycle often differ in a bit other than
+``W[8]``. Taking one address for both macros (leaving out the bit on which the cycle's
+pair differs) would put writer and reader at different addresses in stages 1 to 8.
+
+Stages 1 to 9 take 256 cycles each. In cycle ``c`` of stage ``s``, with ``bs = b(s)``
+and ``bn = b(s + 1)``, the base point ``x`` is ``c`` with zeros inserted at bits
+``bs`` and ``bn`` (the lower position first). The engine reads:
+
+- word A, ``W(x)`` in layout ``bs``, for butterfly 1 on points ``x`` and ``x + 2^bs``
+- word B, ``W(x + 2^bn)`` in layout ``bs``, for butterfly 2 on points ``x + 2^bn`` and
+  ``x + 2^bn + 2^bs``
+
+A and B differ only in the bit that ``bn`` becomes, so both macros of the read bank
+are read in every cycle. The four outputs are re-paired at once into the two words
+of layout ``bn``: word X at ``W(x)`` holds both sums (butterfly 1's low, butterfly 2's
+high), and word Y at ``W(x + 2^bs)`` holds both products. X and Y differ only in the
+bit that ``bs`` becomes, so both macros of the write bank are written in the same
+cycle. For example, in stage 1 (``bs`` = 4, ``bn`` = 3) cycle 0 reads the words of
+points {0, 16} and {8, 24} and writes {0, 8} and {16, 24}.
+
+Each butterfly takes the twiddle of its own lower point, so the engine looks up two
+twiddles per cycle. The two exponents differ in stages 1 to 4 and 6 to 9, where
+``bn`` lies below ``bs`` in the same five-bit field, and are equal in stage 5, whose
+next pairing bit lies in the step field.
+
+The corner turn at stage 6 is again only a change of pairing bit, and the parity
+rule holds across it. The load writes each point into bank 0 in layout 4, to the
+macro that holds its word, through the half-word bit mask, one point per cycle.
+
+The ``mag_`` port and the top's max tracker take two cells per cycle, because each of
+the two 2P max macros gives one read and one write per cycle. Stage 10 therefore runs
+one butterfly per cycle, 512 cycles, in release 1.1's order and with release 1.1's
+outputs, reading one word per cycle from whichever macro of bank 1 holds it.
+
+The memory traffic of a pass is modelled by ``model/b2_traffic.py``: every stage's
+reads and writes by macro and address, the load included, through four word arrays.
+``make b2-model-check`` compares its magnitudes with the reference model's on random
+data and also checks that every cycle reads two macros and writes two, and that each
+stage writes every macro address once. ``make b2-model-bad`` runs it on a mapping
+with one write address bit inverted and on a mapping with one address per bank, and
+passes only when both fail. The same replay with a stuck bit writes the lane bench's
+fault vectors ``tests/cases/b2_bad_bank*``.
+
+B2 pipeline and cycle budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each butterfly keeps the split multiply (partial products, then a sum stage). With
+no re-pairing hold, the read-to-write-back latency is one cycle shorter than release
+1.1's and stays within 8 cycles.
+
+Cycle budget for one pass (estimate; the figures measured on the RTL are in the
+README):
+
+=================================================  ======
+phase                                              cycles
+=================================================  ======
+load, 1,024 samples plus pipeline fill             1,040
+stages 1 to 9, 256 cycles plus drain each          2,376
+stage 10 at one butterfly per cycle                520
+control between phases                             100
+total (limit 5,000)                                4,036
+=================================================  ======
+
+An interval is four passes, about 16,200 cycles against the limit of 20,000. The
+pass limit is release 1.1's 7,600 scaled by 20,000 over 30,400.
+
+B2 memory BIST
+~~~~~~~~~~~~~~
+
+The lane's engine runs March C- on its four macros at the same time, 10 x 256 =
+2,560 operations, and reports one fail bit per macro on ``mbist_fail[3:0]``. The top's
+engine is release 1.1's and still sets the length of a run, about 10,240 cycles plus
+synchronization. Done and pass come only after every march element has finished on
+all 20 macros. MBIST_STATUS grows to 22 bits: done, pass, then fail bits for
+``u_buf0``, ``u_buf1``, ``u_max0``, ``u_max1``, and for each of ``u_lane0`` to
+``u_lane3`` in turn its ``u_bank0_0``, ``u_bank0_1``, ``u_bank1_0`` and ``u_bank1_1``
+(bits 2 to 21). B2's IDCODE is ``0x10A52001``: version 1 of part number ``0x0A52``,
+so that a tester can tell B2 from release 1.x.
