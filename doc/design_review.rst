@@ -139,3 +139,61 @@ part of the specification, and the last column names the test or run that covers
 Not a fault, but noted: the butterfly's 8-cycle latency has no spare stage, so the
 wires between the banks and the engine must fit inside those stages. The model's
 own check compares the integer transform with a floating-point FFT on random data.
+
+Derivative B2
+-------------
+
+B2 changes the architecture, so its plan was reviewed the same way before design
+work, by one reviewer who had no part in it and was given only the requirements and
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 12 26 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A 1,110 x 1,330 um lane gives a die of 40 + 2 x 1,110 + 864 = 3,124 by
+       2 x 1,330 + 40 = 2,700 um, 1.157 to 1 and 8.43 mm2, not the 3,200 x 2,700 um
+       and 1.2 to 1 first stated. Widening the lanes to fill 3,200 um starts them at
+       51.3%, below 53%, and putting the rest in the west channel makes it 116 um,
+       over 40 um. The wrong figure would have become the die-area goal.
+     - minor
+     - Lane about 1,135 x 1,300 um (53.0%), die about 3,175 x 2,640 um (1.20 to 1,
+       about 8.4 mm2).
+     - the lane B2's floorplan check in CI (utilization, keep-outs, pin sides,
+       macro orientation); the top B2's floorplan check on its placement; the die
+       area goal at B2's RTL freeze
+   * - D2
+     - ECO 1 is a patch on a copy, so release 1.1's files are the pre-ECO sources. A
+       module that ECO 1 changed and B2 does not (the register file) would be read
+       unpatched: THRESHOLD writes ignored and DETECTIONS reading 0, and a B2 bench
+       built from the locked bench alone would not see it.
+     - function
+     - Every module that ECO 1 touched has B2's own file with ECO 1's change in.
+       B2's benches start from release 1.1's with ECO 1's bench patch applied.
+     - top B2 bench ``config`` and ``backpressure`` (thresholds that pass some cells
+       and not others, every cell against the model, DETECTIONS read back)
+   * - D3
+     - Keeping every file that release 1.1's build reads byte-identical cannot hold,
+       since the Makefile, make includes and CI script are read by that build and
+       B2 must join them.
+     - minor
+     - Release 1.1's RTL, benches, ECO patches, constraints, layout and ECO scripts
+       and sign-off configurations stay byte-identical. Shared build files only gain
+       B2's targets.
+     - ``make release-1.1-check`` in CI (128 files against their digests at the
+       release commit); release 1.1's function, placement and early checks in CI as
+       before
+
+The reviewer also modelled the load, stages 1 to 9 at two butterflies per cycle and
+stage 10 at one, against a floating-point FFT on random data, and found it exact,
+with both macros of a bank read or written in every cycle and every address written
+once per stage. The same model showed that the in-macro address must leave out the
+same bit for the writer and the reader of a layout (see the specification's B2 bank
+addressing). IR drop and current density were not assessed, since the plan gives no
+power figure for B2.
