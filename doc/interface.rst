@@ -291,5 +291,9 @@ bits       macros
 18 to 21   ``u_lane3``'s, in the same order
 =========  ===========================================================================
 
+The register map is release 1.1's. The ID register (0x00) still reads 0x0A51, the
+block's function, and only the TAP's IDCODE carries B2's part number, which is what a
+tester reads.
+
 To run the memory test on B2, follow the MBIST access sequence above and shift out
 22 bits instead of 14. Pass is 1 only with done and all 20 fail bits at 0.
