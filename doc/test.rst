@@ -611,6 +611,42 @@ at the ports in any test we found, since another term covers each of them. A thi
 address bit of the MBIST, survived with the odd fault address and is caught by the even
 one above.
 
+B2 benches
+~~~~~~~~~~
+
+B2's benches are release 1.1's with ECO 1's patch and then ``b2/bench.patch``, applied
+to a copy by ``make b2-src``, so every difference can be read in that patch:
+
+- module names, ``mbist_fail[3:0]``, the 22-bit MBIST_STATUS and IDCODE ``0x10A52001``
+- a bench model of the 256x64 SRAM, made from the 512x64 one with the same fault and
+  access rules
+- the lane's fault runs: a stuck bit in each of its four macros with B2's own vectors
+  (``tests/cases/b2_bad_bank*``, written by ``model/b2_traffic.py``), since a stuck
+  bit corrupts other points than in release 1.1
+- the top's ``mbist_fault`` for each of the 20 macros, each read back through the TAP
+- the cycle bounds: a pass at most 5,000 cycles and an interval at most 20,000; the
+  lane's shortest MBIST run is 2,560 cycles (256 words); the second interval must fill
+  within the first 2,376 cycles of stages 1 to 9; the reset during the transform comes
+  1,000 cycles after the samples so that it still lands in stage 4
+- a check in the lane's ``stall`` run that stage 10 starts the same number of cycles
+  after ``mag_ready`` rises, for three release times one cycle apart
+
+No check was dropped, and the THRESHOLD and DETECTIONS checks of ECO 1's patch run as
+in release 1.1. Every run compares every cell with the model.
+
+With a fault in a macro, each lane case passes with its own fault and fails with the
+fault in any of the other three macros (46 to 80 of 512 pairs wrong), so the vectors
+tell the four macros apart.
+
+Mutants of B2's RTL: lane 29 of 30 over all modules and 17 of 20 in control logic, top
+27 of 30 and 20 of 20, against bars of 26 of 30 and 14 of 20. The lane survivors add
+reads that no output uses or change a mask pin while the macro is not writing
+(``rmi_fft_b2``), leave ``issuing`` without reset, whose stray writes land on words that
+the next load writes again, or raise the lane MBIST's done one cycle early, which no
+stuck-at fault can show because it is always found before the last compare. At the top,
+lane 0's done two cycles early is hidden by the top engine, which runs about 7,700
+cycles longer, and the other two are release 1.1's survivors.
+
 Not run
 ~~~~~~~
 
