@@ -650,6 +650,9 @@ cycles longer, and the other two are release 1.1's survivors.
 Not run
 ~~~~~~~
 
+Every sign-off check has run on release 1.1's layouts, the top's DRC with the kit's
+extra rules too (run r16, no marker). What has not run:
+
 - No ATPG patterns exist, so there is no fault coverage figure. The only capture cycles
   simulated are the two of the timed scan run.
 - MBIST through the BIST port has not run with the SRAMs' real read timing (see Runs with

@@ -152,3 +152,12 @@ Each run's record is the file of its name.
      - 0
      - 0
      - 331,665 (lane), 270,097 (ECO'd top)
+   * - r16
+     - top
+     - DRC with the kit's extra rules on release 1.1's ECO'd top
+     - ..
+     - ..
+     - ..
+     - ..
+     - 0
+     - ..

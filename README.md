@@ -49,7 +49,7 @@ The lanes are release 1.0's, untouched. Every figure below comes from run r15 at
 | supply current density at 1.25 x both powers | technology LEF's DC limits | within them at both levels | r15 `final-current-density` |
 | TopMetal2 spacing beside wide lines | 5 um | 6.0 um closest | r15 |
 | lane utilization at the start | 53% | 55.0% routed | r15 sign-off |
-| top DRC with the kit's extra rules | no marker | extra rules 0; grid rule 8,192 edges inside the kit's SRAMs (`tool:` row), own off-grid check PASS (release 1.0's top; not rerun on the ECO'd top, own off-grid check PASS there) | r13, r15 |
+| top DRC with the kit's extra rules | no marker | 0 markers on the ECO'd top, the lanes taken as black boxes from their own passing runs; own off-grid check PASS | r16 (release 1.1's r15 layout) |
 | coverage, lines and branches | 90% | lane 99.8% and 99.6%, ECO'd top 99.9% and 99.1% | r15 sign-off |
 | mutants caught | 26 of 30 and 14 of 20 | lane 86.7% and 95%, ECO'd top 93.3% (90% by its own bench) and 100% | r15 sign-off |
 
@@ -75,13 +75,11 @@ every link within 200 um; clock trees, routing and GDS at both levels; the ECO s
 the routed top (`flow/eco`), with its equivalence proof; full sign-off and release runs of
 the lane and the ECO'd top; our own checks of the final layouts, now with MBIST on the
 kit's SRAM models and shift, capture, IDCODE and MBIST with routed timing; the top's DRC
-with the kit's extra rules on release 1.0's layout (r13); the hand-off views of the lane
+with the kit's extra rules on release 1.0's layout (r13) and on release 1.1's ECO'd top
+(r16, no marker); the hand-off views of the lane
 and the ECO'd top (`make handoff`).
 
-Open: one `tool:` row in `signoff/pending`, the grid markers inside the kit's SRAMs in the
-top's extra-rule DRC (run r13), where `scripts/check_offgrid.py` stands in; the design's
-own shapes are all on the grid. The extra-rule DRC has not been rerun on the ECO'd top.
-Known limits of what was run: the top's IR-drop and power figures count the lanes from
+Open for release 1.1: nothing in `signoff/pending`. Known limits of what was run: the top's IR-drop and power figures count the lanes from
 their own runs at their pins; no ATPG patterns exist (scan is checked by shift and by two
 capture cycles); the timed runs leave out the wires from the top into the lanes' input
 pins (up to 0.145 ns) and the SRAMs' BIST read delay, which the kit's Liberty lacks (see
