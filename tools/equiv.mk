@@ -148,3 +148,48 @@ $(EQUIV_ECO1_BAD_DIR)/refuted: $(EQUIV_ECO1_INPUTS)/ready tests/cases/eco1_netli
 	  echo "equivalence of the changed ECO 1 top: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	  test $$status -eq 1
 	touch $@
+
+# equiv-lane_b2-place proves the placed B2 lane equal to the RTL of designs/rmi_lane_b2.json, with
+# the lane's own job file. Inputs, each with its default:
+#   EQUIV_LANE_B2_ODB    the layout flow's placed B2 lane in its default floorplan,
+#                        build/flow/results/ihp-sg13g2/rmi_lane_b2/ring/3_place.odb
+#   EQUIV_LANE_B2_SYNTH  the synthesis folder of the same RTL, build/rmi_lane_b2 (its stages/)
+#   EQUIV_LANE_B2_DIR    the run folder, build/ci/equiv-rmi_lane_b2 (report.json, eqcheck.log)
+EQUIV_LANE_B2_DESIGN = designs/rmi_lane_b2.json
+EQUIV_LANE_B2_ODB ?= $(abspath build/flow/results/ihp-sg13g2/rmi_lane_b2/ring/3_place.odb)
+EQUIV_LANE_B2_SYNTH ?= build/rmi_lane_b2
+EQUIV_LANE_B2_DIR ?= build/ci/equiv-rmi_lane_b2
+EQUIV_LANE_B2_JOB = tools/equiv_lane_b2_job.yaml
+
+EQUIV_LANE_B2_TOP = $(shell $(equiv_design) $(EQUIV_LANE_B2_DESIGN) top)
+EQUIV_LANE_B2_CLOCKS = $(shell $(equiv_design) $(EQUIV_LANE_B2_DESIGN) clocks port)
+EQUIV_LANE_B2_FILES = $(shell $(equiv_design) $(EQUIV_LANE_B2_DESIGN) files)
+EQUIV_LANE_B2_LIBS = $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(shell $(equiv_design) $(EQUIV_LANE_B2_DESIGN) macros),$(EQUIV_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+EQUIV_LANE_B2_DROPPED = scan_out
+
+STAMP_INPUTS_equiv-rmi_lane_b2 = $(EQUIV_LANE_B2_DESIGN) $(wildcard rtl/*.v) tools/equiv.mk \
+  tools/equiv_netlist.tcl $(EQUIV_LANE_B2_JOB)
+
+.PHONY: equiv-lane_b2-place
+equiv-lane_b2-place: $(EQUIV_LANE_B2_DIR)/equivalent
+
+$(EQUIV_LANE_B2_DIR)/equivalent: $(EQUIV_LANE_B2_ODB) $(EQUIV_LANE_B2_SYNTH)/synth.v build/stamps/equiv-rmi_lane_b2.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	cp -r $(EQUIV_LANE_B2_SYNTH)/stages $(@D)/in/stages
+	gatesyn ref --top $(EQUIV_LANE_B2_TOP) $(addprefix --lib ,$(EQUIV_LANE_B2_LIBS)) \
+	  $(addprefix --remove-port ,$(EQUIV_LANE_B2_DROPPED)) --findings $(@D)/in/ref.found \
+	  -o $(@D)/in/ref.v $(EQUIV_LANE_B2_FILES) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+	NETLIST_ODB=$(EQUIV_LANE_B2_ODB) NETLIST_OUT=$(@D)/in/placed.v NETLIST_DROPPED="$(EQUIV_LANE_B2_DROPPED)" \
+	  laypnr -exit -no_init -threads $(EQUIV_THREADS) tools/equiv_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -20 $(@D)/netlist.log; exit 1; }
+	sed -e "s|@TOP@|$(EQUIV_LANE_B2_TOP)|" -e "s|@LIBERTY@|$(call equiv_yaml_list,$(EQUIV_LANE_B2_LIBS))|" \
+	  -e "s|@CLOCKS@|$(call equiv_yaml_list,$(EQUIV_LANE_B2_CLOCKS))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	  -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" $(EQUIV_LANE_B2_JOB) > $(@D)/job.yaml
+	cd $$(realpath $(@D)) || exit 1; start=$$(date +%s); \
+	  eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.out; \
+	  echo "equivalence of the placed B2 lane: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  test $$status -eq 0
+	touch $@

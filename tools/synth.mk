@@ -15,6 +15,16 @@ STAMP_INPUTS_synth-ascella_rmi = $(SYNTH_DESIGNS)/ascella_rmi.json constraints/a
 SYNTH_OPTIONS_ascella_rmi := -reset rst_n -reset cfg_rst_n -reset trst_n -blackbox rmi_lane
 SYNTH_OPTIONS_rmi_lane := -reset rst_n
 
+# Derivative B2
+# The lane's banks are 256x64 macros, which release 1.1's script does not read, so the lane
+# is built by synth_b2.tcl with its macro named. The top B2 has release 1.1's macros.
+SYNTH_SCRIPT_B2 := tools/synth_b2.tcl
+STAMP_INPUTS_synth-rmi_lane_b2 = $(SYNTH_DESIGNS)/rmi_lane_b2.json constraints/rmi_lane_b2.sdc $(SYNTH_SCRIPT_B2) $(SYNTH_RTL)
+STAMP_INPUTS_synth-ascella_rmi_b2 = $(SYNTH_DESIGNS)/ascella_rmi_b2.json constraints/ascella_rmi_b2.sdc $(SYNTH_SCRIPT) $(SYNTH_RTL)
+SYNTH_OPTIONS_rmi_lane_b2 := -reset rst_n -macro RM_IHPSG13_1P_256x64_c2_bm_bist
+SYNTH_OPTIONS_ascella_rmi_b2 := -reset rst_n -reset cfg_rst_n -reset trst_n -blackbox rmi_lane_b2
+build/rmi_lane_b2/synth.v: SYNTH_SCRIPT := $(SYNTH_SCRIPT_B2)
+
 build/%/synth.f: build/stamps/synth-%.sha
 	mkdir -p $(@D)
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(SYNTH_DESIGNS)/$*.json > $@
