@@ -253,3 +253,20 @@ release-1.1-digests:
 release-1.1-check:
 	sha256sum --check --quiet $(RELEASE_1_1_DIGESTS)
 	@echo "release 1.1: $$(wc -l < $(RELEASE_1_1_DIGESTS)) files as released"
+
+# B2's lane through placement, with its checks, its early sign-off run and equivalence
+.PHONY: lane_b2-place lane_b2-ci-checks early-rmi_lane_b2 early-ascella_rmi_b2 ci-b2
+LANE_B2_PLACED := $(FLOW_WORK)/results/ihp-sg13g2/rmi_lane_b2/ring
+lane_b2-place: build/rmi_lane_b2/synth.v
+	$(FLOW) lane_b2-place
+lane_b2-ci-checks: lane_b2-place
+	$(FLOW) lane_b2-ci-checks lane_b2-supply lane_b2-check lane_b2-scan-check
+early-rmi_lane_b2: lane_b2-place
+	$(FLOW) lane_b2-placed-def
+	signoff run signoff/rmi_lane_b2.toml --early $(LANE_B2_PLACED)/3_place.def --out $(CI_OUT)/rmi_lane_b2-early
+early-ascella_rmi_b2: build/ascella_rmi_b2/synth.v
+	signoff run signoff/ascella_rmi_b2.toml --early build/ascella_rmi_b2/synth.v --out $(CI_OUT)/ascella_rmi_b2-early
+
+ci-b2: release-1.1-check b2-model-check b2-model-bad b2-cases-check function-rmi_lane_b2 function-ascella_rmi_b2 \
+  lane_b2-place lane_b2-ci-checks early-rmi_lane_b2 equiv-lane_b2-place early-ascella_rmi_b2
+ci: ci-b2
