@@ -724,3 +724,46 @@ all 20 macros. MBIST_STATUS grows to 22 bits: done, pass, then fail bits for
 ``u_lane3`` in turn its ``u_bank0_0``, ``u_bank0_1``, ``u_bank1_0`` and ``u_bank1_1``
 (bits 2 to 21). B2's IDCODE is ``0x10A52001``: version 1 of part number ``0x0A52``,
 so that a tester can tell B2 from release 1.x.
+
+B2 sizing
+~~~~~~~~~
+
+The first synthesis at 8.5 ns gave the lane B2 24,514 cells, 3,250 of them flip-flops,
+against the planned 22,000 (release 1.1's lane had 17,805). One butterfly alone is about
+5,000 cells, and the four macros' access registers, the read and write muxes and the
+second address path take about 1,650 more. The top B2 gave 9,499 cells without its
+lanes, 28 more than release 1.1's ECO'd top for the eight new status bits, against the
+planned 12,000, which release 1.0 had already found high. Synthesis kept every RTL
+register of both levels but 18 unused top bits of release 1.1's lane modules, as in
+release 1.1. The planned sizes are corrected to these counts, about 24,500 cells for the
+lane and 9,500 for the top, 107,500 for the whole design at synthesis, well under the
+limits' ceilings of 44,000 and 24,000.
+
+B2 floorplan
+~~~~~~~~~~~~
+
+In the lane B2 the four macros sit around the engine, each with its pin row facing it:
+``u_bank0_0`` on the north edge (R0), ``u_bank0_1`` on the west edge (R90),
+``u_bank1_0`` on the south edge (MX) and ``u_bank1_1`` on the east edge (R270). The east
+macro starts 20 um above the halo of the lane's main pin group near the south-east
+corner and ends 140 um below the north macro, which leaves the north-east corner to
+the scan outputs. Pins, halos (20 um), placement density and the start at 53% are
+release 1.1's.
+
+We placed the other candidate too, each bank's two macros stacked along the north or
+south edge with their pins facing across a 160 um access strip (run r17). The ring
+had 23% less wire at global route, no track over capacity where the strip had 1,933
+at its strip ends, and scan links under 180 um where the strip had up to 13 over
+200 um, because the stacks leave the engine a 465 um band between them. The strip only
+saves wire on the bank nets themselves (133 mm against 157 mm), so the ring is B2's
+floorplan.
+
+A turned macro's Metal4 supply pins run along the lane's Metal5 straps. The lane's
+TopMetal1 straps therefore come every 33.6 um instead of 50.4 um, so that a whole VDD
+strap crosses the 38.8 um of VDD next to the signal pins wherever a macro lies, and
+reach the pins through a Metal5 landing at each crossing. Every supply pin shape of
+every macro is reached, the turned ones through half as many vias on VDD.
+
+The lane B2 core is sized from the netlist at 53%: 1,132.80 x 1,300.32 um, with a die
+of 1,153.35 x 1,323.33 um, 1.6% wider and 1.8% taller than the estimate because the
+placed cells come to 431,000 um2 against 410,000.
