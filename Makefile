@@ -270,3 +270,10 @@ early-ascella_rmi_b2: build/ascella_rmi_b2/synth.v
 ci-b2: release-1.1-check b2-model-check b2-model-bad b2-cases-check function-rmi_lane_b2 function-ascella_rmi_b2 \
   lane_b2-place lane_b2-ci-checks early-rmi_lane_b2 equiv-lane_b2-place early-ascella_rmi_b2
 ci: ci-b2
+
+# B2's lane from its netlist to GDS and views, then its sign-off run
+.PHONY: layouts-b2 signoff-rmi_lane_b2
+layouts-b2: build/rmi_lane_b2/synth.v
+	$(FLOW) lane_b2-final lane_b2-abstract
+signoff-rmi_lane_b2:
+	signoff run signoff/rmi_lane_b2.toml --record

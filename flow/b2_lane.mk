@@ -78,3 +78,50 @@ lane_b2-scan-check: $(LANE_B2_RESULTS)/$(LANE_B2_SCAN_STAGE).def $(LANE_B2_RESUL
 # Any stock target of the B2 lane, such as lane_b2-floorplan or lane_b2-clean_place
 lane_b2-%: lane_b2-netlist
 	$(LANE_B2_FLOW) $*
+
+# Routed lane
+$(LANE_B2_RESULTS)/6_final.odb $(LANE_B2_RESULTS)/6_final.gds &: $(LANE_B2_RESULTS)/3_place.odb
+	$(LANE_B2_FLOW) finish
+
+# Views from the routed lane, extracted once for each corner and written one corner to a session
+LANE_B2_ROUTED_VIEWS = $(WORK)/views/rmi_lane_b2_routed
+LANE_B2_VIEW_FILES = $(LANE_B2_ROUTED_VIEWS)/rmi_lane_b2.lef \
+  $(foreach corner,slow typ fast,$(LANE_B2_ROUTED_VIEWS)/rmi_lane_b2_$(corner).lib)
+
+.PHONY: lane_b2-abstract lane_b2-final
+lane_b2-abstract: $(LANE_B2_ROUTED_VIEWS)/rmi_lane_b2.lef
+
+$(LANE_B2_ROUTED_VIEWS)/rmi_lane_b2.lef: $(LANE_B2_RESULTS)/6_final.odb $(FLOW_DIR)/lane_b2/views.tcl \
+  $(FLOW_DIR)/handoff_layout.tcl
+	mkdir -p $(@D)
+	ODB_FILE=$< VERILOG_FILE=$(@D)/rmi_lane_b2.v SPEF_STEM=$(@D)/rmi_lane_b2 \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/handoff_layout.tcl \
+	  > $(@D)/rmi_lane_b2_layout.log 2>&1 || { tail -5 $(@D)/rmi_lane_b2_layout.log; exit 1; }
+	rm -f $(LANE_B2_VIEW_FILES)
+	for corner in slow typ fast; do \
+	  $(LANE_B2_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/lane_b2/views.tcl VIEW_SOURCE=6_final VIEW_DIR=$(@D) \
+	    VIEW_CORNER=$$corner VIEW_PARASITICS=$(@D)/rmi_lane_b2 RUN_LOG_NAME_STEM=views_$$corner \
+	    > $(@D)/views_$$corner.log 2>&1 || { tail -5 $(@D)/views_$$corner.log; exit 1; }; \
+	  test -s $(@D)/rmi_lane_b2_$$corner.lib || exit 1; \
+	done
+	test -s $@
+
+# Results where sign-off reads them
+LANE_B2_FINAL ?= $(ROOT)/build/rmi_lane_b2
+lane_b2-final: $(LANE_B2_FINAL)/final.def $(LANE_B2_FINAL)/final.gds $(LANE_B2_FINAL)/rmi_lane_b2.lef
+
+$(LANE_B2_FINAL)/final.def: $(LANE_B2_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(FLOW_DIR)/write_def.tcl > $@.log 2>&1
+$(LANE_B2_FINAL)/final.gds: $(LANE_B2_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+$(LANE_B2_FINAL)/rmi_lane_b2.lef: $(LANE_B2_ROUTED_VIEWS)/rmi_lane_b2.lef
+	mkdir -p $(@D)
+	cp $(LANE_B2_VIEW_FILES) $(@D)
+
+# Picture of the routed lane
+.PHONY: lane_b2-routed-picture
+lane_b2-routed-picture: $(LANE_B2_FINAL)/final.gds
+	klayout -zz -r $(FLOW_DIR)/gds_picture.py -rd gds=$< -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  -rd png=$(ROOT)/doc/b2_lane_routed.png

@@ -161,3 +161,21 @@ Each run's record is the file of its name.
      - ..
      - 0
      - ..
+   * - r17
+     - lane B2
+     - placement, two floorplans (ring chosen, strip)
+     - -0.178 (ring), +1.085 (strip)
+     - -1.063 (ring), 0 (strip)
+     - ..
+     - 0 (ring), 1,933 (strip)
+     - ..
+     - 430,991 (ring)
+   * - r18
+     - lane B2
+     - GDS and views, first sign-off run (all but the record pass)
+     - +0.210 (sign-off, shift), +1.462 (func)
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 445,294
