@@ -1,1 +1,99 @@
 # Derivative B2: top layout targets
+
+TOP_B2_NETLIST ?= $(ROOT)/build/ascella_rmi_b2/synth.v
+TOP_B2_SDC ?= $(ROOT)/constraints/ascella_rmi_b2.sdc
+TOP_B2_RESULTS = $(RESULTS)/ascella_rmi_b2/base
+TOP_B2_REPORTS = $(WORK)/reports/ihp-sg13g2/ascella_rmi_b2/base
+TOP_B2_LOGS = $(WORK)/logs/ihp-sg13g2/ascella_rmi_b2/base
+
+# Lane B2 views for the top. The lane's results, flow and routed views (LANE_B2_RESULTS,
+# LANE_B2_FLOW, LANE_B2_ROUTED_VIEWS, LANE_B2_VIEW_FILES) come from b2_lane.mk.
+LANE_B2_VIEW_SOURCE ?= 6_final
+LANE_B2_VIEWS ?= $(WORK)/views/rmi_lane_b2
+LANE_B2_CHAINS = $(LANE_B2_VIEWS)/rmi_lane_b2.chains
+
+export TOP_B2_NETLIST TOP_B2_SDC LANE_B2_VIEWS LANE_B2_CHAINS
+
+TOP_B2_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/top_b2/config.mk \
+  -o $(TOP_B2_RESULTS)/1_2_yosys.v -o $(TOP_B2_RESULTS)/1_2_yosys.sdc
+# The lane's own flow writes the views, with its logs and reports kept beside them.
+LANE_B2_VIEW_FLOW = $(LANE_B2_FLOW) LOG_DIR=$(LANE_B2_VIEWS)/logs REPORTS_DIR=$(LANE_B2_VIEWS)/reports \
+  OBJECTS_DIR=$(LANE_B2_VIEWS)/objects
+
+.PHONY: top_b2-netlist top_b2-lane-views top_b2-place top_b2-check top_b2-timing top_b2-picture \
+  top_b2-chains top_b2-scan-check
+
+top_b2-netlist: $(TOP_B2_RESULTS)/1_2_yosys.v $(TOP_B2_RESULTS)/1_2_yosys.sdc
+
+$(TOP_B2_RESULTS)/1_2_yosys.v: $(TOP_B2_NETLIST)
+	mkdir -p $(dir $@)
+	cp $< $@
+$(TOP_B2_RESULTS)/1_2_yosys.sdc: $(TOP_B2_SDC)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# Lane B2 views
+# A routed lane lends its hand-off views (lane_b2-abstract), so that the top is laid out against
+# what sign-off reads. A placed lane (LANE_B2_VIEW_SOURCE=3_place) gets views of its own, one
+# corner to a session, so that the top can start before the lane is routed. The lane's chains
+# and DEF go beside the views for the top's scan.
+LANE_B2_VIEW_CORNERS = slow typ fast
+LANE_B2_ROUTED = $(filter 6_final,$(LANE_B2_VIEW_SOURCE))
+top_b2-lane-views: $(LANE_B2_VIEWS)/rmi_lane_b2.lef
+
+$(LANE_B2_VIEWS)/rmi_lane_b2.lef: $(LANE_B2_RESULTS)/$(LANE_B2_VIEW_SOURCE).odb $(FLOW_DIR)/top_b2/lane_views.tcl \
+  $(if $(LANE_B2_ROUTED),$(LANE_B2_ROUTED_VIEWS)/rmi_lane_b2.lef)
+	mkdir -p $(LANE_B2_VIEWS)
+	rm -f $(LANE_B2_VIEWS)/rmi_lane_b2.lef $(LANE_B2_VIEWS)/rmi_lane_b2_*.lib $(LANE_B2_VIEWS)/rmi_lane_b2.gds
+	$(if $(LANE_B2_ROUTED),cp $(LANE_B2_VIEW_FILES) $(LANE_B2_VIEWS), \
+	  $(foreach corner,$(LANE_B2_VIEW_CORNERS),$(LANE_B2_VIEW_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/top_b2/lane_views.tcl \
+	  VIEW_SOURCE=$(LANE_B2_VIEW_SOURCE) VIEW_DIR=$(LANE_B2_VIEWS) VIEW_CORNER=$(corner) \
+	  RUN_LOG_NAME_STEM=views_$(corner) > /dev/null && test -s $(LANE_B2_VIEWS)/rmi_lane_b2_$(corner).lib &&) true)
+	ODB_FILE=$< CHAIN_FILE=$(LANE_B2_CHAINS) $(OPENROAD_EXE) -exit -no_init $(FLOW_DIR)/scan/write_chains.tcl \
+	  > $(LANE_B2_CHAINS).log 2>&1 || { tail -5 $(LANE_B2_CHAINS).log; exit 1; }
+	ODB_FILE=$< DEF_FILE=$(LANE_B2_VIEWS)/rmi_lane_b2.def $(OPENROAD_EXE) -exit -no_init $(FLOW_DIR)/write_def.tcl \
+	  > $(LANE_B2_VIEWS)/rmi_lane_b2.def.log 2>&1
+	if [ -f $(LANE_B2_RESULTS)/$(LANE_B2_VIEW_SOURCE).gds ]; then \
+	  cp $(LANE_B2_RESULTS)/$(LANE_B2_VIEW_SOURCE).gds $(LANE_B2_VIEWS)/rmi_lane_b2.gds; fi
+	test -s $@
+
+# Placement by the stock flow, and any other stock target such as top_b2-floorplan or
+# top_b2-do-3_3_place_gp
+$(TOP_B2_RESULTS)/3_place.odb: top_b2-netlist $(LANE_B2_VIEWS)/rmi_lane_b2.lef
+	$(TOP_B2_FLOW) place
+top_b2-place: $(TOP_B2_RESULTS)/3_place.odb
+
+top_b2-%: top_b2-netlist $(LANE_B2_VIEWS)/rmi_lane_b2.lef
+	$(TOP_B2_FLOW) $*
+
+$(TOP_B2_RESULTS)/%.def: $(TOP_B2_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(FLOW_DIR)/write_def.tcl > $@.log 2>&1
+
+# Floorplan check and placed timing at the slow corner
+TOP_B2_LEFS = $(CHECK_LEFS) --lef $(LANE_B2_VIEWS)/rmi_lane_b2.lef
+top_b2-check: $(TOP_B2_RESULTS)/3_place.def
+	python3 $(ROOT)/scripts/check_top_b2_floorplan.py --config $(FLOW_DIR)/top_b2/config.mk \
+	  $(TOP_B2_LEFS) --placed $<
+
+top_b2-timing: $(TOP_B2_RESULTS)/3_place.odb
+	$(TOP_B2_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/place_timing.tcl PLACE_STAGE=3_3_place_gp RUN_LOG_NAME_STEM=3_3_timing
+	$(TOP_B2_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/place_timing.tcl PLACE_STAGE=3_5_place_dp RUN_LOG_NAME_STEM=3_5_timing
+
+top_b2-picture: $(TOP_B2_RESULTS)/3_place.def
+	mkdir -p $(TOP_B2_REPORTS) $(TOP_B2_LOGS)
+	klayout -zz -r $(FLOW_DIR)/picture.py -rd layout=$< -rd lefs="$(PICTURE_LEFS) $(LANE_B2_VIEWS)/rmi_lane_b2.lef" \
+	  -rd png=$(TOP_B2_REPORTS)/3_place.png > $(TOP_B2_LOGS)/picture.log 2>&1
+
+# Scan chains of the placed top, traced through the lanes' own chains
+TOP_B2_CHAIN_FILE = $(TOP_B2_RESULTS)/$(SCAN_STAGE).chains
+top_b2-chains: $(TOP_B2_CHAIN_FILE)
+
+$(TOP_B2_RESULTS)/%.chains: $(TOP_B2_RESULTS)/%.odb $(LANE_B2_VIEWS)/rmi_lane_b2.lef $(FLOW_DIR)/scan/write_chains.tcl \
+  $(SCAN_SCRIPTS)
+	ODB_FILE=$< CHAIN_FILE=$@ LANE_CHAIN_FILE=$(LANE_B2_CHAINS) $(OPENROAD_EXE) -exit -no_init \
+	  $(FLOW_DIR)/scan/write_chains.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+top_b2-scan-check: $(TOP_B2_RESULTS)/$(SCAN_STAGE).def $(TOP_B2_CHAIN_FILE)
+	python3 $(ROOT)/scripts/check_chains.py --def $< --lane-def $(LANE_B2_VIEWS)/rmi_lane_b2.def \
+	  $(TOP_B2_LEFS) --lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --chains 20 \
+	  --chain-file $(TOP_B2_CHAIN_FILE)
