@@ -179,3 +179,12 @@ Each run's record is the file of its name.
      - 0
      - 0
      - 445,294
+   * - r19
+     - top B2
+     - placement against the routed lane B2's views
+     - +0.151
+     - 0
+     - +0.100 (after global route)
+     - 4 (global route)
+     - ..
+     - 251,000
