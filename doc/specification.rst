@@ -767,3 +767,15 @@ every macro is reached, the turned ones through half as many vias on VDD.
 The lane B2 core is sized from the netlist at 53%: 1,132.80 x 1,300.32 um, with a die
 of 1,153.35 x 1,323.33 um, 1.6% wider and 1.8% taller than the estimate because the
 placed cells come to 431,000 um2 against 410,000.
+
+The top B2 keeps release 1.1's structure: the lanes two by two around the spine,
+mirrored so that their pins face it near the die's centre, 40 um plain channels, the
+pin sides, the bus from south to north in two cycles and five taps per rail on
+TopMetal2. Its outline comes from the lane's LEF: 40 + 2 x 1,153.35 + 864.50 =
+3,212.16 um wide and 2 x 1,323.33 + 40 = 2,695.14 um high (with the die margins),
+1.192 to 1 and 8.657 mm2, against D1's estimate of about 3,175 x 2,640 um. Two things
+differ from release 1.1's spine, both for the scan links (run r19). The ring lane's
+exit latches sit about 66 um inside its east edge, so the north and south bands are
+240 um deep instead of 200. The centre band keeps its 1,000 um, and the extra height
+becomes a 192.78 um gap between each input buffer and its max table, so that the links
+from the macros' access rows into the centre band stay under 200 um.
