@@ -63,6 +63,17 @@ static IR drop, VDD and VSS            ..                   0.024%, 0.021%
 power (workload)                       ..                   43.9 mW
 =====================================  ===================  =======================
 
+The lane was then rebuilt by ``make layouts-b2`` (the same DEF and LEF, byte for byte;
+the GDS differs only in its dates) and signed off with ``--record``, which wrote its
+figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   figures: bench_heavy_from_ns=9474 bench_heavy_to_ns=33910 bench_hypothesis_cycles=3916 synth_cells=24510
+     die_area_um2=1.5263e+06 core_area_um2=1.473e+06 cell_area_um2=4.4529e+05 wire_length_um=1.4725e+06
+     power_mw=43.927 period_ns=8.5 setup_slack_ns=0.20962 hold_slack_ns=0.052114
+   SIGNOFF PASS rmi_lane_b2: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 Supply of the turned banks
 --------------------------
 

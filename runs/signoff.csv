@@ -48,3 +48,18 @@ rmi_lane,setup_slack_ns,0.25442
 rmi_lane,synth_cells,17795
 rmi_lane,timed_endpoints,28788
 rmi_lane,wire_length_um,955048
+rmi_lane_b2,bench_heavy_from_ns,9474
+rmi_lane_b2,bench_heavy_to_ns,33910
+rmi_lane_b2,bench_hypothesis_cycles,3916
+rmi_lane_b2,cell_area_um2,445294
+rmi_lane_b2,core_area_um2,1.473e+06
+rmi_lane_b2,die_area_um2,1.52626e+06
+rmi_lane_b2,excepted_endpoints,15
+rmi_lane_b2,exceptions,3
+rmi_lane_b2,hold_slack_ns,0.052114
+rmi_lane_b2,period_ns,8.5
+rmi_lane_b2,power_mw,43.9269
+rmi_lane_b2,setup_slack_ns,0.209619
+rmi_lane_b2,synth_cells,24510
+rmi_lane_b2,timed_endpoints,36087
+rmi_lane_b2,wire_length_um,1.4725e+06
