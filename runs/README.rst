@@ -172,7 +172,7 @@ Each run's record is the file of its name.
      - 430,991 (ring)
    * - r18
      - lane B2
-     - GDS and views, first sign-off run (all but the record pass)
+     - GDS and views, SIGNOFF PASS (29 checks, with --record)
      - +0.210 (sign-off, shift), +1.462 (func)
      - 0
      - +0.052
