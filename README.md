@@ -109,6 +109,37 @@ Release 1.0 is commit `852a144`. Its sign-off and release runs, our own checks a
 hand-off build are run r12 (`runs/r12-release.rst`), and the figures of its top stay in
 `runs/signoff.csv` under `ascella_rmi`.
 
+## Derivative B2
+
+B2 runs two butterflies per engine, so each lane bank is two 256x64 macros (20 SRAMs in
+all) and an interval takes about 16,000 cycles. Its levels are `rmi_lane_b2` and
+`ascella_rmi_b2`, with release 1.1's function at the ports bit for bit, ECO 1's
+threshold included, and its own IDCODE (0x10A52001). Release 1.1 is untouched: its
+sources and scripts are checked against their digests at `e7226a9` in CI (`make
+release-1.1-check`). B2 is not signed off yet. What has been measured:
+
+| target | limit or plan | measured | run, commit |
+|---|---|---|---|
+| one hypothesis (lane pass) | at most 5,000 cycles | 3,916 | r18 sign-off, `23e8eb4` |
+| one interval | at most 20,000 cycles | 15,735 | top bench `+test=workload`, `6cafb44` |
+| MBIST, 20 SRAMs, through the TAP | at most 20,000 cycles | 10,403, IDCODE 0x10A52001 | top bench `+test=mbist`, `6cafb44` |
+| memory traffic against the model | equal | equal on 12 random passes; fails on a wrong address bit | `make b2-model-check`, `9d75ce4` |
+| size at synthesis | lane 22,000, top 12,000 (plan) | lane 24,514, top 9,499 (plan corrected) | r17, r19, `7a46fc6` |
+| lane die | about 1,135 x 1,300 um | 1,153.35 x 1,323.33 um, 55.5% routed | r17, r18 |
+| top die | about 3,175 x 2,640 um, 1.2 to 1 | 3,212.16 x 2,695.14 um, 1.192 to 1 | r19, `2409461` |
+| lane floorplan | the better of two at placement | ring: 23% less wire than the strip, no overflow | r17, `7a46fc6` |
+| lane B2 sign-off | SIGNOFF PASS | PASS, 29 checks; setup +0.210 ns, hold +0.052 ns | r18, `23e8eb4` |
+| top B2 placed timing, slow | within about 5% of 8.5 ns | +0.151 ns | r19, `2409461` |
+| top B2 scan as placed | 20 chains, +5%, 200 um | +1.4%, longest link 191.5 um | r19, `2409461` |
+| coverage, lines and branches | 90% | lane 99.8% and 99.7%, top 99.9% and 99.3% | function checks, `6cafb44` |
+| mutants caught | 26 of 30 and 14 of 20 | lane 29 and 17, top 27 and 20 | function checks, `6cafb44` |
+
+Open for B2: the top's routing and sign-off, flat timing, our own checks of the final
+layouts (shift, reset and MBIST runs of the final netlists, IR drop against the shared
+budget, current density, TopMetal2 spacing, off-grid shapes), B2 in `make signoff` and
+`make handoff`, and the RTL freeze. Its plan and figures are in the specification's
+Derivative B2 section and runs r17 to r19.
+
 ## Using it
 
 The test command is `make ci` (what `.ci/run` calls, about 11 minutes): model and vector
