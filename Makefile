@@ -1,6 +1,6 @@
 # ascella-rmi: model, synthesis, layout, checks and sign-off
 #
-#   make ci         what continuous integration runs (about 11 minutes; it aims at 20)
+#   make ci         what continuous integration runs (about 17 minutes; it aims at 20)
 #   make signoff    every level from a clean checkout to GDS, ECO 1 on the top, then the
 #                   sign-off command and our own checks on the lane and the ECO'd top
 #   make handoff    the hand-off views of the lane and the ECO'd top

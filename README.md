@@ -142,11 +142,15 @@ Derivative B2 section and runs r17 to r19.
 
 ## Using it
 
-The test command is `make ci` (what `.ci/run` calls, about 11 minutes): model and vector
+The test command is `make ci` (what `.ci/run` calls, about 17 minutes): model and vector
 checks (the patched model's too), the sign-off command's function checks on the lane,
 on release 1.0's top and on ECO 1's patched top, both levels through placement (the lane
 routed first, for the top's views), the placed chains of both levels, an equivalence
-check of the placed lane against its RTL, and the early sign-off checks.
+check of the placed lane against its RTL, and the early sign-off checks. For B2 it adds
+the check that release 1.1's files are as released, the memory traffic model with its
+bad mappings and fault vectors, the function checks of both B2 levels, the B2 lane through
+placement with its floorplan, supply, constraint and chain checks, its early sign-off
+and equivalence, and the top B2's early sign-off on its netlist.
 `make signoff` rebuilds both levels to GDS, applies ECO 1 to the routed top, runs the
 sign-off command on the lane and then the ECO'd top, and then our own checks: scan chains
 and shift simulation, flat timing and the worst paths, IR drop per rail against the chip
