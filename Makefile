@@ -277,3 +277,11 @@ layouts-b2: build/rmi_lane_b2/synth.v
 	$(FLOW) lane_b2-final lane_b2-abstract
 signoff-rmi_lane_b2:
 	signoff run signoff/rmi_lane_b2.toml --record
+
+# Release 1.1's rebuilt layouts against those of its release run r15: the lane's DEF and
+# LEF, release 1.0's routed top and the ECO'd top. The GDS files differ in their dates
+# alone, so the DEFs stand for them.
+.PHONY: release-1.1-layouts-check
+release-1.1-layouts-check: layouts eco1
+	sha256sum --check runs/r15-layouts.sha256
+signoff: release-1.1-layouts-check
