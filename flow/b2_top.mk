@@ -97,3 +97,44 @@ top_b2-scan-check: $(TOP_B2_RESULTS)/$(SCAN_STAGE).def $(TOP_B2_CHAIN_FILE)
 	python3 $(ROOT)/scripts/check_chains.py --def $< --lane-def $(LANE_B2_VIEWS)/rmi_lane_b2.def \
 	  $(TOP_B2_LEFS) --lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --chains 20 \
 	  --chain-file $(TOP_B2_CHAIN_FILE)
+
+# Routing
+# The stock flow routes on from the clock tree, with B2's own hook before global routing.
+TOP_B2_FLOW += PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/top_b2/route_pre.tcl
+
+$(TOP_B2_RESULTS)/6_final.odb $(TOP_B2_RESULTS)/6_final.gds &: $(TOP_B2_RESULTS)/3_place.odb \
+  $(FLOW_DIR)/top_b2/route_pre.tcl
+	$(TOP_B2_FLOW) finish
+
+# Hold ECO on the routed top, as the flow variant hold
+# The inputs in eco_hold.txt get a delay cell each (eco_hold.tcl), and the final report and the
+# GDS merge are the stock flow's.
+TOP_B2_ECO_RESULTS = $(RESULTS)/ascella_rmi_b2/hold
+TOP_B2_ECO_FLOW = $(TOP_B2_FLOW) FLOW_VARIANT=hold
+
+$(TOP_B2_ECO_RESULTS)/6_1_fill.odb: $(TOP_B2_RESULTS)/6_final.odb $(FLOW_DIR)/top_b2/eco_hold.tcl \
+  $(FLOW_DIR)/top_b2/eco_hold.txt
+	rm -f $@
+	$(TOP_B2_ECO_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/top_b2/eco_hold.tcl ECO_START=../base/6_final \
+	  ECO_HOLD_FILE=$(FLOW_DIR)/top_b2/eco_hold.txt RUN_LOG_NAME_STEM=eco_hold > /dev/null
+	test -s $@
+
+$(TOP_B2_ECO_RESULTS)/6_final.odb $(TOP_B2_ECO_RESULTS)/6_final.gds &: $(TOP_B2_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_B2_ECO_FLOW) do-6_report do-gds
+
+# Results where sign-off reads them
+TOP_B2_FINAL = $(ROOT)/build/ascella_rmi_b2
+.PHONY: top_b2-final top_b2-routed-picture
+top_b2-final: $(TOP_B2_FINAL)/final.def $(TOP_B2_FINAL)/final.gds
+
+$(TOP_B2_FINAL)/final.def: $(TOP_B2_ECO_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(FLOW_DIR)/write_def.tcl > $@.log 2>&1
+$(TOP_B2_FINAL)/final.gds: $(TOP_B2_ECO_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# Picture of the routed top
+top_b2-routed-picture: $(TOP_B2_FINAL)/final.gds
+	klayout -zz -r $(FLOW_DIR)/gds_picture.py -rd gds=$< -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  -rd png=$(ROOT)/doc/b2_top_routed.png
