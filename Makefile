@@ -40,6 +40,8 @@ include tools/final_sim.mk
 include tools/timing_sim.mk
 include scripts/final_checks.mk
 include b2/bench.mk
+include scripts/final_checks_b2.mk
+include tools/final_sim_b2.mk
 
 .PHONY: all ci lane-scan-check top-scan-check final-scan final-scan-check final-shift picture handoff layouts signoff-rmi_lane signoff-ascella_rmi lane-ci-checks model-check cases-check function-rmi_lane function-ascella_rmi \
   lane-place top-place floorplan-check early-rmi_lane early-ascella_rmi signoff handoff-bad-inputs
@@ -273,10 +275,22 @@ ci: ci-b2
 
 # B2's lane from its netlist to GDS and views, then its sign-off run
 .PHONY: layouts-b2 signoff-rmi_lane_b2
-layouts-b2: build/rmi_lane_b2/synth.v
+layouts-b2: build/rmi_lane_b2/synth.v build/ascella_rmi_b2/synth.v
 	$(FLOW) lane_b2-final lane_b2-abstract
+	$(FLOW) top_b2-final
 signoff-rmi_lane_b2:
 	signoff run signoff/rmi_lane_b2.toml --record
+.PHONY: signoff-ascella_rmi_b2 signoff-b2
+signoff-ascella_rmi_b2:
+	signoff run signoff/ascella_rmi_b2.toml --record
+
+# B2 in make signoff: both levels to GDS, the sign-off command on the lane and then the
+# top, then our own checks of B2's final layouts
+signoff-b2: layouts-b2
+	$(MAKE) --no-print-directory signoff-rmi_lane_b2
+	$(MAKE) --no-print-directory signoff-ascella_rmi_b2
+	$(MAKE) --no-print-directory final-b2
+signoff: signoff-b2
 
 # Release 1.1's rebuilt layouts against those of its release run r15: the lane's DEF and
 # LEF, release 1.0's routed top and the ECO'd top. The GDS files differ in their dates
