@@ -779,3 +779,19 @@ exit latches sit about 66 um inside its east edge, so the north and south bands 
 240 um deep instead of 200. The centre band keeps its 1,000 um, and the extra height
 becomes a 192.78 um gap between each input buffer and its max table, so that the links
 from the macros' access rows into the centre band stay under 200 um.
+
+B2 RTL freeze
+~~~~~~~~~~~~~
+
+B2's RTL is frozen at commit ``9ca8dce``, the last change to its sources, after the
+first full layouts and sign-off runs of both B2 levels (runs r18 and r20). Neither
+called for an RTL change. The one path that missed at placement, the lane MBIST's
+single data register driving the BIST data pins of all four macros, met after the
+clock tree's repair (+3.11 ns routed), and the top's flat hold on the bus inputs was
+mended by a hold ECO on the routed layout. A later change to B2's RTL needs a reason
+from a sign-off report, a review finding or a failing test.
+
+At the freeze the lane B2's die is 1,153.35 x 1,323.33 um (1,526,263 um2, 55.5% of its
+core routed, from 53% at the start) and the top B2's is 3,212.16 x 2,695.14 um
+(8,657,221 um2, 80.8% of its core with the lanes and macros). These outlines join B2's
+limits as goals on the die area.
