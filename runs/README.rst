@@ -188,3 +188,12 @@ Each run's record is the file of its name.
      - 4 (global route)
      - ..
      - 251,000
+   * - r20
+     - top B2
+     - GDS with a hold ECO (118 delay cells), SIGNOFF PASS (30 checks, with --record), flat timing passing
+     - +0.576 (sign-off, tdo)
+     - 0
+     - +0.061 (sign-off), +0.029 (flat)
+     - 0
+     - 0
+     - 268,341

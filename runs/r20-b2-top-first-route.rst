@@ -138,3 +138,17 @@ strap 22 um above), and the closest wide TopMetal2 pair is 5.38 um apart
 the kit's stricter antenna deck at the lanes' edges, the DRC's extra rules, density and the
 shift simulation of the routed chains were not run. The chains of the routed top still
 match r19 (20 chains, longest +1.4%, longest link 191.5 um).
+
+Recorded run
+------------
+
+After ``make layouts-b2`` rebuilt the top (the same final DEF, byte for byte), ``make
+signoff-ascella_rmi_b2`` signed it off with ``--record`` against the lane's recorded run
+(r18):
+
+.. code-block:: text
+
+   figures: bench_interval_cycles=15735 bench_mbist_cycles=10403 synth_cells=9491 die_area_um2=8.6572e+06
+     cell_area_um2=2.6834e+05 wire_length_um=1.9803e+06 power_mw=205.99 period_ns=8.5
+     setup_slack_ns=0.57612 hold_slack_ns=0.061459
+   SIGNOFF PASS ascella_rmi_b2: 30 passed; not applicable: frozen, rebuilt, faults, record

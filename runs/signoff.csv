@@ -33,6 +33,23 @@ ascella_rmi-eco1,setup_slack_ns,0.493009
 ascella_rmi-eco1,synth_cells,9463
 ascella_rmi-eco1,timed_endpoints,40751
 ascella_rmi-eco1,wire_length_um,1.97806e+06
+ascella_rmi_b2,bench_heavy_from_ns,41489
+ascella_rmi_b2,bench_heavy_to_ns,50184
+ascella_rmi_b2,bench_interval_cycles,15735
+ascella_rmi_b2,bench_mbist_cycles,10403
+ascella_rmi_b2,cell_area_um2,268341
+ascella_rmi_b2,core_area_um2,8.62778e+06
+ascella_rmi_b2,die_area_um2,8.65722e+06
+ascella_rmi_b2,excepted_endpoints,10254
+ascella_rmi_b2,exceptions,16
+ascella_rmi_b2,hold_slack_ns,0.061459
+ascella_rmi_b2,max_delays_ns,98.5
+ascella_rmi_b2,period_ns,8.5
+ascella_rmi_b2,power_mw,205.993
+ascella_rmi_b2,setup_slack_ns,0.576124
+ascella_rmi_b2,synth_cells,9491
+ascella_rmi_b2,timed_endpoints,40831
+ascella_rmi_b2,wire_length_um,1.98033e+06
 rmi_lane,bench_heavy_from_ns,9474
 rmi_lane,bench_heavy_to_ns,53494
 rmi_lane,bench_hypothesis_cycles,6220
