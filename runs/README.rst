@@ -197,3 +197,12 @@ Each run's record is the file of its name.
      - 0
      - 0
      - 268,341
+   * - r21
+     - both B2
+     - our own checks of the final layouts, all passing
+     - +0.466 (flat)
+     - 0
+     - +0.029 (flat)
+     - ..
+     - ..
+     - ..
