@@ -286,7 +286,7 @@ signoff-ascella_rmi_b2:
 
 # B2 in make signoff: both levels to GDS, the sign-off command on the lane and then the
 # top, then our own checks of B2's final layouts
-signoff-b2: layouts-b2
+signoff-b2: layouts-b2 b2-src
 	$(MAKE) --no-print-directory signoff-rmi_lane_b2
 	$(MAKE) --no-print-directory signoff-ascella_rmi_b2
 	$(MAKE) --no-print-directory final-b2
