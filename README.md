@@ -116,29 +116,41 @@ all) and an interval takes about 16,000 cycles. Its levels are `rmi_lane_b2` and
 `ascella_rmi_b2`, with release 1.1's function at the ports bit for bit, ECO 1's
 threshold included, and its own IDCODE (0x10A52001). Release 1.1 is untouched: its
 sources and scripts are checked against their digests at `e7226a9` in CI (`make
-release-1.1-check`). B2 is not signed off yet. What has been measured:
+release-1.1-check`), and `make signoff` checks its rebuilt layouts against run r15's.
+
+Both B2 levels give SIGNOFF PASS in their recorded runs (r18 for the lane at `23e8eb4`, r20
+for the top at `3f5031b`), and every one of our own checks passes on B2's final layouts
+(r21). B2's RTL is frozen at `9ca8dce`. A clean `make signoff` of all four levels has not
+yet finished, so B2 is not declared signed off here.
 
 | target | limit or plan | measured | run, commit |
 |---|---|---|---|
-| one hypothesis (lane pass) | at most 5,000 cycles | 3,916 | r18 sign-off, `23e8eb4` |
-| one interval | at most 20,000 cycles | 15,735 | top bench `+test=workload`, `6cafb44` |
-| MBIST, 20 SRAMs, through the TAP | at most 20,000 cycles | 10,403, IDCODE 0x10A52001 | top bench `+test=mbist`, `6cafb44` |
+| one hypothesis (lane pass) | at most 5,000 cycles | 3,916 | r18, `23e8eb4` |
+| one interval | at most 20,000 cycles | 15,735 | r20, `3f5031b` |
+| MBIST, 20 SRAMs, through the TAP | at most 20,000 cycles | 10,403 (RTL and final netlists, our and the kit's SRAM models), IDCODE 0x10A52001 | r20, r21 |
 | memory traffic against the model | equal | equal on 12 random passes; fails on a wrong address bit | `make b2-model-check`, `9d75ce4` |
-| size at synthesis | lane 22,000, top 12,000 (plan) | lane 24,514, top 9,499 (plan corrected) | r17, r19, `7a46fc6` |
-| lane die | about 1,135 x 1,300 um | 1,153.35 x 1,323.33 um, 55.5% routed | r17, r18 |
-| top die | about 3,175 x 2,640 um, 1.2 to 1 | 3,212.16 x 2,695.14 um, 1.192 to 1 | r19, `2409461` |
+| size | lane 22,000, top 12,000 at synthesis (plan) | lane 24,514, top 9,499 (plan corrected); as placed 4 x 28,403 + 13,905 = 127,517, 20 SRAMs | r17, r19, r21 |
+| lane die | about 1,135 x 1,300 um, 53% at the start | 1,153.35 x 1,323.33 um, 55.5% routed | r17, r18 |
+| top die | about 3,175 x 2,640 um, 1.2 to 1 | 3,212.16 x 2,695.14 um, 1.192 to 1 | r19, r20 |
 | lane floorplan | the better of two at placement | ring: 23% less wire than the strip, no overflow | r17, `7a46fc6` |
-| lane B2 sign-off | SIGNOFF PASS | PASS, 29 checks; setup +0.210 ns, hold +0.052 ns | r18, `23e8eb4` |
-| top B2 placed timing, slow | within about 5% of 8.5 ns | +0.151 ns | r19, `2409461` |
-| top B2 scan as placed | 20 chains, +5%, 200 um | +1.4%, longest link 191.5 um | r19, `2409461` |
-| coverage, lines and branches | 90% | lane 99.8% and 99.7%, top 99.9% and 99.3% | function checks, `6cafb44` |
+| lane timing, every mode, slow and fast | slack >= 0 | setup +0.210 ns (shift, `scan_out[2]`), hold +0.052 ns (bank write data) | r18 |
+| top timing, every mode, slow and fast | slack >= 0 | setup +0.576 ns (`tdo`), hold +0.061 ns (`u_buf1`) | r20 |
+| flat timing across the hierarchy | slack >= 0 | setup +0.466 ns (`tdo`), hold +0.029 ns (`bus_in[71]`, after the hold ECO) | r21 |
+| sign-off command, lane B2 and top B2 | SIGNOFF PASS | PASS (29 checks), PASS (30 checks) | r18, r20 |
+| scan chains | 20, longest within 5% of the mean | 20, +1.4% (791 against 779.9) | r21 |
+| scan links | at most 200 um | 191.5 um longest (lane 176.6 um) | r21 |
+| shift through every chain, final netlist | all pass | top 20 of 20, lane 5 of 5 | r21 |
+| reset from an unknown state, final netlist | no control output unknown | none unknown | r21 |
+| static IR drop at 1.25 x the workload, top + lane | at most 2% per rail | VDD 0.436%, VSS 0.462% | r21 |
+| static IR drop in shift at 1.25 x, top + lane | at most 2% per rail | VDD 0.103%, VSS 0.111% | r21 |
+| current density at 1.25 x both powers | technology LEF's DC limits | within them at both levels | r21 |
+| TopMetal2 spacing beside wide lines | 5 um | 5.38 um closest | r21 |
+| coverage, lines and branches | 90% | lane 99.8% and 99.7%, top 99.9% and 99.3% | r18, r20 |
 | mutants caught | 26 of 30 and 14 of 20 | lane 29 and 17, top 27 and 20 | function checks, `6cafb44` |
 
-Open for B2: the top's routing and sign-off, flat timing, our own checks of the final
-layouts (shift, reset and MBIST runs of the final netlists, IR drop against the shared
-budget, current density, TopMetal2 spacing, off-grid shapes), B2 in `make signoff` and
-`make handoff`, and the RTL freeze. Its plan and figures are in the specification's
-Derivative B2 section and runs r17 to r19.
+Open for B2: a clean `make signoff` of all four levels, the top B2's DRC with the kit's
+extra rules, the runs with routed timing (SDF), and the hand-off views. Its plan and
+figures are in the specification's Derivative B2 section and runs r17 to r21.
 
 ## Using it
 
