@@ -146,7 +146,7 @@ yet finished, so B2 is not declared signed off here.
 | current density at 1.25 x both powers | technology LEF's DC limits | within them at both levels | r21 |
 | TopMetal2 spacing beside wide lines | 5 um | 5.38 um closest | r21 |
 | coverage, lines and branches | 90% | lane 99.8% and 99.7%, top 99.9% and 99.3% | r18, r20 |
-| mutants caught | 26 of 30 and 14 of 20 | lane 29 and 17, top 27 and 20 | function checks, `6cafb44` |
+| mutants caught | 26 of 30 and 14 of 20 | lane 29 and 17, top 27 and 20 | r18, r20 |
 
 Open for B2: a clean `make signoff` of all four levels, the top B2's DRC with the kit's
 extra rules, the runs with routed timing (SDF), and the hand-off views. Its plan and
