@@ -647,6 +647,30 @@ stuck-at fault can show because it is always found before the last compare. At t
 lane 0's done two cycles early is hidden by the top engine, which runs about 7,700
 cycles longer, and the other two are release 1.1's survivors.
 
+B2's final layouts
+~~~~~~~~~~~~~~~~~~
+
+``make final-b2`` runs the same checks on B2's final layouts with B2's names (run r21).
+The lane B2 has five chains of 649 to 651 flops and the top B2 twenty of 771 to 791
+(mean 779.9), with the longest link 191.5 um. Its 72 flops on tck are left out, eight
+more than release 1.1 for the wider MBIST_STATUS.
+
+=================================  ===========================================================
+run                                last result (r21)
+=================================  ===========================================================
+shift, lane                        5 passed, 0 failed
+shift, top                         20 passed, 0 failed
+``final-mbist-sim-b2``             IDCODE 0x10a52001, status 0x000003 (done 1, pass 1, 20 fail
+                                   bits 0) after 10403 core cycles, PASS
+MBIST with the kit's SRAM models   the same status after 10403 core cycles, PASS
+``final-reset-sim-b2``             447 samples of 16 control outputs, 0 unknown, PASS
+=================================  ===========================================================
+
+The B2 MBIST bench expects 22 status bits and at least 10,240 cycles. Its bad input is a
+lane whose ``u_bank1_0`` is written with 0 during MBIST, which reads ``0x111101``: fail
+bits 8, 12, 16 and 20, one per lane, as the interface orders them. A chain file with one
+flop too many in chain 0 fails both chain checks and one chain of each shift run.
+
 Not run
 ~~~~~~~
 
@@ -660,3 +684,5 @@ extra rules too (run r16, no marker). What has not run:
 - Register reads that race a stream's finish, and a THRESHOLD write between the last
   pass and the stream's first ``res_valid``, are not tested; the interface leaves the
   order free in the first case.
+- For B2, the runs with routed timing (shift, capture, IDCODE and MBIST with SDF) and
+  the top's DRC with the kit's extra rules.
