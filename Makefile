@@ -42,6 +42,7 @@ include scripts/final_checks.mk
 include b2/bench.mk
 include scripts/final_checks_b2.mk
 include tools/final_sim_b2.mk
+include b2/handoff.mk
 
 .PHONY: all ci lane-scan-check top-scan-check final-scan final-scan-check final-shift picture handoff layouts signoff-rmi_lane signoff-ascella_rmi lane-ci-checks model-check cases-check function-rmi_lane function-ascella_rmi \
   lane-place top-place floorplan-check early-rmi_lane early-ascella_rmi signoff handoff-bad-inputs
@@ -299,3 +300,6 @@ signoff: signoff-b2
 release-1.1-layouts-check: layouts eco1
 	sha256sum --check runs/r15-layouts.sha256
 signoff: release-1.1-layouts-check
+
+# B2's hand-off views beside release 1.1's
+handoff: handoff-b2

@@ -376,3 +376,191 @@ are listed as not compared. The top's abstract is checked against its DEF, pin b
 pin, and each of the ten taps must lie on a supply pin of its rail. The check must
 fail on ``tests/cases/views_bad_fast.lib``, a fast view that carries the slow
 clock-to-output (``make handoff-bad-inputs``).
+
+Derivative B2
+-------------
+
+``ascella_rmi_b2`` takes the place of ``ascella_rmi`` in a chip built with the derivative
+B2. It goes in the same way, as one hard block with its four lanes (``rmi_lane_b2``)
+inside, and has release 1.1's ports, pin order, clocks, modes and port budgets. The
+sections above hold for it, apart from the figures given here. These come from B2's own
+runs: run r18 for the lane, run r20 for the top after its hold ECO, and our own drop runs
+on both final layouts (``make final-b2``). ``make integration-figures-b2`` prints them
+again. It runs ``scripts/integration_figures.py`` with ``b2/integration_figures.patch``
+applied to a copy, since the script looks for the lane by its master name.
+
+Outline and lanes
+~~~~~~~~~~~~~~~~~
+
+The outline runs from (0, 0) to (3,212.16, 2,695.14) um, which is 297 um wider and 261 um
+taller than release 1.1's. Each lane is 1,153.35 x 1,323.33 um and holds four
+RM_IHPSG13_1P_256x64_c2_bm_bist macros, so the block contains 20 SRAMs with the four on
+the spine. The lanes sit as before, with their pins towards the spine:
+
+========  ==========  =========================  ===========
+lane      quadrant    lower-left corner (um)     orientation
+========  ==========  =========================  ===========
+u_lane0   north-west  (40.000, 1,367.110)        R0
+u_lane1   north-east  (2,057.850, 1,367.110)     MY
+u_lane2   south-west  (40.000, 3.780)            MX
+u_lane3   south-east  (2,057.850, 3.780)         R180
+========  ==========  =========================  ===========
+
+The keep-outs are release 1.1's. The block uses Metal1 to TopMetal1 over its whole area
+(in r20 the top's own routing has 213 mm of wire on Metal2, 452 mm on Metal3, 452 mm on
+Metal4, 539 mm on Metal5 and 325 mm on TopMetal1), and TopMetal2 carries only the supply
+straps. The chip routes nothing across the block, and the 5 um rule for wide TopMetal2
+lines beside a strap applies as before, with the straps again 0.96 um from the west and
+east edges.
+
+Pins and supply
+~~~~~~~~~~~~~~~
+
+The 443 signal pins keep release 1.1's edges, layers, pitches, shapes and order, pin for
+pin. Only their positions move with the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - centres (um)
+     - ports
+   * - west
+     - Metal3
+     - 43
+     - y 1,307.46 to 1,342.74
+     - ``scan_out[0:19]``, ``scan_in[0:19]``, ``scan_en``, ``test_mode``, ``rst_n``
+   * - west
+     - Metal3
+     - 1
+     - y 1,346.94
+     - ``clk``, at the mouth of the west middle channel
+   * - west
+     - Metal3
+     - 77
+     - y 1,351.14 to 1,414.98
+     - ``smp_valid`` to ``cfg_rdata[15]``, in release 1.1's order
+   * - east
+     - Metal3
+     - 32
+     - y 1,335.18 to 1,361.22
+     - ``res_valid`` to ``res_mag[15]``, in release 1.1's order
+   * - south
+     - Metal2
+     - 145
+     - x 1,280.16 to 1,971.36
+     - ``bus_in[0:144]``
+   * - north
+     - Metal2
+     - 145
+     - x 1,280.16 to 1,971.36
+     - ``bus_out[0:144]``
+
+There are again 15 TopMetal2 straps for each rail, 16 um wide, from x = 0.96 to 3,211.20
+um. The VDD straps are centred at y = 172.23 um and every 168.45 um above it, up to
+2,530.53 um, and each VSS strap lies 22 um above its VDD strap. The two 8 um VSS stripes
+over the middle channels are at y = 1,334.00 um (x = 18.56 to 1,231.36 um and 2,034.56 to
+3,211.20 um). The ten taps are placed by the same rule as release 1.1's:
+
+==========  ==========================  ==========================
+tap         VDD, TopMetal2 (um)         VSS, TopMetal2 (um)
+==========  ==========================  ==========================
+centre      (1,606.080, 1,351.380)      (1,606.080, 1,373.380)
+south-west  (803.040, 677.580)          (803.040, 699.580)
+south-east  (2,409.120, 677.580)        (2,409.120, 699.580)
+north-west  (803.040, 2,025.180)        (803.040, 2,047.180)
+north-east  (2,409.120, 2,025.180)      (2,409.120, 2,047.180)
+==========  ==========================  ==========================
+
+IR-drop budget of B2
+~~~~~~~~~~~~~~~~~~~~
+
+B2's heaviest workload is the same functional test, and the block draws 206.0 mW in it
+(43.9 mW in each lane). That is 171.7 mA on each rail at 1.20 V, or 214.6 mA at 1.25
+times. We measured the drop as for release 1.1, with the top fed at the five taps of
+each rail and each lane counted at its own run's power, and with each lane fed at its
+own pins:
+
+==========================================  =========  =========
+drop, % of 1.20 V                           VDD        VSS
+==========================================  =========  =========
+top, fed at the five taps                   0.325      0.348
+lane, fed at its pins                       0.024      0.021
+block, at the workload's power              0.349      0.369
+block, at 1.25 times                        0.436      0.462
+left for the chip, at 1.25 times            1.564      1.538
+==========================================  =========  =========
+
+The chip's own drop to each of the ten taps must therefore stay within 1.53% of 1.20 V
+(18.4 mV) on either rail, with the chip at 1.25 times its heaviest workload. That is a
+little more than release 1.1 leaves, although B2 draws 30% more power. Scan shift draws
+82.4 mW. The power of a memory BIST run has not been measured for B2 either.
+
+Clocks and port budgets of B2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock arrival at the block's registers in the functional mode, counted from the clock pin,
+from r20's sign-off timing:
+
+=========  ===========  ===========  =====================  ================
+clock      corner       mean (ns)    range (ns)             port registers
+                                                            within (ns)
+=========  ===========  ===========  =====================  ================
+clk        slow         2.384        2.317 to 2.459         0.053
+clk        typical      1.514        1.472 to 1.549         0.031
+clk        fast         1.022        0.983 to 1.043         0.030
+cfg_clk    slow         0.990        0.985 to 0.998         0.008
+cfg_clk    typical      0.632        0.628 to 0.640         0.006
+cfg_clk    fast         0.425        0.422 to 0.430         0.004
+tck        slow         1.041        1.028 to 1.044         0.013
+tck        typical      0.688        0.677 to 0.690         0.011
+tck        fast         0.484        0.474 to 0.486         0.010
+=========  ===========  ===========  =====================  ================
+
+With ``test_mode`` at 1, clk reaches 2,618 registers with a mean of 2.385, 1.515 and
+1.022 ns at the slow, typical and fast corners. Its port registers then lie within 0.052,
+0.031 and 0.030 ns of the mean in capture, and within 0.074, 0.042 and 0.038 ns in shift,
+where the scan ports count 2,597 of them. B2's tree was built with ECO 1's registers
+already in the netlist, so the late leaf drivers that ECO 1 added to release 1.1 have no
+counterpart here.
+
+The port budgets are release 1.1's in every mode, with the same numbers and the same
+reference at the mean clock arrival. Only the latency that they count from changes. A chip
+register clocked at the clk pin, for example, may take up to 3.40 + 2.38 = 5.78 ns to bring
+``smp_i`` to its pin at the slow corner, and must take at least 1.02 ns at the fast corner.
+
+The scan chains and the memory BIST are used as in release 1.1, except that MBIST_STATUS
+has 22 bits, in the order that the interface specification gives in its section
+"Derivative B2".
+
+Hand-off files of B2
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` also builds B2's hand-off, through ``make handoff-b2``, in
+``build/handoff_b2/`` with its work files in ``build/handoff_b2_work/``. It has the files
+of the table in "Hand-off files" with ``LEVEL`` standing for ``rmi_lane_b2`` or
+``ascella_rmi_b2``. The top's files come from the flow variant ``hold``, the layout that
+sign-off reads, and its netlist holds the four ``rmi_lane_b2`` instances. The lane's
+abstract and timing views are the ones that the top was laid out with, and the build
+stops if they differ from the routed lane's own. The views are written and checked as
+for release 1.1. In addition, the lane's abstract is checked against its DEF pin by pin,
+and the view check must fail on the top's slow view renamed as its fast view.
+
+On B2's final layouts every check passes, in about a minute on four threads:
+
+==========================================  ==========================  ==========================
+check                                       ``rmi_lane_b2``             ``ascella_rmi_b2``
+==========================================  ==========================  ==========================
+arcs compared at each corner                264 (254 in flow, 10 in     960 (874 in flow, 86 in
+                                            shift)                      func)
+largest view difference (ns)                0.0027 (``mbist_fail[0]``,  0.0069 (``scan_out[11]``,
+                                            early, slow)                late, slow)
+constraints read back, worst setup (slow)   +0.106 (shift), +1.370      +0.539 (every mode)
+                                            (the other modes)
+constraints read back, worst hold (fast)    +0.049 (every mode)         +0.070 (every mode)
+abstract against its DEF                    133 pins, VDD and VSS       443 pins, VDD and VSS,
+                                                                        10 taps
+scan chains                                 5                           20 (15,597 flops)
+==========================================  ==========================  ==========================
