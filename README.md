@@ -149,8 +149,9 @@ yet finished, so B2 is not declared signed off here.
 | mutants caught | 26 of 30 and 14 of 20 | lane 29 and 17, top 27 and 20 | r18, r20 |
 
 Open for B2: a clean `make signoff` of all four levels, the top B2's DRC with the kit's
-extra rules, the runs with routed timing (SDF), and the hand-off views. Its plan and
-figures are in the specification's Derivative B2 section and runs r17 to r21.
+extra rules, and the runs with routed timing (SDF). `make handoff` builds B2's views
+beside release 1.1's (see the integration notes). Its plan and figures are in the
+specification's Derivative B2 section and runs r17 to r21.
 
 ## Using it
 
@@ -168,8 +169,10 @@ sign-off command on the lane and then the ECO'd top, and then our own checks: sc
 and shift simulation, flat timing and the worst paths, IR drop per rail against the chip
 budget, current density, TopMetal2 spacing, off-grid shapes, layout figures, reset and
 MBIST runs of the final netlists (with our SRAM models and with the kit's), the runs with
-routed timing, and the ECO'd top's equivalence with the patched RTL. `make handoff`
-builds the hand-off views (listed in the integration notes).
+routed timing, and the ECO'd top's equivalence with the patched RTL. It then checks release
+1.1's rebuilt layouts against run r15's, and builds, signs off and checks both B2 levels the
+same way. `make handoff` builds the hand-off views of release 1.1 and B2 (listed in the
+integration notes).
 
 The project needs the sign-off command (`signoff`), the team's synthesis, layout,
 simulation and equivalence tools (see `tools/README.rst`), OpenROAD-flow-scripts
@@ -185,6 +188,7 @@ with NumPy.
 | `constraints/` | SDC of both levels, every mode |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, routing, ECO and hand-off scripts and settings |
 | `eco/` | ECO 1's patches to the RTL, bench and model |
+| `b2/` | B2's patches to the benches and own checks, its bench and hand-off make rules |
 | `tools/` | everything specific to the team's tools |
 | `scripts/` | our own checks |
 | `signoff/` | sign-off configurations, locked limits, pending items |
