@@ -33,15 +33,15 @@ hold cell rows. Standard cells (12,391 as placed, 0.251 mm2) fill 13.7% of the f
 Timing at the slow corner, with 5% OCV and the setup uncertainty, in the flow's own
 mode, in which ``test_mode`` and ``scan_en`` are left free:
 
-=====================================  ==============  =====================
-stage                                  routed views    placed views (trial)
-=====================================  ==============  =====================
-global placement, WNS / TNS (ns)       -0.164 / -0.228  -0.129 / -0.255
-detailed placement, WNS / TNS (ns)     +0.151 / 0       -0.096 / -0.287
-after clock tree and repair (ns)       +0.385           -0.247
-after global route and repair (ns)     +0.532, hold +0.100  +0.278
-global route overflow                  4 (Metal2)       2
-=====================================  ==============  =====================
+==================================  ===================  ====================
+stage                               routed views         placed views (trial)
+==================================  ===================  ====================
+global placement, WNS / TNS (ns)    -0.164 / -0.228      -0.129 / -0.255
+detailed placement, WNS / TNS (ns)  +0.151 / 0           -0.096 / -0.287
+after clock tree and repair (ns)    +0.385               -0.247
+after global route and repair (ns)  +0.532, hold +0.100  +0.278
+global route overflow               4 (Metal2)           2
+==================================  ===================  ====================
 
 The worst path at detailed placement runs from ``test_mode`` through
 ``u_core_reset_sync``'s bypass into ``rst_n`` of ``u_lane1`` and ``u_lane3``, which no
