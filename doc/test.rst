@@ -684,5 +684,4 @@ extra rules too (run r16, no marker). What has not run:
 - Register reads that race a stream's finish, and a THRESHOLD write between the last
   pass and the stream's first ``res_valid``, are not tested; the interface leaves the
   order free in the first case.
-- For B2, the runs with routed timing (shift, capture, IDCODE and MBIST with SDF) and
-  the top's DRC with the kit's extra rules.
+- For B2, the runs with routed timing (shift, capture, IDCODE and MBIST with SDF).

@@ -206,3 +206,12 @@ Each run's record is the file of its name.
      - ..
      - ..
      - ..
+   * - r22
+     - top B2
+     - DRC with the kit's extra rules
+     - ..
+     - ..
+     - ..
+     - ..
+     - 0
+     - ..

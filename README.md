@@ -148,8 +148,8 @@ yet finished, so B2 is not declared signed off here.
 | coverage, lines and branches | 90% | lane 99.8% and 99.7%, top 99.9% and 99.3% | r18, r20 |
 | mutants caught | 26 of 30 and 14 of 20 | lane 29 and 17, top 27 and 20 | r18, r20 |
 
-Open for B2: a clean `make signoff` of all four levels, the top B2's DRC with the kit's
-extra rules, and the runs with routed timing (SDF). `make handoff` builds B2's views
+Open for B2: a clean `make signoff` of all four levels and the runs with routed timing
+(SDF). The top B2's DRC with the kit's extra rules passed with no marker (r22). `make handoff` builds B2's views
 beside release 1.1's (see the integration notes). Its plan and figures are in the
 specification's Derivative B2 section and runs r17 to r21.
 
