@@ -215,3 +215,12 @@ Each run's record is the file of its name.
      - ..
      - 0
      - ..
+   * - r23
+     - all four
+     - make signoff from a clean checkout: SIGNOFF PASS on all four levels, every own check
+     - +0.466 (B2 flat), +0.339 (release 1.1 flat)
+     - 0
+     - +0.029 (B2 flat), +0.007 (release 1.1 flat)
+     - 0
+     - 0
+     - ..

@@ -118,10 +118,14 @@ threshold included, and its own IDCODE (0x10A52001). Release 1.1 is untouched: i
 sources and scripts are checked against their digests at `e7226a9` in CI (`make
 release-1.1-check`), and `make signoff` checks its rebuilt layouts against run r15's.
 
-Both B2 levels give SIGNOFF PASS in their recorded runs (r18 for the lane at `23e8eb4`, r20
-for the top at `3f5031b`), and every one of our own checks passes on B2's final layouts
-(r21). B2's RTL is frozen at `9ca8dce`. A clean `make signoff` of all four levels has not
-yet finished, so B2 is not declared signed off here.
+**B2 is signed off.** From a clean checkout of `76b40dd`, `make signoff` (run r23) gave
+SIGNOFF PASS on all four levels, release 1.1's lane and ECO'd top as well as `rmi_lane_b2`
+(28 checks) and `ascella_rmi_b2` (29), the lock check being not applicable in a folder
+without the locked files and passing in the working checkout, every one of our own checks passed on both
+releases' final layouts, and release 1.1's rebuilt layouts equalled run r15's. The B2
+figures below are those of its recorded sign-off runs (r18 for the lane, r20 for the top)
+and own checks (r21), which r23 repeated with the same layouts and results. B2's RTL is
+frozen at `9ca8dce`.
 
 | target | limit or plan | measured | run, commit |
 |---|---|---|---|
@@ -148,10 +152,10 @@ yet finished, so B2 is not declared signed off here.
 | coverage, lines and branches | 90% | lane 99.8% and 99.7%, top 99.9% and 99.3% | r18, r20 |
 | mutants caught | 26 of 30 and 14 of 20 | lane 29 and 17, top 27 and 20 | r18, r20 |
 
-Open for B2: a clean `make signoff` of all four levels and the runs with routed timing
-(SDF). The top B2's DRC with the kit's extra rules passed with no marker (r22). `make handoff` builds B2's views
-beside release 1.1's (see the integration notes). Its plan and figures are in the
-specification's Derivative B2 section and runs r17 to r21.
+Open for B2: the runs with routed timing (SDF) have not been made for B2. The top B2's
+DRC with the kit's extra rules passed with no marker (r22). `make handoff` builds B2's
+views beside release 1.1's (see the integration notes). Its plan and figures are in the
+specification's Derivative B2 section and runs r17 to r23.
 
 ## Using it
 
