@@ -80,7 +80,8 @@ lane_b2-%: lane_b2-netlist
 	$(LANE_B2_FLOW) $*
 
 # Routed lane
-$(LANE_B2_RESULTS)/6_final.odb $(LANE_B2_RESULTS)/6_final.gds &: $(LANE_B2_RESULTS)/3_place.odb
+$(LANE_B2_RESULTS)/6_final.odb $(LANE_B2_RESULTS)/6_final.gds &: $(LANE_B2_RESULTS)/3_place.odb \
+  $(FLOW_DIR)/control_nets.tcl $(FLOW_DIR)/control_space.tcl $(FLOW_DIR)/control_find.tcl
 	$(LANE_B2_FLOW) finish
 
 # Views from the routed lane, extracted once for each corner and written one corner to a session

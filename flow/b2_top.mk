@@ -103,20 +103,42 @@ top_b2-scan-check: $(TOP_B2_RESULTS)/$(SCAN_STAGE).def $(TOP_B2_CHAIN_FILE)
 TOP_B2_FLOW += PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/top_b2/route_pre.tcl
 
 $(TOP_B2_RESULTS)/6_final.odb $(TOP_B2_RESULTS)/6_final.gds &: $(TOP_B2_RESULTS)/3_place.odb \
-  $(FLOW_DIR)/top_b2/route_pre.tcl
+  $(FLOW_DIR)/top_b2/route_pre.tcl $(FLOW_DIR)/control_nets.tcl $(FLOW_DIR)/control_space.tcl \
+  $(FLOW_DIR)/control_find.tcl
 	$(TOP_B2_FLOW) finish
 
 # Hold ECO on the routed top, as the flow variant hold
-# The inputs in eco_hold.txt get a delay cell each (eco_hold.tcl), and the final report and the
-# GDS merge are the stock flow's.
+# A flat run of the routed top with the lanes' netlist and extraction lists the register inputs
+# under 25 ps of hold at the fast corner (hold_list.tcl). Each gets a delay cell (eco_hold.tcl),
+# and the final report and the GDS merge are the stock flow's.
 TOP_B2_ECO_RESULTS = $(RESULTS)/ascella_rmi_b2/hold
 TOP_B2_ECO_FLOW = $(TOP_B2_FLOW) FLOW_VARIANT=hold
+TOP_B2_HOLD_LIST = $(TOP_B2_RESULTS)/eco_hold.txt
+HOLD_ECO_MARGIN = 0.025
 
-$(TOP_B2_ECO_RESULTS)/6_1_fill.odb: $(TOP_B2_RESULTS)/6_final.odb $(FLOW_DIR)/top_b2/eco_hold.tcl \
-  $(FLOW_DIR)/top_b2/eco_hold.txt
+TOP_B2_FLAT = $(TOP_B2_RESULTS)/flat
+
+# Netlist and extraction of the routed top as sign-off makes them
+$(TOP_B2_FLAT)/ascella_rmi_b2_fast.spef: $(TOP_B2_RESULTS)/6_final.odb $(FLOW_DIR)/handoff_layout.tcl
+	mkdir -p $(@D)
+	ODB_FILE=$< VERILOG_FILE=$(@D)/ascella_rmi_b2.v SPEF_STEM=$(@D)/ascella_rmi_b2 \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/handoff_layout.tcl \
+	  > $(@D)/layout.log 2>&1 || { tail -5 $(@D)/layout.log; exit 1; }
+
+$(TOP_B2_HOLD_LIST): $(TOP_B2_FLAT)/ascella_rmi_b2_fast.spef $(FLOW_DIR)/top_b2/hold_list.tcl $(TOP_B2_SDC) \
+  $(LANE_B2_ROUTED_VIEWS)/rmi_lane_b2.lef
+	LANE_NETLIST=$(LANE_B2_ROUTED_VIEWS)/rmi_lane_b2.v LANE_PARASITICS=$(LANE_B2_ROUTED_VIEWS)/rmi_lane_b2_fast.spef \
+	TOP_NETLIST=$(TOP_B2_FLAT)/ascella_rmi_b2.v TOP_PARASITICS=$< LEVEL_SDC=$(TOP_B2_SDC) \
+	HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) HOLD_ECO_FILE=$@.new \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/top_b2/hold_list.tcl > $@.log 2>&1 \
+	  || { tail -5 $@.log; exit 1; }
+	grep FLW-0994 $@.log
+	mv $@.new $@
+
+$(TOP_B2_ECO_RESULTS)/6_1_fill.odb: $(TOP_B2_RESULTS)/6_final.odb $(FLOW_DIR)/top_b2/eco_hold.tcl $(TOP_B2_HOLD_LIST)
 	rm -f $@
 	$(TOP_B2_ECO_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/top_b2/eco_hold.tcl ECO_START=../base/6_final \
-	  ECO_HOLD_FILE=$(FLOW_DIR)/top_b2/eco_hold.txt RUN_LOG_NAME_STEM=eco_hold > /dev/null
+	  ECO_HOLD_FILE=$(TOP_B2_HOLD_LIST) RUN_LOG_NAME_STEM=eco_hold > /dev/null
 	test -s $@
 
 $(TOP_B2_ECO_RESULTS)/6_final.odb $(TOP_B2_ECO_RESULTS)/6_final.gds &: $(TOP_B2_ECO_RESULTS)/6_1_fill.odb

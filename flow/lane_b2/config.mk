@@ -36,6 +36,15 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Reset and control nets get a strong repeater at least every 400 um before global routing, and those
+# over 20 um wide spacing, which is given again before detailed routing to the nets that repair
+# made.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/control_nets.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/control_space.tcl
+export CONTROL_REPEAT_UM = 400
+export CONTROL_REPEATER = sg13g2_buf_16
+export CONTROL_SPACE_UM = 20
+
 # Placement
 export PLACE_DENSITY = 0.62
 

@@ -1,5 +1,6 @@
 # Before global routing at the top B2
 source $::env(FLOW_DIR)/top_b2/global_route_pre.tcl
+source $::env(FLOW_DIR)/control_nets.tcl
 
 # West channel mouth
 # Every west port and three clocks turn north or south as they leave the channel, and port,

@@ -1,0 +1,230 @@
+# Reset and control nets against crosstalk, before global routing
+#
+# A glitch that a switching neighbour couples onto an asynchronous reset can clear a register at
+# any time, and one on an enable or select can upset a capture. Every net that reaches such a
+# pin gets repeaters, so that no load sits further than CONTROL_REPEAT_UM from its driver, and
+# the longer ones get wide spacing on every layer (control_space.tcl). Other nets keep the stock
+# repair.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set repeat_um $::env(CONTROL_REPEAT_UM)
+set space_um $::env(CONTROL_SPACE_UM)
+set repeater_master $::env(CONTROL_REPEATER)
+
+source $::env(FLOW_DIR)/control_find.tcl
+set control [::control_nets $block]
+utl::info FLW 980 "[dict size $control] reset and control nets"
+
+# Repeaters
+# Loads beyond reach are grouped by the side of the driver they lie on, and each group gets a
+# buffer one reach towards its centre, which is then the driver of a shorter net. A group on
+# a long run so gets a repeater at every reach.
+proc ::center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc ::driver_point {net} {
+  set driver [::net_driver $net]
+  if {$driver ne "NULL"} {
+    return [::center [$driver getBBox]]
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [::center [$bterm getBBox]]
+    }
+  }
+  return {}
+}
+
+proc ::repeat_net {net reach master count_name} {
+  upvar #0 $count_name count
+  set origin [::driver_point $net]
+  if {$origin eq {}} {
+    return {}
+  }
+  lassign $origin x0 y0
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [::center [$iterm getBBox]] x y
+    set dx [expr {$x - $x0}]
+    set dy [expr {$y - $y0}]
+    if {abs($dx) + abs($dy) <= $reach} {
+      continue
+    }
+    if {abs($dx) >= abs($dy)} {
+      set side [expr {$dx > 0 ? "east" : "west"}]
+    } else {
+      set side [expr {$dy > 0 ? "north" : "south"}]
+    }
+    dict lappend groups $side $iterm
+  }
+  set made {}
+  dict for {side iterms} $groups {
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $iterms {
+      lassign [::center [$iterm getBBox]] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set cx [expr {$sx / [llength $iterms]}]
+    set cy [expr {$sy / [llength $iterms]}]
+    set distance [expr {abs($cx - $x0) + abs($cy - $y0)}]
+    set share [expr {$distance > $reach ? double($reach) / $distance : 0.5}]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {($x0 + $share * ($cx - $x0)) / double($dbu)}] \
+      [expr {($y0 + $share * ($cy - $y0)) / double($dbu)}]]
+    set pins [lmap iterm $iterms {get_pins [$iterm getName /]}]
+    incr count
+    set buffer [insert_buffer -buffer_cell $master -load_pins $pins -location $location \
+      -buffer_name control_repeater_$count -net_name control_net_$count]
+    set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+    ::settle_repeater $inst
+    lappend made $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend made {*}[::repeat_net [$iterm getNet] $reach $master $count_name]
+      }
+    }
+  }
+  return $made
+}
+
+# Each repeater is put on the free row site nearest to where it was asked for, since one
+# asked for over a lane would otherwise be carried out to the end of the channel and leave
+# the run as long as before. One in a channel closed to placement is held there, and the
+# channel is opened at its column.
+set ::closed_areas {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend ::closed_areas [$blockage getBBox]
+  }
+}
+set ::fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    lappend ::fixed_boxes [$inst getBBox]
+  }
+}
+set ::settled {}
+
+proc ::overlaps {box xl yl xh yh} {
+  return [expr {[$box xMin] < $xh && [$box xMax] > $xl && [$box yMin] < $yh && [$box yMax] > $yl}]
+}
+
+proc ::site_free {sx sy width height} {
+  foreach box $::fixed_boxes {
+    if {[::overlaps $box $sx $sy [expr {$sx + $width}] [expr {$sy + $height}]]} {
+      return 0
+    }
+  }
+  foreach inst $::settled {
+    if {[::overlaps [$inst getBBox] $sx $sy [expr {$sx + $width}] [expr {$sy + $height}]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc ::settle_repeater {inst} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set sy [$box yMin]
+    if {abs($sy - $y) > 100 * $dbu} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set origin [$box xMin]
+    set first [expr {($x - $origin) / $site}]
+    set first [expr {max(0, min($first, ([$box xMax] - $width - $origin) / $site))}]
+    for {set step 0} {$step < 400} {incr step} {
+      set sx [expr {$origin + ($first + ($step % 2 ? 1 : -1) * (($step + 1) / 2)) * $site}]
+      if {$sx < [$box xMin] || $sx + $width > [$box xMax]} {
+        continue
+      }
+      if {[::site_free $sx $sy $width $height]} {
+        set cost [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq {} || $cost < [lindex $best 0]} {
+          set best [list $cost $sx $sy [$row getOrient]]
+        }
+        break
+      }
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 983 "no free row site near [$inst getName]"
+  }
+  lassign $best cost sx sy orient
+  $inst setOrient $orient
+  $inst setLocation $sx $sy
+  foreach area $::closed_areas {
+    if {[::overlaps $area $sx $sy [expr {$sx + $width}] [expr {$sy + $height}]]} {
+      $inst setPlacementStatus FIRM
+      lappend ::settled $inst
+      return
+    }
+  }
+}
+
+set reach [expr {round($repeat_um * $dbu)}]
+set ::control_count 0
+set repeaters {}
+foreach name [dict keys $control] {
+  lappend repeaters {*}[::repeat_net [dict get $control $name] $reach $repeater_master ::control_count]
+}
+foreach inst $repeaters {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set control [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+}
+if {[llength $repeaters] > 0} {
+  set_dont_touch [lmap inst $repeaters {$inst getName}]
+}
+
+# Each closed channel that took repeaters is opened at their columns alone
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
+  set area [$blockage getBBox]
+  set columns {}
+  foreach inst $::settled {
+    set box [$inst getBBox]
+    if {[::overlaps $area [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      lappend columns [list [$box xMin] [$box xMax]]
+    }
+  }
+  if {[llength $columns] == 0} {
+    continue
+  }
+  set xl [$area xMin]
+  set yl [$area yMin]
+  set xh [$area xMax]
+  set yh [$area yMax]
+  odb::dbBlockage_destroy $blockage
+  foreach column [lsort -integer -index 0 $columns] {
+    lassign $column left right
+    if {$left > $xl} {
+      odb::dbBlockage_create $block $xl $yl $left $yh
+    }
+    set xl [expr {max($xl, $right)}]
+  }
+  if {$xl < $xh} {
+    odb::dbBlockage_create $block $xl $yl $xh $yh
+  }
+}
+utl::info FLW 981 "[llength $repeaters] repeaters on reset and control nets"
+
+source $::env(FLOW_DIR)/control_space.tcl
