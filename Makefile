@@ -42,6 +42,7 @@ include scripts/final_checks.mk
 include b2/bench.mk
 include scripts/final_checks_b2.mk
 include tools/final_sim_b2.mk
+include tools/timed_sim_b2.mk
 include b2/handoff.mk
 
 .PHONY: all ci lane-scan-check top-scan-check final-scan final-scan-check final-shift picture handoff layouts signoff-rmi_lane signoff-ascella_rmi lane-ci-checks model-check cases-check function-rmi_lane function-ascella_rmi \
@@ -286,11 +287,12 @@ signoff-ascella_rmi_b2:
 	signoff run signoff/ascella_rmi_b2.toml --record
 
 # B2 in make signoff: both levels to GDS, the sign-off command on the lane and then the
-# top, then our own checks of B2's final layouts
+# top, then our own checks of B2's final layouts and the runs with routed timing
 signoff-b2: layouts-b2 b2-src
 	$(MAKE) --no-print-directory signoff-rmi_lane_b2
 	$(MAKE) --no-print-directory signoff-ascella_rmi_b2
 	$(MAKE) --no-print-directory final-b2
+	$(MAKE) --no-print-directory -k timed-sims-b2 timed-left-out-b2 timed-sim-bad-inputs-b2
 signoff: signoff-b2
 
 # Release 1.1's rebuilt layouts against those of its release run r15: the lane's DEF and
