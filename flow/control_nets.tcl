@@ -16,6 +16,26 @@ source $::env(FLOW_DIR)/control_find.tcl
 set control [::control_nets $block]
 utl::info FLW 980 "[dict size $control] reset and control nets"
 
+# Drivers
+# A weak buffer or inverter lets a neighbour pull its net far before it pulls back, so every
+# control net over CONTROL_SPACE_UM gets a driver of four times the least strength at least.
+set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4}
+set resized 0
+dict for {name net} $control {
+  set box [$net getTermBBox]
+  set driver [::net_driver $net]
+  if {$driver eq "NULL" || [$box dx] + [$box dy] <= $space_um * $dbu} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $stronger $master] && ![$inst isFixed]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+    incr resized
+  }
+}
+utl::info FLW 984 "$resized drivers of reset and control nets made stronger"
+
 # Repeaters
 # Loads beyond reach are grouped by the side of the driver they lie on, and each group gets a
 # buffer one reach towards its centre, which is then the driver of a shorter net. A group on
