@@ -226,3 +226,123 @@ final-layout-bad-b2: $(B2_FINAL_SRC)/patch.sha $(B2_FINAL_LANE_DEF) $(B2_FINAL_T
 	! python3 $(B2_FINAL_SRC)/scripts/check_layout_figures.py --lane-def $(B2_FINAL_LANE_DEF) \
 	  --top-def $(B2_FINAL_TOP_DEF) --lef $(FINAL_TECH_LEF) $(B2_FINAL_TOP_LEFS) \
 	  --flat-log tests/cases/final_figures_bad.log
+
+# Crosstalk on reset, set, enable and test-control nets
+# Each level's router estimate, with two extractions of its final layout: sign-off's at the slow
+# corner and the flow's own, which keeps small couplings that sign-off's folds into ground. A
+# net takes the worse of the two. The bound is the specification's, a share of the supply,
+# and the input ports are held by the driving cell that the constraints give them.
+include tools/router_noise.mk
+
+CONTROL_NOISE_BOUND ?= 0.35
+NOISE_PORT_DRIVER ?= sg13g2_buf_4/X
+NOISE_DEF_rmi_lane_b2 ?= $(B2_FINAL_LANE_DEF)
+NOISE_SPEF_rmi_lane_b2 ?= $(B2_FINAL_LANE_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(B2_FINAL_LANE_RESULTS)/6_final.spef
+NOISE_DEF_ascella_rmi_b2 ?= $(B2_FINAL_TOP_DEF)
+NOISE_SPEF_ascella_rmi_b2 ?= $(B2_FINAL_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(B2_FINAL_TOP_RESULTS)/6_final.spef
+NOISE_DEF_rmi_lane ?= $(FINAL_LANE_DEF)
+NOISE_SPEF_rmi_lane ?= $(FINAL_LANE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+  $(NOISE_RESULTS)/rmi_lane/base/6_final.spef
+NOISE_DEF_ascella_rmi_eco1 ?= $(FINAL_TOP_DEF)
+NOISE_SPEF_ascella_rmi_eco1 ?= $(FINAL_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+  $(NOISE_RESULTS)/ascella_rmi/eco1/6_final.spef
+
+# $(call NOISE_RUN,LEVEL,SPEF,ROUTER_TSV) and $(call NOISE_CHECK,LEVEL) with the level's own inputs
+NOISE_RUN = python3 scripts/check_control_noise.py --def $(NOISE_DEF_$(1)) $(addprefix --spef ,$(2)) \
+  $(addprefix --liberty ,$(NOISE_LIBS_$(1))) $(addprefix --fast-liberty ,$(NOISE_FAST_LIBS_$(1))) \
+  --port-driver $(NOISE_PORT_DRIVER) --router $(3) --bound $(CONTROL_NOISE_BOUND)
+NOISE_CHECK = $(call NOISE_RUN,$(1),$(NOISE_SPEF_$(1)),$(NOISE_DIR)/$(1)/router.tsv) --tsv $(NOISE_DIR)/$(1)/table.tsv
+
+.PHONY: final-noise-b2 final-noise-bad-b2 noise-record-1.1
+
+final-noise-b2: $(NOISE_DIR)/rmi_lane_b2/router.tsv $(NOISE_DIR)/ascella_rmi_b2/router.tsv
+	set -o pipefail; status=0; \
+	$(call NOISE_CHECK,rmi_lane_b2) --rows 20 | tee $(NOISE_DIR)/rmi_lane_b2/check.log || status=1; \
+	$(call NOISE_CHECK,ascella_rmi_b2) --rows 20 | tee $(NOISE_DIR)/ascella_rmi_b2/check.log || status=1; \
+	exit $$status
+
+# Release 1.1's layouts stay as released, so their nets over the bound are only listed
+noise-record-1.1: $(NOISE_DIR)/rmi_lane/router.tsv $(NOISE_DIR)/ascella_rmi_eco1/router.tsv
+	$(call NOISE_CHECK,rmi_lane) --record-only > $(NOISE_DIR)/rmi_lane/record.txt \
+	  || { tail -5 $(NOISE_DIR)/rmi_lane/record.txt; exit 1; }
+	$(call NOISE_CHECK,ascella_rmi_eco1) --record-only > $(NOISE_DIR)/ascella_rmi_eco1/record.txt \
+	  || { tail -5 $(NOISE_DIR)/ascella_rmi_eco1/record.txt; exit 1; }
+	grep -h "^control noise:" $(NOISE_DIR)/rmi_lane/record.txt $(NOISE_DIR)/ascella_rmi_eco1/record.txt
+
+# The check against bad inputs, on the B2 lane
+# The worst reset net that passes, has a driven figure and is not named by the router is picked
+# from a first run. It then gets 20 times its coupling in a copy of the SPEF, which must put both
+# its charge and its driven figure over the bound, a router figure of 0.9, no SPEF net at all, and
+# a router file that names a net of no such name.
+NOISE_BAD = $(NOISE_DIR)/bad
+NOISE_BAD_LEVEL ?= rmi_lane_b2
+NOISE_BAD_SPEF = $(firstword $(NOISE_SPEF_$(NOISE_BAD_LEVEL)))
+NOISE_BAD_ROUTER = $(NOISE_DIR)/$(NOISE_BAD_LEVEL)/router.tsv
+
+final-noise-bad-b2: $(NOISE_BAD_ROUTER)
+	mkdir -p $(NOISE_BAD)
+	$(call NOISE_RUN,$(NOISE_BAD_LEVEL),$(NOISE_BAD_SPEF),$(NOISE_BAD_ROUTER)) --record-only \
+	  --tsv $(NOISE_BAD)/good.tsv > $(NOISE_BAD)/good.log
+	awk -F '\t' 'NR > 1 && $$2 ~ /reset/ && $$10 != "-" && $$12 == "-" && $$14 == "ok" && $$6 > 0 { print $$1; exit }' \
+	  $(NOISE_BAD)/good.tsv > $(NOISE_BAD)/net.txt
+	test -s $(NOISE_BAD)/net.txt
+
+	awk -v net="$$(cat $(NOISE_BAD)/net.txt)" -v factor=20 ' \
+	  /^\*NAME_MAP/ { map = 1 } \
+	  /^\*D_NET/ { map = 0 } \
+	  map && NF == 2 { name = $$2; gsub(/\\/, "", name); if (name == net) id = $$1 } \
+	  /^\*D_NET/ && ($$2 == id || $$2 == net) { held = 1; count = 0; added = 0 } \
+	  held { \
+	    line[++count] = $$0; \
+	    if ($$1 == "*CAP") caps = 1; else if ($$1 ~ /^\*/) caps = 0; \
+	    else if (caps && NF == 4) { added += $$4 * (factor - 1); line[count] = $$1 " " $$2 " " $$3 " " $$4 * factor } \
+	    if ($$1 == "*END") { \
+	      split(line[1], head, " "); line[1] = head[1] " " head[2] " " head[3] + added; \
+	      for (i = 1; i <= count; i++) print line[i]; held = 0; done = 1 \
+	    } \
+	    next \
+	  } \
+	  { print } \
+	  END { if (!done) exit 1 }' $(NOISE_BAD_SPEF) > $(NOISE_BAD)/coupling.spef
+	! $(call NOISE_RUN,$(NOISE_BAD_LEVEL),$(NOISE_BAD)/coupling.spef,$(NOISE_BAD_ROUTER)) \
+	  --tsv $(NOISE_BAD)/coupling.tsv > $(NOISE_BAD)/coupling.log
+	grep -F "FAIL: $$(cat $(NOISE_BAD)/net.txt) (" $(NOISE_BAD)/coupling.log | grep -F "(coupling, charge"
+	awk -F '\t' -v net="$$(cat $(NOISE_BAD)/net.txt)" -v bound=$(CONTROL_NOISE_BOUND) \
+	  '$$1 == net && $$9 > bound && $$10 != "-" && $$10 > bound { found = 1 } END { exit !found }' \
+	  $(NOISE_BAD)/coupling.tsv
+
+	printf 'net\tfigure\n%s\t0.90\nsummary\tfound=1 flip=1 named=1 unnamed=0\n' "$$(cat $(NOISE_BAD)/net.txt)" \
+	  > $(NOISE_BAD)/router_over.tsv
+	! $(call NOISE_RUN,$(NOISE_BAD_LEVEL),$(NOISE_BAD_SPEF),$(NOISE_BAD)/router_over.tsv) > $(NOISE_BAD)/router_over.log
+	grep -F "FAIL: $$(cat $(NOISE_BAD)/net.txt) (" $(NOISE_BAD)/router_over.log | grep -F "0.900 of the supply (router)"
+
+	awk -v net="$$(cat $(NOISE_BAD)/net.txt)" ' \
+	  /^\*NAME_MAP/ { map = 1 } \
+	  /^\*D_NET/ { map = 0 } \
+	  map && NF == 2 { name = $$2; gsub(/\\/, "", name); if (name == net) id = $$1 } \
+	  /^\*D_NET/ && ($$2 == id || $$2 == net) { skip = 1; done = 1 } \
+	  !skip { print } \
+	  skip && /^\*END/ { skip = 0 } \
+	  END { if (!done) exit 1 }' $(NOISE_BAD_SPEF) > $(NOISE_BAD)/missing.spef
+	! $(call NOISE_RUN,$(NOISE_BAD_LEVEL),$(NOISE_BAD)/missing.spef,$(NOISE_BAD_ROUTER)) > $(NOISE_BAD)/missing.log
+	grep -F "FAIL: control net $$(cat $(NOISE_BAD)/net.txt) is not in" $(NOISE_BAD)/missing.log
+
+	printf 'net\tfigure\nno_such_net\t0.20\nsummary\tfound=1 flip=1 named=1 unnamed=0\n' > $(NOISE_BAD)/router_stray.tsv
+	! $(call NOISE_RUN,$(NOISE_BAD_LEVEL),$(NOISE_BAD_SPEF),$(NOISE_BAD)/router_stray.tsv) > $(NOISE_BAD)/router_stray.log
+	grep -F "FAIL: the router names no_such_net, which is not a control net" $(NOISE_BAD)/router_stray.log
+	rm $(NOISE_BAD)/coupling.spef $(NOISE_BAD)/missing.spef
+
+# The bound from the kit's cells: DC sweeps of every reset, enable and scan-enable pin that B2
+# uses, and of the buffers and inverters ahead of them, at every process corner. The
+# specification's bound must lie at or under the smallest excursion that disturbs a cell.
+.PHONY: noise-bound
+noise-bound: $(NOISE_DIR)/bound.txt
+	awk -v bound=$(CONTROL_NOISE_BOUND) '/^bound / { found = 1; if ($$2 + 0 < bound) { print "noise bound: the kit gives " $$2 ", under the check'"'"'s " bound; exit 1 } } \
+	  END { if (!found) { print "noise bound: no bound line"; exit 1 } }' $<
+	head -3 $<
+
+$(NOISE_DIR)/bound.txt $(NOISE_DIR)/table.tsv &: scripts/noise_immunity.py $(B2_FINAL_LANE_DEF) $(B2_FINAL_TOP_DEF)
+	mkdir -p $(NOISE_DIR)
+	PDK_ROOT=$(PDK_ROOT) python3 scripts/noise_immunity.py --jobs 4 --out $(NOISE_DIR) \
+	  --def $(B2_FINAL_LANE_DEF) --def $(B2_FINAL_TOP_DEF) > $(NOISE_DIR)/bound.log 2>&1 \
+	  || { tail -5 $(NOISE_DIR)/bound.log; exit 1; }
