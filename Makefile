@@ -145,7 +145,7 @@ signoff: layouts eco1
 	$(MAKE) --no-print-directory signoff-rmi_lane
 	$(MAKE) --no-print-directory signoff-ascella_rmi-eco1
 	$(MAKE) --no-print-directory -k final-scan final-checks final-sims final-mbist-kit-sim bench-mbist-kit-sim timed-sims \
-	  equiv-eco1
+	  equiv-eco1 noise-record-1.1
 
 # Hand-off views of both levels, from the layouts
 # HANDOFF_SOURCE is the flow folder whose routed layouts are handed off. HANDOFF_WORK keeps the
@@ -287,12 +287,14 @@ signoff-ascella_rmi_b2:
 	signoff run signoff/ascella_rmi_b2.toml --record
 
 # B2 in make signoff: both levels to GDS, the sign-off command on the lane and then the
-# top, then our own checks of B2's final layouts and the runs with routed timing
+# top, then our own checks of B2's final layouts, the runs with routed timing and the crosstalk
+# check of the reset and control nets
 signoff-b2: layouts-b2 b2-src
 	$(MAKE) --no-print-directory signoff-rmi_lane_b2
 	$(MAKE) --no-print-directory signoff-ascella_rmi_b2
 	$(MAKE) --no-print-directory final-b2
-	$(MAKE) --no-print-directory -k timed-sims-b2 timed-left-out-b2 timed-sim-bad-inputs-b2
+	$(MAKE) --no-print-directory -k timed-sims-b2 timed-left-out-b2 timed-sim-bad-inputs-b2 noise-bound final-noise-b2 \
+	  final-noise-bad-b2
 signoff: signoff-b2
 
 # Release 1.1's rebuilt layouts against those of its release run r15: the lane's DEF and
