@@ -26,6 +26,10 @@ proc ::control_repeater {inst} {
   return [regexp {^sg13g2_(buf|inv|dlygate|dlyb|mux2)_} [[$inst getMaster] getName]]
 }
 
+proc ::center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc ::net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

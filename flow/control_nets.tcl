@@ -19,30 +19,59 @@ utl::info FLW 980 "[dict size $control] reset and control nets"
 # Drivers
 # A weak buffer or inverter lets a neighbour pull its net far before it pulls back, so every
 # control net over CONTROL_SPACE_UM gets a driver of four times the least strength at least.
+# Where CONTROL_STRONG_UM is set, a net longer than that gets the strongest buffer or inverter,
+# or a repeater right at its driver if that is a register or gate.
 set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4}
+set strongest {sg13g2_buf_1 sg13g2_buf_16 sg13g2_buf_2 sg13g2_buf_16 sg13g2_buf_4 sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_16
+  sg13g2_inv_1 sg13g2_inv_16 sg13g2_inv_2 sg13g2_inv_16 sg13g2_inv_4 sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_16}
+set strong_um [expr {[info exists ::env(CONTROL_STRONG_UM)] ? $::env(CONTROL_STRONG_UM) : 0}]
 set resized 0
+set lifted {}
 dict for {name net} $control {
   set box [$net getTermBBox]
+  set span [expr {[$box dx] + [$box dy]}]
   set driver [::net_driver $net]
-  if {$driver eq "NULL" || [$box dx] + [$box dy] <= $space_um * $dbu} {
+  if {$driver eq "NULL" || $span <= $space_um * $dbu} {
     continue
   }
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
-  if {[dict exists $stronger $master] && ![$inst isFixed]} {
+  set long [expr {$strong_um > 0 && $span > $strong_um * $dbu}]
+  if {[$inst isFixed]} {
+    continue
+  }
+  if {$long && [dict exists $strongest $master]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $strongest $master]]
+    incr resized
+  } elseif {[dict exists $stronger $master]} {
     $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
     incr resized
+  } elseif {$long && ![::control_repeater $inst]} {
+    lappend lifted $name
   }
 }
-utl::info FLW 984 "$resized drivers of reset and control nets made stronger"
+set ::control_count 0
+foreach name $lifted {
+  set net [dict get $control $name]
+  lassign [::center [[::net_driver $net] getBBox]] x y
+  incr ::control_count
+  set buffer [insert_buffer -buffer_cell $repeater_master -net $name \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name control_driver_$::control_count -net_name control_net_$::control_count]
+  set inst [$block findInst [get_full_name $buffer]]
+  set_dont_touch [$inst getName]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm isInputSignal]} {
+      dict set control [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+}
+utl::info FLW 984 "$resized drivers of reset and control nets made stronger, [llength $lifted] given a repeater at the driver"
 
 # Repeaters
 # Loads beyond reach are grouped by the side of the driver they lie on, and each group gets a
 # buffer one reach towards its centre, which is then the driver of a shorter net. A group on
 # a long run so gets a repeater at every reach.
-proc ::center {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 proc ::driver_point {net} {
   set driver [::net_driver $net]
@@ -197,7 +226,6 @@ proc ::settle_repeater {inst} {
 }
 
 set reach [expr {round($repeat_um * $dbu)}]
-set ::control_count 0
 set repeaters {}
 foreach name [dict keys $control] {
   lappend repeaters {*}[::repeat_net [dict get $control $name] $reach $repeater_master ::control_count]

@@ -73,9 +73,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/top/global_route_post.tcl
 export TOP_CAP_MARGIN = 40
 
 # Reset and control nets get a strong repeater at least every 400 um before global routing
-# (control_nets.tcl, from route_pre.tcl), and those over 20 um wide spacing, which is given again
-# before detailed routing to the nets that repair made.
+# (control_nets.tcl, from route_pre.tcl), those over 200 um the strongest driver, and those over
+# 20 um wide spacing, which is given again before detailed routing to the nets that repair made.
 export CONTROL_REPEAT_UM = 400
 export CONTROL_REPEATER = sg13g2_buf_16
+export CONTROL_STRONG_UM = 200
 export CONTROL_SPACE_UM = 20
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/control_space.tcl
