@@ -206,7 +206,7 @@ MBIST started during a result stream           the stream stops; the rest of the
 MBIST started again while running              the new start restarts every engine
 result stream against the next interval        the next interval's pass 0 stage 10 waits
                                                until the stream has drained
-``u_max0``/``u_max1`` read and write            never on one address in one cycle: each cell is
+``u_max0``/``u_max1`` read and write           never on one address in one cycle: each cell is
                                                read and written once per pass, and the stream
                                                reads only while no pass writes
 ``smp_`` back-pressure                         ``smp_ready`` low while no buffer is free;

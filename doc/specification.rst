@@ -303,13 +303,13 @@ until ``LOCK`` is cleared.
 Clocks
 ------
 
-======  =======  =======================  ======================================
-clock   port     period                   contents
-======  =======  =======================  ======================================
-clk     clk      8.5 ns, 40 ns in shift   everything not listed below
-cfg_clk cfg_clk  40 ns                    the register port's front end
-tck     tck      50 ns                    the TAP and its data registers
-======  =======  =======================  ======================================
+=======  =======  =======================  ======================================
+clock    port     period                   contents
+=======  =======  =======================  ======================================
+clk      clk      8.5 ns, 40 ns in shift   everything not listed below
+cfg_clk  cfg_clk  40 ns                    the register port's front end
+tck      tck      50 ns                    the TAP and its data registers
+=======  =======  =======================  ======================================
 
 The three clocks are asynchronous to each other. Every crossing is a two-flop
 synchronizer on a control signal, with the data that goes with it held stable while
@@ -342,7 +342,7 @@ reset       minimum length                              release
 rst_n       40 clk cycles and 8 cfg_clk cycles, with     two-flop synchronizer on clk;
             both clocks running                          see below for cfg_clk
 cfg_rst_n   3 cfg_clk cycles                             two-flop synchronizer on
-                                                        cfg_clk
+                                                         cfg_clk
 trst_n      50 ns, with ``tms`` at 1 while it rises       none (direct)
 ==========  ==========================================  =============================
 
@@ -540,23 +540,23 @@ The top gave 9,033 cells without its lanes, against the planned 12,000. Every un
 the top is present, and synthesis kept all 2,606 of its RTL registers (none was
 removed as constant or merged):
 
-==================  =========  ==================================================
-unit                registers  what they hold
-==================  =========  ==================================================
-u_regfile           808        configuration and status registers, ratio tables
-u_max_tracker       410        four-way compare pipeline, max-table access
-u_result_out        273        result stream and its skid buffer
-u_broadcast         163        sample broadcast, pass sequencing, table copies
-u_bus_stage1, 2     145 each   the two stages of the 145-bit bus
-u_band_north, south 82 each    buffer access, BIST patterns, sample mux
-u_buf0, u_buf1,     64 each    registers at the SRAM pins
+====================  =========  ==================================================
+unit                  registers  what they hold
+====================  =========  ==================================================
+u_regfile             808        configuration and status registers, ratio tables
+u_max_tracker         410        four-way compare pipeline, max-table access
+u_result_out          273        result stream and its skid buffer
+u_broadcast           163        sample broadcast, pass sequencing, table copies
+u_bus_stage1, 2       145 each   the two stages of the 145-bit bus
+u_band_north, south   82 each    buffer access, BIST patterns, sample mux
+u_buf0, u_buf1,       64 each    registers at the SRAM pins
 u_max0, u_max1
-u_top_mbist         74         March C- engine of the four top SRAMs
-u_tap               62         TAP controller, IR, IDCODE, MBIST control, status
-u_sample_in         52         sample handshake and framing
-u_cfg_port          48         register port front end
-synchronizers       6          three reset synchronizers
-==================  =========  ==================================================
+u_top_mbist           74         March C- engine of the four top SRAMs
+u_tap                 62         TAP controller, IR, IDCODE, MBIST control, status
+u_sample_in           52         sample handshake and framing
+u_cfg_port            48         register port front end
+synchronizers         6          three reset synchronizers
+====================  =========  ==================================================
 
 The top is mostly registers and wiring, with little arithmetic, so the planned 12,000
 was high. Its planned size is corrected to what the full function needs, 9,033 cells
@@ -779,6 +779,97 @@ exit latches sit about 66 um inside its east edge, so the north and south bands 
 240 um deep instead of 200. The centre band keeps its 1,000 um, and the extra height
 becomes a 192.78 um gap between each input buffer and its max table, so that the links
 from the macros' access rows into the centre band stay under 200 um.
+
+B2 crosstalk on reset and control nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A glitch that switching neighbours couple onto a net that ends at an asynchronous reset or
+set pin can clear a register at any time, and static timing never sees it. One on a
+clock-gate enable, a scan enable, a lane's ``rst_n``, ``scan_en``, ``test_mode`` or
+``mbist_start`` pin or an SRAM's ``A_BIST_EN`` or ``B_BIST_EN`` upsets the next capture.
+Every such net, and every net of the buffer, inverter, delay-cell and reset-bypass trees
+that feed them, is a control net. On each of them the glitch must stay under 0.35 of the
+supply, measured from the rail at which the net rests, at both B2 levels.
+
+The kit's Liberty has no noise immunity data, so the bound comes from the kit's cells.
+``scripts/noise_immunity.py`` (``make noise-bound``) takes every cell type that B2 uses on
+these pins, with the buffers and inverters ahead of them, from the kit's transistor
+netlists into ngspice with the kit's models. The pin moves by a DC sweep from its quiet
+rail in steps of 1/250 of the supply, while the other inputs take every combination of
+levels and the storage nodes start from each state that the cell can hold. A cell's
+figure is the excursion at which its output or a storage node first moves by 0.1 of the
+supply. A sweep that jumps is released again at that point from the state just before it,
+so that a jump of the solver alone does not count. The sweeps run at the three sign-off
+corners and at both skewed process corners at each end of supply and temperature.
+
+The smallest figure is 0.396 of the supply, on ``RESET_B`` of the scan flip-flops at the
+skewed corner with slow NMOS and fast PMOS (1.08 V, 125 C): with the clock low, the master
+latch's storage node follows the NAND of data and reset as the reset pin sags. Rounded down
+to 0.05, the bound is 0.35 of the supply, 0.046 under it. The sweep is static, so the bound
+holds for a glitch of any width. A coupled glitch is short and the cell's own delay filters
+it further, so the bound is conservative.
+
+==================  ===========  =====  =====  =======  =====  ==========  ==========
+cell (sg13g2\_)     pin          quiet  slow   typical  fast   skewed,     skewed,
+                                                                1.08 V      1.32 V
+==================  ===========  =====  =====  =======  =====  ==========  ==========
+sdfrbpq_1, _2       ``RESET_B``  high   0.452  0.452    0.437  **0.396**   0.429
+dfrbpq_1, _2        ``RESET_B``  high   0.452  0.452    0.437  0.396       0.429
+dllrq_1             ``RESET_B``  high   0.466  0.468    0.460  0.422       0.445
+sdfrbpq_1, _2       ``SCE``      low    0.500  0.496    0.496  0.468       0.472
+slgcp_1             ``GATE``     low    0.468  0.464    0.456  0.421       0.442
+slgcp_1             ``SCE``      low    0.472  0.470    0.462  0.427       0.448
+buf_1, _2           ``A``        high   0.489  0.490    0.489  0.456       0.468
+buf_4               ``A``        high   0.477  0.476    0.472  0.437       0.453
+buf_8, _16          ``A``        high   0.492  0.492    0.492  0.458       0.469
+buffers             ``A``        low    0.501  0.501    0.504  0.473       0.480
+inv_1 to _16        ``A``        high   0.463  0.464    0.459  0.421       0.442
+inv_1 to _16        ``A``        low    0.472  0.472    0.469  0.433       0.451
+==================  ===========  =====  =====  =======  =====  ==========  ==========
+
+The skewed columns give the lower of the two skews. ``make noise-bound`` writes the full
+table from the final layouts and fails if its figure falls under the check's bound.
+
+What a net can move by is judged three ways. The router's own estimate is read on each
+final layout (``tools/router_noise.tcl``), which names its worst nets one by one. Every
+control net also gets two upper bounds from the extraction: charge sharing (coupling over
+total capacitance with the pins), which leaves out the driver that holds the net, and
+Devgan's bound, the sum over the coupling capacitors of the resistance back to the
+holding driver times the capacitance over the aggressor's edge. The driver's resistance is
+the slope of its delay against load at the net's load at the slow corner, and each
+aggressor's edge its driver's fastest output transition at the fast corner with its own
+load. Input ports are held and driven by the constraints' driving cell (``sg13g2_buf_4``).
+Both are upper bounds of the same peak, so the smaller one is too. A net's figure is the
+larger of that and the router's estimate, taken over sign-off's extraction and the flow's
+own, which keeps small couplings that sign-off folds into ground.
+``scripts/check_control_noise.py`` (``make final-noise-b2``) lists every control net with
+its figures and fails above the bound.
+
+The first B2 layouts (run r20) missed the bound badly. The router named four trunks from the west
+pins to the spine, about 1.2 mm of unbuffered wire through the west middle channel, at 0.71
+to 0.77 of the supply (``net3018`` into the reset of ``u_tap``'s ``tdo`` register among
+them), and the extracted bounds put 14 nets of the top and 21 of the lane over 0.35. We
+mended them at their cause, net by net, before global routing at both levels
+(``flow/control_nets.tcl``):
+
+- Every control net whose loads lie beyond 400 um of its driver gets an ``sg13g2_buf_16``
+  repeater at each 400 um towards them. Repeaters that fall into the middle channels, which
+  are closed to cells, are put on free sites of the rows there and the channel is opened at
+  their columns alone. Shorter steps of weaker buffers cost the scan enable and
+  ``test_mode`` paths up to 0.9 ns at the slow corner.
+- The driver of every control net over 20 um is at least four times the least strength
+  (``_1`` and ``_2`` buffers and inverters become ``_4``), so that it pulls a coupled net
+  back quickly. At the top, a net over 200 um gets the strongest buffer or inverter
+  (``_16``), or an ``sg13g2_buf_16`` right at its driver where that is a register or a
+  gate. The first release attempt showed the need: two MBIST enables of the top, one
+  511 um from a register to both max tables, came out at 0.48 and 0.38 of the supply.
+- Every control net over 20 um keeps three times the minimum spacing on every layer
+  (``flow/control_space.tcl``, applied again before detailed routing to the nets that the
+  repairs made). The global router drops the rule on a few nets in the full middle channels.
+
+The rest of the design keeps the stock repair. Run r24 has the figures before and after. Release 1.1's layouts are not changed:
+their figures are on record there, and the nets over the bound are a known weakness of
+release 1.1 for a later metal-only ECO.
 
 B2 RTL freeze
 ~~~~~~~~~~~~~
