@@ -442,6 +442,251 @@ Rules
   ``res_valid`` stay low until done, and ``STATUS.MBIST_RUN`` (register ``0x02``, bit
   4) is set while the run is in progress.
 
+Derivative B2
+-------------
+
+B2 (``ascella_rmi_b2`` with four ``rmi_lane_b2``) has release 1.1's test structures,
+pins, test modes and timing windows, so the chapters above apply to it with the
+differences given here. Its chains are longer and stitched in another order, the memory
+BIST covers 20 SRAMs, MBIST_STATUS is 22 bits wide and the IDCODE carries B2's part
+number. Chain figures in this chapter come from the chain files of B2's final layouts
+in run r25, run figures from the runs named with them, and codes and bit positions from
+B2's RTL (``rmi_tap_b2``, ``rmi_top_mbist_b2``, ``rmi_lane_mbist_b2``, ``rmi_lane_b2`` and
+``ascella_rmi_b2``).
+
+B2 chains
+~~~~~~~~~
+
+The chains are built as in release 1.1. Top chain ``j`` starts with a share of the
+centre band's flops, passes ``scan_lockup_J_1`` into chain ``j mod 5`` of lane ``j div
+5``, leaves the lane through the lane's latch ``scan_lockup_K_1`` and ends with a share
+of the band beside the lane's exit (north for ``u_lane0`` and ``u_lane1``, south for
+``u_lane2`` and ``u_lane3``). The 290 flops of the bus pipe are in the band shares.
+
+The five chains of a lane B2 hold 3,250 flops. The top B2 has 2,597 scan flops of its
+own, as many as release 1.1's ECO'd top, because B2's extra status bits sit in the TAP
+on tck. The 20 top chains therefore hold 15,597 flops, a mean of 779.85. Chain 13 is
+the longest, 1.2% over the mean, and the longest link between two cells of a chain is
+185.8 um, in chain 7.
+
+=====  ==========  ======  ====  ====  =====
+chain  lane chain  centre  lane  band  total
+=====  ==========  ======  ====  ====  =====
+0      u_lane0 0   107     649   27    783
+1      u_lane0 1   97      651   35    783
+2      u_lane0 2   95      651   29    775
+3      u_lane0 3   104     649   27    780
+4      u_lane0 4   100     650   28    778
+5      u_lane1 0   102     649   32    783
+6      u_lane1 1   100     651   24    775
+7      u_lane1 2   100     651   30    781
+8      u_lane1 3   101     649   24    774
+9      u_lane1 4   101     650   35    786
+10     u_lane2 0   106     649   23    778
+11     u_lane2 1   98      651   28    777
+12     u_lane2 2   96      651   36    783
+13     u_lane2 3   103     649   37    789
+14     u_lane2 4   100     650   22    772
+15     u_lane3 0   105     649   27    781
+16     u_lane3 1   100     651   29    780
+17     u_lane3 2   98      651   28    777
+18     u_lane3 3   102     649   31    782
+19     u_lane3 4   100     650   30    780
+=====  ==========  ======  ====  ====  =====
+
+Chain 4's centre share begins with the 50 flops of the register port's front end,
+which are on cfg_clk, and crosses into clk through ``scan_lockup_4_1``. Its latch
+ahead of the lane is therefore ``scan_lockup_4_2``. In release 1.1 this was chain 3.
+
+=======================================================  =====  ============================
+place                                                    count  names
+=======================================================  =====  ============================
+end of each lane chain, before its ``scan_out``          20     ``u_laneN/scan_lockup_K_1``
+end of each centre share, before the lane's ``scan_in``  20     ``scan_lockup_J_1``, and
+                                                                ``scan_lockup_4_2`` in
+                                                                chain 4
+chain 4, from the cfg_clk domain into clk                1      ``scan_lockup_4_1``
+=======================================================  =====  ============================
+
+The layout flow left 72 flops of the top B2 off the chains, all on tck. Seventy are in
+``u_tap``, eight more than in release 1.1 because the TAP copies 20 fail bits instead
+of 12, and two are ``u_tap_status_reset_sync``. The lane B2 leaves none out. Lockup
+latches (21 in the top, 5 in each lane), clock-gate latches (1 in the top, 2 in each
+lane) and the contents of the 20 SRAMs are not on a chain either, as in release 1.1.
+
+``make handoff`` collects B2's chain files, ``ascella_rmi_b2.chains`` and
+``rmi_lane_b2.chains``, with B2's other views. They are written from the same layout
+databases as the files that the shift runs read, in the format described under Chain
+file. As for release 1.1, a tester program must be built from the chain files handed
+off with the layout that it tests.
+
+B2 shift
+~~~~~~~~
+
+The pins are held as listed under Shift, and clk runs at 40 ns. The longest chain
+(chain 13) takes 789 clocks to load or unload, which is 31.56 us. Every lane chain ends
+in the lane's lockup latch and every top chain in a band flop, which drives
+``scan_out`` through a buffer.
+
+B2 TAP
+~~~~~~
+
+The TAP has release 1.1's state machine, instruction register and codes. The
+instruction register is 4 bits long and captures ``0001``, IDCODE is selected after
+Test-Logic-Reset, and every data register shifts least significant bit first.
+
+=====  ============  ======  ==================================================
+code   instruction   length  captures
+=====  ============  ======  ==================================================
+0001   IDCODE        32      ``0x10A52001``
+1000   MBIST_CTRL    1       the run bit
+1001   MBIST_STATUS  22      done, pass and the 20 fail bits
+1111   BYPASS        1       0
+other  BYPASS        1       0
+=====  ============  ======  ==================================================
+
+B2's IDCODE is version 1 (bits 31:28) of part number ``0x0A52`` (bits 27:12), with the
+manufacturer ID at 0 (bits 11:1) and bit 0 at 1. Out of ``tdo``, bit 0 first, it reads
+``1000 0000 0000 0100 1010 0101 0000 1000``. Note that release 1.0's ``0x10A51001`` is
+version 1 as well and differs from B2's only in bits 12 and 13, so a tester must
+compare the part number and not the version alone. Release 1.1's ``0x20A51001``
+differs in bits 12, 13, 28 and 29.
+
+B2 access sequence
+~~~~~~~~~~~~~~~~~~
+
+The resets are applied as described under Access sequence. Every scan then starts and
+ends in Run-Test/Idle. An instruction scan takes ``tms`` 1, 1, 0, 0, four shift cycles
+with ``tms`` 1 on the last, then 1, 0, which is 10 tck cycles. A data scan of ``N``
+bits takes ``tms`` 1, 0, 0, ``N`` shift cycles with ``tms`` 1 on the last, then 1, 0,
+which is ``N`` + 5 tck cycles. The table gives the bits of the shift cycles in the
+order in which they are shifted.
+
+====  ================================  =========================  ==============================
+step  action                            ``tdi``                    ``tdo``
+====  ================================  =========================  ==============================
+1     DR scan, 32 bits                  0                          IDCODE, ``1000 0000 0000
+                                                                   0100 1010 0101 0000 1000``
+2     IR scan, 4 bits                   0, 0, 0, 1 (MBIST_CTRL)    1, 0, 0, 0
+3     DR scan, 1 bit                    0                          the run bit
+4     DR scan, 1 bit                    1                          0, MBIST starts at Update-DR
+5     Run-Test/Idle for at least        0                          0
+      3,400 tck cycles (20,000 clk
+      cycles)
+6     IR scan, 4 bits                   1, 0, 0, 1 (MBIST_STATUS)  1, 0, 0, 0
+7     DR scan, 22 bits                  0                          status bits 0 to 21
+====  ================================  =========================  ==============================
+
+Step 1 reads IDCODE after Test-Logic-Reset and can be left out. Step 3 writes a 0 so
+that the run bit rises in step 4 even when a 1 was left in it. With the tck cycle
+from Test-Logic-Reset counted, the cycles match release 1.1's table up to cycle 73.
+Status bits 0 to 20 are then sampled in cycles 74 to 94 and bit 21 in cycle 95, on
+the step into Exit1-DR, followed by Update-DR in cycle 96 and Run-Test/Idle in cycle
+97. The benches poll instead of waiting, repeating step 7 until done reads 1. A status
+read takes 27 tck cycles (1,350 ns, about 159 clk cycles).
+
+B2 status
+~~~~~~~~~
+
+MBIST_STATUS leaves ``tdo`` bit 0 first. Each fail bit belongs to one macro, named
+here by its wrapper instance. The macro inside each wrapper is ``u_mem``
+(``u_buf0.u_mem`` in the top's netlist, ``u_bank0_0.u_mem`` in the lane's).
+
+====  ======  ===============================  ==================================
+bit   name    set when                         status with only this macro failing
+====  ======  ===============================  ==================================
+0     done    every engine has finished
+1     pass    done, with no fail bit set
+2     fail    ``u_buf0`` fails                 0x000005
+3     fail    ``u_buf1`` fails                 0x000009
+4     fail    ``u_max0`` fails                 0x000011
+5     fail    ``u_max1`` fails                 0x000021
+6     fail    ``u_lane0/u_bank0_0`` fails      0x000041
+7     fail    ``u_lane0/u_bank0_1`` fails      0x000081
+8     fail    ``u_lane0/u_bank1_0`` fails      0x000101
+9     fail    ``u_lane0/u_bank1_1`` fails      0x000201
+10    fail    ``u_lane1/u_bank0_0`` fails      0x000401
+11    fail    ``u_lane1/u_bank0_1`` fails      0x000801
+12    fail    ``u_lane1/u_bank1_0`` fails      0x001001
+13    fail    ``u_lane1/u_bank1_1`` fails      0x002001
+14    fail    ``u_lane2/u_bank0_0`` fails      0x004001
+15    fail    ``u_lane2/u_bank0_1`` fails      0x008001
+16    fail    ``u_lane2/u_bank1_0`` fails      0x010001
+17    fail    ``u_lane2/u_bank1_1`` fails      0x020001
+18    fail    ``u_lane3/u_bank0_0`` fails      0x040001
+19    fail    ``u_lane3/u_bank0_1`` fails      0x080001
+20    fail    ``u_lane3/u_bank1_0`` fails      0x100001
+21    fail    ``u_lane3/u_bank1_1`` fails      0x200001
+====  ======  ===============================  ==================================
+
+Inside each lane the four bits come from ``mbist_fail[3:0]`` in the same order (bit 0
+``u_bank0_0``). As in release 1.1, pass and the fail bits read 0 until done is set,
+and the TAP copies them on the tck edge that shows done, so a status with done at 1
+is complete.
+
+==============================================  ========  ==========================
+result                                          status    ``tdo``, bit 0 first
+==============================================  ========  ==========================
+before a run, during a run, after a core reset  0x000000  0000000000000000000000
+all 20 macros pass                              0x000003  1100000000000000000000
+``u_bank1_1`` fails in all four lanes           0x222201  1000000001000100010001
+==============================================  ========  ==========================
+
+B2 run time
+~~~~~~~~~~~
+
+The top's engine is release 1.1's and still sets the length of a run, so the count
+under Run time (10,259 clk cycles) holds for B2. Each lane's engine tests its four
+macros at once, 10 x 256 = 2,560 operations, and the lane bench sees done 2,568 cycles
+after the start pulse. The lanes therefore finish during the top's first march.
+
+The benches measured 10,403 clk cycles from the Update-DR that sets the run bit to the
+Capture-DR of the first status read that showed done. The RTL, the final netlists and
+the runs with the kit's SRAM models and with routed timing all gave this figure. It is
+41 cycles more than release 1.1's because a status read takes 27 tck cycles instead of
+19, which moves the polls. A fixed wait of 20,000 clk cycles (170 us), the
+specification's limit, leaves ample margin. The rules for starting, restarting and
+resetting a run are release 1.1's (see Rules).
+
+B2 fault runs
+~~~~~~~~~~~~~
+
+The benches plant a stuck data bit in the bench model of one SRAM and check the fail
+bits that it sets. By default the model holds bit 5 of word 0x0a5 at 1 (word 0xa5 in a
+256-word lane macro). Two runs of each bench move it with ``+fault_addr``,
+``+fault_bit`` and ``+fault_value``, so that the march's address and data compares are
+also tried away from the default site.
+
+The lane bench (``make function-rmi_lane_b2``) runs its ``mbist`` test six times with
+a fault. Each run starts MBIST twice and checks ``mbist_fail`` after both. A run with
+vectors then processes the case's passes with the fault in place and compares them
+with the vectors (see B2 benches).
+
+=============  ====================  ==================  ========================
+macro          stuck bit             vectors             ``mbist_fail``, bit 3 to
+                                                         bit 0
+=============  ====================  ==================  ========================
+``u_bank0_0``  bit 5 of 0xa5 at 1    ``b2_bad_bank0_0``  0001
+``u_bank0_1``  bit 5 of 0xa5 at 1    ``b2_bad_bank0_1``  0010
+``u_bank1_0``  bit 5 of 0xa5 at 1    ``b2_bad_bank1_0``  0100
+``u_bank1_1``  bit 5 of 0xa5 at 1    ``b2_bad_bank1_1``  1000
+``u_bank1_0``  bit 5 of 0x00 at 1    none                0100
+``u_bank0_1``  bit 63 of 0xff at 0   none                0010
+=============  ====================  ==================  ========================
+
+The top bench's ``mbist_fault`` test runs once for each of the 20 macros
+(``signoff/ascella_rmi_b2.toml``). Every run uses the default site except two. The run
+for ``u_lane1/u_bank1_1`` takes the even word 0xa4, and the run for ``u_lane3/u_bank1_0``
+holds bit 31 of the last word (0xff) at 0. A run starts MBIST, restarts it 3,000 cycles later and
+expects done with that macro's fail bit alone, which is the value in the status table
+above. The design's bench list adds a run with ``+fault=u_bank1_1``, which hits that
+macro in all four lanes and expects 0x222201.
+
+In the r25 sign-off run every one of these 21 top runs read its expected status after
+10,403 cycles, and the six lane runs gave their ``mbist_fail`` after 2,568 cycles. The
+same run simulated both benches on the final netlists, where the ``u_bank1_1`` run
+read 0x222201 and the lane's fault runs gave the same fail bits.
+
 Simulations run
 ---------------
 
@@ -650,16 +895,14 @@ cycles longer, and the other two are release 1.1's survivors.
 B2's final layouts
 ~~~~~~~~~~~~~~~~~~
 
-``make final-b2`` runs the same checks on B2's final layouts with B2's names (run r21).
-The lane B2 has five chains of 649 to 651 flops and the top B2 twenty of 771 to 791
-(mean 779.9), with the longest link 191.5 um. Its 72 flops on tck are left out, eight
-more than release 1.1 for the wider MBIST_STATUS.
+``make final-b2`` runs the same checks on B2's final layouts with B2's names (run r25).
+The chain check passed on both levels with the lengths and links given under B2 chains.
 
 =================================  ===========================================================
-run                                last result (r21)
+run                                last result (r25)
 =================================  ===========================================================
-shift, lane                        5 passed, 0 failed
-shift, top                         20 passed, 0 failed
+shift, lane, 715 cycles            5 passed, 0 failed
+shift, top, 853 cycles             20 passed, 0 failed
 ``final-mbist-sim-b2``             IDCODE 0x10a52001, status 0x000003 (done 1, pass 1, 20 fail
                                    bits 0) after 10403 core cycles, PASS
 MBIST with the kit's SRAM models   the same status after 10403 core cycles, PASS
@@ -671,17 +914,117 @@ lane whose ``u_bank1_0`` is written with 0 during MBIST, which reads ``0x111101`
 bits 8, 12, 16 and 20, one per lane, as the interface orders them. A chain file with one
 flop too many in chain 0 fails both chain checks and one chain of each shift run.
 
+B2's runs with routed timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make timed-sims-b2`` runs release 1.1's timed runs on B2's final netlists. The figures
+in this section come from run r25. It writes SDF of both B2 levels at
+the slow and fast corners, one corner to a session, from sign-off's final netlists and
+extraction. The lane's SDF takes the kit's Liberty of the
+256x64 macro and the top's takes the lane's timing view. The runs use the kit's cell
+models and the kit's SRAM models in their timed form (both 512-word macros and the
+256x64 one), timing checks on. Each of the four lanes gets the lane's SDF at its own
+scope. Slow runs take the SDF's maximum delays and fast runs its minimum, as in release
+1.1.
+
+The scan bench is release 1.1's with ``b2/timed_b2.patch``, which changes the top's name
+and writes the fixed pattern into all 20 SRAMs before the capture, 256 words in each lane
+macro. The TAP run uses the B2 MBIST bench of ``make final-b2``, so it expects IDCODE
+``0x10A52001`` and the 22-bit status. A timing-check violation, an unknown bit on
+``scan_out`` or ``tdo``, or a delay file not read whole fails a run.
+
+==================  =============================================  =======================
+run                 slow                                           fast
+==================  =============================================  =======================
+shift, 853 cycles   20 of 20 chains pass                           20 of 20 chains pass
+capture             0 unknown, 0 of 15,597 bits differ from the    the same
+                    zero-delay unload
+IDCODE              0x10a52001                                     0x10a52001
+MBIST               0x000003 after 10,403 cycles                   the same
+violations          0                                              0
+==================  =============================================  =======================
+
+Each run read five delay files with every cell found and no parse error. On 4 threads a
+scan run took 39 s at the slow corner and 41 s at the fast one, a TAP run 13 s and 12 s,
+and the four SDF files 2 s together.
+
+``make timed-sim-bad-inputs-b2`` shows each part failing at the slow corner.
+
+=====================================================  ===================================================
+bad input                                              result
+=====================================================  ===================================================
+lane SPEF cut after 199 nets                           the SDF writer stops, 28,553 drivers without
+                                                       parasitics
+lane SDF with every cell delay three times too long    7,960 violations on 192 instances, 1,443 of the
+                                                       unloaded bits differ
+data pin of the first top lockup latch in the chain    its chain fails the shift (70 of 70 bits wrong),
+file unknown (``scan_lockup_0_1`` in this layout)      1,433 unknown bits unloaded
+release 1.1's IDCODE expected                          ``IDCODE 0x10a52001, expected 0x20a51001``
+30 ns more on the buffer that drives ``tdo``           ``tdo`` changes 31.6 ns after the falling edge of
+                                                       tck
+=====================================================  ===================================================
+
+These runs leave some timing out. ``make timed-left-out-b2`` measures each item from the
+SDF files and the run logs.
+
+- The 320 wires from the top into the lanes' input pins are not applied, since the
+  simulator cannot annotate a wire that ends on a pin inside another scope. The longest
+  is 0.150 ns at the slow corner and 0.120 ns at the fast corner.
+- The kit's SRAM Liberty has no arc from the BIST clock to the read data, so MBIST reads
+  keep the model's 1.0 ns. The functional clock's arc is 5.18 to 5.26 ns on the 256x64
+  macros, 6.45 to 6.47 ns on the 512x64 macros and 6.58 to 6.60 ns on the two-port macros
+  at the slow corner (1.90 to 1.92, 2.36 to 2.37 and 2.40 ns at the fast corner).
+  ``timed-tap-bist-slow-b2`` and ``timed-tap-bist-fast-b2`` copy each functional clock
+  arc to its BIST clock (256 arcs in each file) and pass with the same status, cycle
+  count and no violation.
+- The simulator reports 4 infeasible cases of negative timing-check limits in the top
+  and 4 in each lane at the slow corner, none at the fast corner. There is one per SRAM
+  macro, and on a single macro its address, data and mask, or BIST checks raise it on
+  their own. How the simulator then treats those checks was not looked into.
+- The simulator counts 148 wires to the top's output ports and 7 to the lane's as not
+  applied. Each is 0.4 ps or less.
+- Two capture cycles of one pattern are no ATPG.
+
+B2 control-net crosstalk
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A glitch coupled onto a reset, ``scan_en``, ``test_mode`` or a BIST enable can clear
+flops or upset a shift or a memory test without any timing check noticing, so ``make
+signoff`` checks these nets on both routed B2 levels. ``make final-noise-b2`` runs
+``scripts/check_control_noise.py``, which lists each net that ends at an asynchronous
+reset or set pin, a clock-gate enable, a scan enable, a lane's ``rst_n``, ``scan_en``,
+``test_mode`` or ``mbist_start`` pin or an SRAM's BIST enable, with the buffer and
+inverter nets that feed them. Each net is judged by the router's crosstalk estimate and
+two bounds from the extraction. The check fails when a net is over the bound, when a
+control net is missing from an extraction, when the router names a net that is not a
+control net, and when the router counts nets that it does not name. The method, the
+bound, its derivation from the kit's cells (``make noise-bound``) and the figures are
+given in the specification, section B2 crosstalk on reset and control nets.
+
+``make final-noise-bad-b2`` shows the check failing on the lane B2. It picks the worst
+reset net that passes, has both extracted figures and is not named by the router. That
+net then gets 20 times its coupling in a copy of the extraction, which must put both
+figures over the bound, a router figure of 0.9 of the supply, no extracted net at all,
+and a router file that names a net of no such name. Each of the four runs must fail
+with its own message.
+
 Not run
 ~~~~~~~
 
 Every sign-off check has run on release 1.1's layouts, the top's DRC with the kit's
-extra rules too (run r16, no marker). What has not run:
+extra rules too (run r16, no marker), and on B2's layouts (run r25), the top B2's DRC
+with the extra rules on its own (run r22, no error). What has not run:
 
-- No ATPG patterns exist, so there is no fault coverage figure. The only capture cycles
-  simulated are the two of the timed scan run.
-- MBIST through the BIST port has not run with the SRAMs' real read timing (see Runs with
+- No ATPG patterns exist for either release, so there is no fault coverage figure. The
+  only capture cycles simulated are the two of each release's timed scan runs.
+- MBIST through the BIST port has not run with the SRAMs' real read timing, since the
+  kit gives no arc from the BIST clock to the read data. Both releases passed with the
+  functional clock's arcs in its place (see Runs with routed timing and B2's runs with
   routed timing).
+- How the simulator treats the timing checks whose negative limits it could not satisfy
+  at the slow corner was not looked into, in either release.
 - Register reads that race a stream's finish, and a THRESHOLD write between the last
   pass and the stream's first ``res_valid``, are not tested; the interface leaves the
   order free in the first case.
-- For B2, the runs with routed timing (shift, capture, IDCODE and MBIST with SDF).
+- Release 1.1's control nets are only listed (``make noise-record-1.1``) and not judged
+  against the crosstalk bound, since its layouts stay as released.
