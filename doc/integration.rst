@@ -383,11 +383,15 @@ Derivative B2
 ``ascella_rmi_b2`` takes the place of ``ascella_rmi`` in a chip built with the derivative
 B2. It goes in the same way, as one hard block with its four lanes (``rmi_lane_b2``)
 inside, and has release 1.1's ports, pin order, clocks, modes and port budgets. The
-sections above hold for it, apart from the figures given here. These come from B2's own
-runs: run r18 for the lane, run r20 for the top after its hold ECO, and our own drop runs
-on both final layouts (``make final-b2``). ``make integration-figures-b2`` prints them
-again. It runs ``scripts/integration_figures.py`` with ``b2/integration_figures.patch``
-applied to a copy, since the script looks for the lane by its master name.
+sections above hold for it, apart from what is given here.
+
+The floorplan fixes the outline, the pins, the supply straps and the taps. Timing, power,
+drop, clock latency and cell counts come from the routed layouts, and the figures given
+for them here are those of |layout runs|. ``make integration-figures-b2`` prints the
+outline, pins, taps, wire, clock arrival, port budgets and drop again from the final
+layouts, their sign-off reports and our own drop runs (``make final-b2``). It runs
+``scripts/integration_figures.py`` with ``b2/integration_figures.patch`` applied to a copy,
+since the script looks for the lane by its master name.
 
 Outline and lanes
 ~~~~~~~~~~~~~~~~~
@@ -406,12 +410,11 @@ u_lane2   south-west  (40.000, 3.780)            MX
 u_lane3   south-east  (2,057.850, 3.780)         R180
 ========  ==========  =========================  ===========
 
-The keep-outs are release 1.1's. The block uses Metal1 to TopMetal1 over its whole area
-(in r20 the top's own routing has 213 mm of wire on Metal2, 452 mm on Metal3, 452 mm on
-Metal4, 539 mm on Metal5 and 325 mm on TopMetal1), and TopMetal2 carries only the supply
-straps. The chip routes nothing across the block, and the 5 um rule for wide TopMetal2
-lines beside a strap applies as before, with the straps again 0.96 um from the west and
-east edges.
+As placed, the top has |top cells| standard cells of its own and each lane |lane cells|,
+which makes |block cells| in all. The block uses Metal1 to TopMetal1 over its whole area.
+The top's own routing has |wire m2| mm of wire on Metal2, |wire m3| mm on Metal3,
+|wire m4| mm on Metal4, |wire m5| mm on Metal5 and |wire tm1| mm on TopMetal1, and the
+lanes add theirs on Metal2 to Metal5. TopMetal2 carries only the supply straps.
 
 Pins and supply
 ~~~~~~~~~~~~~~~
@@ -477,90 +480,318 @@ north-east  (2,409.120, 2,025.180)      (2,409.120, 2,047.180)
 IR-drop budget of B2
 ~~~~~~~~~~~~~~~~~~~~
 
-B2's heaviest workload is the same functional test, and the block draws 206.0 mW in it
-(43.9 mW in each lane). That is 171.7 mA on each rail at 1.20 V, or 214.6 mA at 1.25
-times. We measured the drop as for release 1.1, with the top fed at the five taps of
-each rail and each lane counted at its own run's power, and with each lane fed at its
-own pins:
+B2's heaviest workload is the same functional test, and the block draws |workload power|
+in it (|lane power| in each lane). That is |rail current| on each rail at 1.20 V, or
+|rail current 125| at 1.25 times. We measured the drop as for release 1.1, with the top fed
+at the five taps of each rail and each lane counted at its own run's power, and with each
+lane fed at its own pins:
 
-==========================================  =========  =========
-drop, % of 1.20 V                           VDD        VSS
-==========================================  =========  =========
-top, fed at the five taps                   0.325      0.348
-lane, fed at its pins                       0.024      0.021
-block, at the workload's power              0.349      0.369
-block, at 1.25 times                        0.436      0.462
-left for the chip, at 1.25 times            1.564      1.538
-==========================================  =========  =========
+==========================================  ===============  ===============
+drop, % of 1.20 V                           VDD              VSS
+==========================================  ===============  ===============
+top, fed at the five taps                   |top vdd|        |top vss|
+lane, fed at its pins                       |lane vdd|       |lane vss|
+block, at the workload's power              |block vdd|      |block vss|
+block, at 1.25 times                        |block vdd 125|  |block vss 125|
+left for the chip, at 1.25 times            |chip vdd|       |chip vss|
+==========================================  ===============  ===============
 
-The chip's own drop to each of the ten taps must therefore stay within 1.53% of 1.20 V
-(18.4 mV) on either rail, with the chip at 1.25 times its heaviest workload. That is a
-little more than release 1.1 leaves, although B2 draws 30% more power. Scan shift draws
-82.4 mW. The power of a memory BIST run has not been measured for B2 either.
+The chip's own drop to each of the ten taps must therefore stay within |chip share| of
+1.20 V (|chip share mv|) on either rail, with the chip at 1.25 times its heaviest workload.
+Scan shift draws |shift power|, and the block's drop in shift at 1.25 times is
+|shift vdd| on VDD and |shift vss| on VSS, so the workload sets the chip's share. The power
+of a memory BIST run has not been measured for B2 either.
 
 Clocks and port budgets of B2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Clock arrival at the block's registers in the functional mode, counted from the clock pin,
-from r20's sign-off timing:
+from the top's sign-off timing:
 
-=========  ===========  ===========  =====================  ================
-clock      corner       mean (ns)    range (ns)             port registers
-                                                            within (ns)
-=========  ===========  ===========  =====================  ================
-clk        slow         2.384        2.317 to 2.459         0.053
-clk        typical      1.514        1.472 to 1.549         0.031
-clk        fast         1.022        0.983 to 1.043         0.030
-cfg_clk    slow         0.990        0.985 to 0.998         0.008
-cfg_clk    typical      0.632        0.628 to 0.640         0.006
-cfg_clk    fast         0.425        0.422 to 0.430         0.004
-tck        slow         1.041        1.028 to 1.044         0.013
-tck        typical      0.688        0.677 to 0.690         0.011
-tck        fast         0.484        0.474 to 0.486         0.010
-=========  ===========  ===========  =====================  ================
+=========  ===========  ================  ===================  ================
+clock      corner       mean (ns)         range (ns)           port registers
+                                                               within (ns)
+=========  ===========  ================  ===================  ================
+clk        slow         |clk slow mean|   |clk slow range|     |clk slow port|
+clk        typical      |clk typ mean|    |clk typ range|      |clk typ port|
+clk        fast         |clk fast mean|   |clk fast range|     |clk fast port|
+cfg_clk    slow         |cfg slow mean|   |cfg slow range|     |cfg slow port|
+cfg_clk    typical      |cfg typ mean|    |cfg typ range|      |cfg typ port|
+cfg_clk    fast         |cfg fast mean|   |cfg fast range|     |cfg fast port|
+tck        slow         |tck slow mean|   |tck slow range|     |tck slow port|
+tck        typical      |tck typ mean|    |tck typ range|      |tck typ port|
+tck        fast         |tck fast mean|   |tck fast range|     |tck fast port|
+=========  ===========  ================  ===================  ================
 
-With ``test_mode`` at 1, clk reaches 2,618 registers with a mean of 2.385, 1.515 and
-1.022 ns at the slow, typical and fast corners. Its port registers then lie within 0.052,
-0.031 and 0.030 ns of the mean in capture, and within 0.074, 0.042 and 0.038 ns in shift,
-where the scan ports count 2,597 of them. B2's tree was built with ECO 1's registers
-already in the netlist, so the late leaf drivers that ECO 1 added to release 1.1 have no
-counterpart here.
+With ``test_mode`` at 1, clk reaches 2,618 registers with a mean of |test slow mean|,
+|test typ mean| and |test fast mean| ns at the slow, typical and fast corners. Its port
+registers then lie within |capture slow port|, |capture typ port| and |capture fast port| ns
+of the mean in capture, and within |shift slow port|, |shift typ port| and
+|shift fast port| ns in shift, where the scan ports count 2,597 of them. B2's tree was built
+with ECO 1's registers already in the netlist, so the late leaf drivers that ECO 1 added to
+release 1.1 have no counterpart here.
 
 The port budgets are release 1.1's in every mode, with the same numbers and the same
 reference at the mean clock arrival. Only the latency that they count from changes. A chip
-register clocked at the clk pin, for example, may take up to 3.40 + 2.38 = 5.78 ns to bring
-``smp_i`` to its pin at the slow corner, and must take at least 1.02 ns at the fast corner.
+register clocked at the clk pin, for example, may take up to 3.40 + |clk slow short| =
+|sample window| ns to bring ``smp_i`` to its pin at the slow corner, and must take at least
+|clk fast short| ns at the fast corner.
+
+Timed flat, with the lanes' netlists and extractions in place of their views, the block
+meets setup by |flat setup| and hold by |flat hold| in every mode. The flat run counts the
+input budgets from the mean clock arrival over all registers, the lanes' included, which
+lies earlier than the top's own (|flat mean slow| against |clk slow mean| ns at the slow
+corner). That leaves every input less hold margin than the top's own run shows, and the bus
+inputs least of all, which is why the top has a hold ECO on them (see "What the chip must
+keep").
 
 The scan chains and the memory BIST are used as in release 1.1, except that MBIST_STATUS
 has 22 bits, in the order that the interface specification gives in its section
 "Derivative B2".
 
+Bus pipe of B2
+~~~~~~~~~~~~~~
+
+The 145-bit bus keeps release 1.1's two register stages, both clocked by clk and neither
+of them reset.
+The ``bus_in`` pins on the south edge feed the first stage (``u_bus_stage1``) in the south
+band, the 240 um of rows between the south edge and ``u_buf1``. Each bit then crosses the
+spine in one cycle, on Metal5 and TopMetal1 over the spine's four macros, to the second
+stage (``u_bus_stage2``) in the north band between ``u_buf0`` and the north edge, and from
+there to its ``bus_out`` pin, straight above its ``bus_in`` pin. The two bands are more than
+2,200 um apart.
+
+``bus_out`` follows ``bus_in`` of exactly two clk cycles earlier in every mode but scan
+shift and capture, whatever the resets do. In those two modes both stages are part of the
+scan chains, so ``bus_out`` carries scan data and the chip must not take it as bus data.
+``bus_in`` has release 1.1's budget of 4.70 ns at most and 0 at least, and ``bus_out`` 4.25
+ns at most and 0 at least, both counted from the mean clock arrival. Note that the minimum
+of 0 on ``bus_in`` rests on the hold ECO's delay cells in front of the first stage.
+
+What the chip must keep
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block was signed off alone, exactly as it is handed off. A chip-level ECO, a netlist
+clean-up or a new route on the block's database would undo that, and some parts of B2's
+layout look like spare logic or wasted space to such a step. The following must stay as
+they are.
+
+Keep-outs and TopMetal2
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The abstract keeps out every layer from Metal1 to TopMetal2 over
+the whole outline, as release 1.1's does. The chip places and routes nothing over the block,
+brings only its supply to the TopMetal2 straps, and connects all ten taps. Sign-off checked
+the block alone, so the spacing between the chip's shapes and the block's is for the chip's
+own DRC run. The straps reach to 0.96 um from the west and east edges, and a chip TopMetal2
+line wider than 5 um that runs beside a strap for more than 50 um must keep 5 um from it
+(the kit's TM2.bR).
+
+Reset and control nets
+^^^^^^^^^^^^^^^^^^^^^^
+
+A glitch that switching neighbours couple onto a reset can clear
+registers at any time, and static timing never sees it. Every net that ends at an
+asynchronous reset or set pin, a clock-gate enable, a scan enable, a lane's ``rst_n``,
+``scan_en``, ``test_mode`` or ``mbist_start`` pin or an SRAM's BIST enable, together with the
+buffer trees that feed it, must therefore keep its glitch under 0.35 of the supply. The
+specification derives that bound from the kit's cells in its section "B2 crosstalk on reset
+and control nets". Both levels meet it through three measures, which all stay:
+
+- Each such net gets an ``sg13g2_buf_16`` repeater at every 400 um, so that no load lies
+  more than 400 um from its driver. The repeaters are named ``control_repeater_N``, drive
+  nets named ``control_net_N`` and are marked don't-touch in the database.
+- Each such net over 20 um has a driver of at least four times the least strength, where
+  the netlist had an ``_1`` or ``_2`` buffer or inverter. At the top, a net over 200 um has
+  the strongest buffer or inverter, or an ``sg13g2_buf_16`` named ``control_driver_N`` right
+  behind the register or gate that drives it.
+- Each such net over 20 um keeps three times the minimum spacing on every layer. The
+  database and the DEF carry this as the non-default rule ``control_space``, which a net
+  that is routed again must keep.
+
+To an area or power recovery a repeater looks like a redundant buffer and a strong driver
+like an oversized one. The check of the bound (``make final-noise-b2``) takes the reset and
+test inputs (``rst_n``, ``cfg_rst_n``, ``trst_n``, ``scan_en`` and ``test_mode``) as driven by
+the constraints' driving cell, an ``sg13g2_buf_4``, so the chip must drive each of them at
+least as strongly. The chip's own
+wire up to each of these pins lies outside the block's check, and a glitch on it adds to the
+block's own, so the chip's crosstalk analysis must cover those wires.
+
+Hold delay cells on the bus inputs
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The hold ECO on the routed top (the flow variant
+``hold``, ``flow/top_b2/hold_list.tcl`` and ``flow/top_b2/eco_hold.tcl``) puts an
+``sg13g2_dlygate4sd1_1`` in front of every top register input whose flat hold at the fast
+corner in the functional mode is under 25 ps. In |layout runs short| that was |hold count|
+inputs, |hold where|. The cells are named ``eco_hold_N`` and sit beside their registers.
+They carry the hold of ``bus_in`` at its minimum input delay of 0 ns when the block is
+timed flat, and a chip-level setup or area repair must not remove or shrink them.
+
 Hand-off files of B2
 ~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` also builds B2's hand-off, through ``make handoff-b2``, in
-``build/handoff_b2/`` with its work files in ``build/handoff_b2_work/``. It has the files
-of the table in "Hand-off files" with ``LEVEL`` standing for ``rmi_lane_b2`` or
-``ascella_rmi_b2``. The top's files come from the flow variant ``hold``, the layout that
-sign-off reads, and its netlist holds the four ``rmi_lane_b2`` instances. The lane's
-abstract and timing views are the ones that the top was laid out with, and the build
-stops if they differ from the routed lane's own. The views are written and checked as
-for release 1.1. In addition, the lane's abstract is checked against its DEF pin by pin,
-and the view check must fail on the top's slow view renamed as its fast view.
+``make handoff`` also builds B2's hand-off, through ``make handoff-b2`` (``b2/handoff.mk``), in
+``build/handoff_b2/`` with its work files in ``build/handoff_b2_work/``. It starts afresh on
+every run, from the final layouts that ``make layouts-b2`` leaves: the lane in its ring
+floorplan (the flow variant ``ring``) and the top after its hold ECO (the flow variant
+``hold``), which are the layouts that sign-off reads. It has the files of the table in
+"Hand-off files" with ``LEVEL`` standing for ``rmi_lane_b2`` or ``ascella_rmi_b2``. The
+lane's constraints cover ``func``, ``shift``, ``capture`` and ``mbist``, and the top's also
+``tap``. The top's netlist holds the four ``rmi_lane_b2`` instances, which the build checks.
+
+The database, DEF and GDS of each level are copies of the flow's final ones. The rest is
+written from them, with the views and checks run by ``b2/handoff_views.mk`` inside the
+flow's make:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - made by
+   * - ``LEVEL.pins``
+     - ``scripts/pin_order.py`` on the DEF, with the ten taps on the top
+   * - ``LEVEL.chains``
+     - ``flow/scan/write_chains.tcl`` on the database, the top's chains traced through the
+       lane's chain file
+   * - ``LEVEL.v``, ``LEVEL_CORNER.spef``
+     - ``flow/handoff_layout.tcl``, which writes the netlist without fill cells and extracts
+       the parasitics with the kit's rules and high-end via resistances, scaled to each
+       corner in its ``*C_UNIT`` line. For the lane it ran when the lane's views were made
+       (``make lane_b2-abstract``).
+   * - ``LEVEL.lef``, ``LEVEL_CORNER.lib``
+     - ``flow/handoff_views.tcl`` for the top, which loads one corner to a session through
+       ``flow/handoff_load.tcl``. The lane's are the views that the top was laid out with
+       (``flow/lane_b2/views.tcl``), and the build stops unless they equal the routed lane's
+       own, byte for byte.
+   * - ``LEVEL_MODE.sdc``
+     - ``flow/handoff_sdc.tcl``, which writes each mode's constraints from the layout, reads
+       them back and stops unless the worst setup and hold slacks at both corners agree
+
+The views are written and checked as for release 1.1. ``flow/handoff_ports.tcl`` reports the
+port timing of each layout at every corner in the flow's mode, ``func`` and ``shift``, and
+``scripts/check_views.py`` holds each timing view to it within 10 ps. Both abstracts are
+checked against their DEFs pin by pin, and the top's taps against its supply pins. The view
+check must also fail on the top's slow view renamed as its fast view, and name the hold of
+``bus_in[0]``.
 
 On B2's final layouts every check passes, in about a minute on four threads:
 
 ==========================================  ==========================  ==========================
 check                                       ``rmi_lane_b2``             ``ascella_rmi_b2``
 ==========================================  ==========================  ==========================
-arcs compared at each corner                264 (254 in flow, 10 in     960 (874 in flow, 86 in
-                                            shift)                      func)
-largest view difference (ns)                0.0027 (``mbist_fail[0]``,  0.0069 (``scan_out[11]``,
-                                            early, slow)                late, slow)
-constraints read back, worst setup (slow)   +0.106 (shift), +1.370      +0.539 (every mode)
-                                            (the other modes)
-constraints read back, worst hold (fast)    +0.049 (every mode)         +0.070 (every mode)
+arcs compared at each corner                |lane arcs|                 |top arcs|
+largest view difference (ns)                |lane view difference|      |top view difference|
+constraints read back, worst setup (slow)   |lane sdc setup|            |top sdc setup|
+constraints read back, worst hold (fast)    |lane sdc hold|             |top sdc hold|
 abstract against its DEF                    133 pins, VDD and VSS       443 pins, VDD and VSS,
                                                                         10 taps
 scan chains                                 5                           20 (15,597 flops)
 ==========================================  ==========================  ==========================
+
+.. Layout figures of B2, each defined once. Every one changes with a new layout.
+
+.. Runs that the figures come from
+
+.. |layout runs| replace:: the layouts of run r25 (the lane, and the top after its hold
+   ECO), with our own checks of them in the same run
+.. |layout runs short| replace:: r25
+
+.. Cells and wire, from the sign-off reports (placed_cells, wire_length_*)
+
+.. |top cells| replace:: 14,119
+.. |lane cells| replace:: 28,420
+.. |block cells| replace:: 127,799
+.. |wire m2| replace:: 205
+.. |wire m3| replace:: 454
+.. |wire m4| replace:: 464
+.. |wire m5| replace:: 593
+.. |wire tm1| replace:: 318
+
+.. Power and drop, from make final-b2 (the five-tap and shift drop runs and the lane's sign-off)
+
+.. |workload power| replace:: 206.2 mW
+.. |lane power| replace:: 43.9 mW
+.. |rail current| replace:: 171.8 mA
+.. |rail current 125| replace:: 214.7 mA
+.. |shift power| replace:: 82.6 mW
+.. |top vdd| replace:: 0.311
+.. |top vss| replace:: 0.347
+.. |lane vdd| replace:: 0.023
+.. |lane vss| replace:: 0.021
+.. |block vdd| replace:: 0.334
+.. |block vss| replace:: 0.368
+.. |block vdd 125| replace:: 0.418
+.. |block vss 125| replace:: 0.460
+.. |chip vdd| replace:: 1.582
+.. |chip vss| replace:: 1.540
+.. |chip share| replace:: 1.54%
+.. |chip share mv| replace:: 18.4 mV
+.. |shift vdd| replace:: 0.105%
+.. |shift vss| replace:: 0.115%
+
+.. Clock arrival, from the top's sign-off timing (func, then capture and shift)
+
+.. |clk slow mean| replace:: 2.529
+.. |clk slow range| replace:: 2.349 to 2.572
+.. |clk slow port| replace:: 0.060
+.. |clk typ mean| replace:: 1.593
+.. |clk typ range| replace:: 1.473 to 1.631
+.. |clk typ port| replace:: 0.043
+.. |clk fast mean| replace:: 1.042
+.. |clk fast range| replace:: 0.968 to 1.088
+.. |clk fast port| replace:: 0.045
+.. |cfg slow mean| replace:: 1.042
+.. |cfg slow range| replace:: 1.034 to 1.062
+.. |cfg slow port| replace:: 0.008
+.. |cfg typ mean| replace:: 0.651
+.. |cfg typ range| replace:: 0.646 to 0.667
+.. |cfg typ port| replace:: 0.005
+.. |cfg fast mean| replace:: 0.433
+.. |cfg fast range| replace:: 0.430 to 0.442
+.. |cfg fast port| replace:: 0.004
+.. |tck slow mean| replace:: 1.238
+.. |tck slow range| replace:: 1.192 to 1.241
+.. |tck slow port| replace:: 0.046
+.. |tck typ mean| replace:: 0.813
+.. |tck typ range| replace:: 0.802 to 0.817
+.. |tck typ port| replace:: 0.011
+.. |tck fast mean| replace:: 0.563
+.. |tck fast range| replace:: 0.558 to 0.568
+.. |tck fast port| replace:: 0.005
+.. |test slow mean| replace:: 2.529
+.. |test typ mean| replace:: 1.593
+.. |test fast mean| replace:: 1.042
+.. |capture slow port| replace:: 0.060
+.. |capture typ port| replace:: 0.043
+.. |capture fast port| replace:: 0.046
+.. |shift slow port| replace:: 0.086
+.. |shift typ port| replace:: 0.057
+.. |shift fast port| replace:: 0.046
+
+.. The clk means rounded to 0.01 ns, and 3.40 ns plus the slow one
+
+.. |clk slow short| replace:: 2.53
+.. |clk fast short| replace:: 1.04
+.. |sample window| replace:: 5.93
+
+.. Flat timing and the hold ECO, from make final-b2 and the top's hold list
+
+.. |flat setup| replace:: +0.409 ns (at ``tdo``, slow corner)
+.. |flat hold| replace:: +0.024 ns (at a scan data input of ``u_max_tracker``, fast corner)
+.. |flat mean slow| replace:: 2.401
+.. |hold count| replace:: 136
+.. |hold where| replace:: 128 data inputs of ``u_bus_stage1`` and eight more in ``u_sample_in``
+   (two data inputs), ``u_result_out`` (a data and a scan data input) and ``u_max_tracker``
+   (four scan data inputs)
+
+.. Hand-off checks, from make handoff-b2
+
+.. |lane arcs| replace:: 264 (254 in flow, 10 in shift)
+.. |top arcs| replace:: 960 (874 in flow, 86 in func)
+.. |lane view difference| replace:: 0.0027 (``mbist_fail[0]``, early, slow)
+.. |top view difference| replace:: 0.0069 (``scan_out[11]``, late, slow)
+.. |lane sdc setup| replace:: +0.106 (shift), +1.370 (the other modes)
+.. |top sdc setup| replace:: +0.539 (every mode)
+.. |lane sdc hold| replace:: +0.049 (every mode)
+.. |top sdc hold| replace:: +0.070 (every mode)
