@@ -617,16 +617,16 @@ least as strongly. The chip's own
 wire up to each of these pins lies outside the block's check, and a glitch on it adds to the
 block's own, so the chip's crosstalk analysis must cover those wires.
 
-Hold delay cells on the bus inputs
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Hold delay cells
+^^^^^^^^^^^^^^^^
 
 The hold ECO on the routed top (the flow variant
 ``hold``, ``flow/top_b2/hold_list.tcl`` and ``flow/top_b2/eco_hold.tcl``) puts an
 ``sg13g2_dlygate4sd1_1`` in front of every top register input whose flat hold at the fast
 corner in the functional mode is under 25 ps. In |layout runs short| that was |hold count|
 inputs, |hold where|. The cells are named ``eco_hold_N`` and sit beside their registers.
-They carry the hold of ``bus_in`` at its minimum input delay of 0 ns when the block is
-timed flat, and a chip-level setup or area repair must not remove or shrink them.
+Most carry the hold of ``bus_in`` at its minimum input delay of 0 ns when the block is
+timed flat, and a chip-level setup or area repair must not remove or shrink any of them.
 
 Hand-off files of B2
 ~~~~~~~~~~~~~~~~~~~~
@@ -789,9 +789,9 @@ scan chains                                 5                           20 (15,5
 
 .. |lane arcs| replace:: 264 (254 in flow, 10 in shift)
 .. |top arcs| replace:: 960 (874 in flow, 86 in func)
-.. |lane view difference| replace:: 0.0027 (``mbist_fail[0]``, early, slow)
-.. |top view difference| replace:: 0.0069 (``scan_out[11]``, late, slow)
-.. |lane sdc setup| replace:: +0.106 (shift), +1.370 (the other modes)
-.. |top sdc setup| replace:: +0.539 (every mode)
-.. |lane sdc hold| replace:: +0.049 (every mode)
-.. |top sdc hold| replace:: +0.070 (every mode)
+.. |lane view difference| replace:: 0.0025 (``mbist_fail[1]``, early, slow)
+.. |top view difference| replace:: 0.0052 (``scan_out[16]``, early, slow)
+.. |lane sdc setup| replace:: +0.113 (shift), +1.428 (the other modes)
+.. |top sdc setup| replace:: +0.549 (every mode)
+.. |lane sdc hold| replace:: +0.054 (every mode)
+.. |top sdc hold| replace:: +0.060 (every mode)
