@@ -1013,7 +1013,7 @@ Not run
 
 Every sign-off check has run on release 1.1's layouts, the top's DRC with the kit's
 extra rules too (run r16, no marker), and on B2's layouts (run r25), the top B2's DRC
-with the extra rules on its own (run r22, no error). What has not run:
+with the extra rules on its own (run r26, passing). What has not run:
 
 - No ATPG patterns exist for either release, so there is no fault coverage figure. The
   only capture cycles simulated are the two of each release's timed scan runs.
