@@ -224,3 +224,30 @@ Each run's record is the file of its name.
      - 0
      - 0
      - ..
+   * - r24
+     - both B2
+     - crosstalk check of the reset and control nets, repeaters, drivers and spacing
+     - +0.601 (sign-off, top), +0.217 (sign-off, lane)
+     - 0
+     - +0.057 (top), +0.047 (lane), +0.024 (flat)
+     - 0
+     - 0
+     - 449,719 (lane)
+   * - r25
+     - all four
+     - release 2.0: make signoff from a clean checkout, release runs of both B2 levels, make handoff
+     - +0.409 (B2 flat), +0.339 (release 1.1 flat)
+     - 0
+     - +0.024 (B2 flat), +0.007 (release 1.1 flat)
+     - 0
+     - 0
+     - 449,719 (lane B2), 275,602 (top B2)
+   * - r26
+     - top B2
+     - DRC with the kit's extra rules on release 2.0's top
+     - ..
+     - ..
+     - ..
+     - ..
+     - 0
+     - ..

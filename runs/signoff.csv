@@ -37,19 +37,19 @@ ascella_rmi_b2,bench_heavy_from_ns,41489
 ascella_rmi_b2,bench_heavy_to_ns,50184
 ascella_rmi_b2,bench_interval_cycles,15735
 ascella_rmi_b2,bench_mbist_cycles,10403
-ascella_rmi_b2,cell_area_um2,268341
+ascella_rmi_b2,cell_area_um2,275602
 ascella_rmi_b2,core_area_um2,8.62778e+06
 ascella_rmi_b2,die_area_um2,8.65722e+06
 ascella_rmi_b2,excepted_endpoints,10254
 ascella_rmi_b2,exceptions,16
-ascella_rmi_b2,hold_slack_ns,0.061459
+ascella_rmi_b2,hold_slack_ns,0.057248
 ascella_rmi_b2,max_delays_ns,98.5
 ascella_rmi_b2,period_ns,8.5
-ascella_rmi_b2,power_mw,205.993
-ascella_rmi_b2,setup_slack_ns,0.576124
+ascella_rmi_b2,power_mw,206.153
+ascella_rmi_b2,setup_slack_ns,0.601228
 ascella_rmi_b2,synth_cells,9491
 ascella_rmi_b2,timed_endpoints,40831
-ascella_rmi_b2,wire_length_um,1.98033e+06
+ascella_rmi_b2,wire_length_um,2.03484e+06
 rmi_lane,bench_heavy_from_ns,9474
 rmi_lane,bench_heavy_to_ns,53494
 rmi_lane,bench_hypothesis_cycles,6220
@@ -68,15 +68,15 @@ rmi_lane,wire_length_um,955048
 rmi_lane_b2,bench_heavy_from_ns,9474
 rmi_lane_b2,bench_heavy_to_ns,33910
 rmi_lane_b2,bench_hypothesis_cycles,3916
-rmi_lane_b2,cell_area_um2,445294
+rmi_lane_b2,cell_area_um2,449719
 rmi_lane_b2,core_area_um2,1.473e+06
 rmi_lane_b2,die_area_um2,1.52626e+06
 rmi_lane_b2,excepted_endpoints,15
 rmi_lane_b2,exceptions,3
-rmi_lane_b2,hold_slack_ns,0.052114
+rmi_lane_b2,hold_slack_ns,0.046852
 rmi_lane_b2,period_ns,8.5
-rmi_lane_b2,power_mw,43.9269
-rmi_lane_b2,setup_slack_ns,0.209619
+rmi_lane_b2,power_mw,43.9345
+rmi_lane_b2,setup_slack_ns,0.216751
 rmi_lane_b2,synth_cells,24510
 rmi_lane_b2,timed_endpoints,36087
-rmi_lane_b2,wire_length_um,1.4725e+06
+rmi_lane_b2,wire_length_um,1.48125e+06
