@@ -3,14 +3,131 @@
 Ascella-RMI is the range-migration integrator of a stepped-frequency traffic radar:
 the whole Doppler back end of the roadside radar processor. It takes one coherent
 interval of 1,024 complex samples (32 bursts of 32 frequency steps), tests 16
-velocity hypotheses against it, four at a time in four copies of the hardened
-partition `rmi_lane`, and streams out the largest magnitude and the winning
-hypothesis of each of the 1,024 range-Doppler cells. It carries the chip's 145-bit
-DDR read-return bus through two register stages, and has its own production test:
-20 scan chains, March C- memory BIST on all 12 SRAMs, and an IEEE 1149.1 TAP. It
-is built in IHP SG13G2 at 117.6 MHz (8.5 ns).
+velocity hypotheses against it, four at a time in four copies of a hardened lane,
+and streams out the largest magnitude and the winning hypothesis of each of the 1,024
+range-Doppler cells. It carries the chip's 145-bit DDR read-return bus through two
+register stages, and has its own production test: 20 scan chains, March C- memory
+BIST on every SRAM, and an IEEE 1149.1 TAP. It is built in IHP SG13G2 at 117.6 MHz
+(8.5 ns).
 
-![routed top](doc/layout.png)
+Two products are signed off:
+
+- **Release 2.0** is derivative B2 (`ascella_rmi_b2` with four `rmi_lane_b2`): two
+  butterflies per engine, 20 SRAMs, an interval in about 16,000 cycles.
+- **Release 1.1** (`ascella_rmi` with four `rmi_lane`) is release 1.0 with one functional
+  ECO on the routed top, and stays buildable and signed off beside release 2.0.
+
+![routed top of release 2.0](doc/b2_top_routed.png)
+
+## Release 2.0 (B2): targets and measured results
+
+From a clean checkout of commit `44ed047` with an empty `build/`, `make signoff` rebuilt
+release 1.1 and release 2.0 and gave SIGNOFF PASS on all four levels with every own check
+of both releases, and release 1.1's rebuilt layouts equalled run r15's. The sign-off
+command's release runs passed on `rmi_lane_b2` (30 checks) and `ascella_rmi_b2` (31) with
+nothing open, and `make handoff` built every hand-off view of both releases (run r25, 1 h
+56 min). Every figure below comes from run r25 at `44ed047` unless the table names another
+run.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| one hypothesis (lane pass) | at most 5,000 cycles | 3,916 | r25, lane bench `+test=passes` |
+| one interval | at most 20,000 cycles | 15,735 | r25, top bench `+test=workload` |
+| MBIST, all 20 SRAMs, through the TAP | at most 20,000 cycles | 10,403 (RTL, final netlists with our and the kit's SRAM models, and with routed timing at both corners), IDCODE 0x10A52001, MBIST_STATUS 0x000003 | r25 |
+| size at synthesis | lane about 24,500, top about 9,500 (planned sizes as corrected) | lane 24,510, top 9,491 (sign-off's count) | r25 sign-off |
+| size as placed | .. | 4 x 28,420 + 14,119 = 127,799 standard cells, 20 SRAMs | r25 layout figures |
+| lane die area (outline at RTL freeze) | at most 1,530,000 um2 | 1,526,263 (1,153.35 x 1,323.33 um), 55.8% of the core routed | r25 sign-off |
+| top die area (outline at RTL freeze) | at most 8,660,000 um2 | 8,657,221 (3,212.16 x 2,695.14 um) | r25 sign-off |
+| lane timing, every mode, slow, typical and fast | slack >= 0 | setup +0.217 ns (shift, `scan_out[2]`), hold +0.047 ns (shift, bank 0 write data) | r25 sign-off |
+| top timing, every mode, slow, typical and fast | slack >= 0 | setup +0.601 ns (func, `tdo`), hold +0.057 ns (func, `u_buf1` write data) | r25 sign-off |
+| flat timing across the hierarchy, every mode | slack >= 0 | setup +0.409 ns (`tdo`, slow), hold +0.024 ns (`u_max_tracker` scan data, fast) | r25 `final-margins-b2` |
+| sign-off command, lane B2 and top B2 | SIGNOFF PASS | PASS (29 checks), PASS (30 checks); release runs PASS, PASS | r25 |
+| static IR drop at 1.25 x the heaviest workload, top + lane | at most 2% per rail | VDD 0.418%, VSS 0.460% | r25 `final-ir-budget-b2` |
+| static IR drop in scan shift at 1.25 x its power, top + lane | at most 2% per rail | VDD 0.105%, VSS 0.115% | r25 `final-ir-budget-b2` |
+| supply current density at 1.25 x both powers | technology LEF's DC limits | within them at both levels | r25 `final-current-density-b2` |
+| TopMetal2 spacing beside wide lines | 5 um | 5.38 um closest | r25 |
+| crosstalk on reset and control nets | at most 0.35 of the supply | lane 0.283, top 0.174 (1,237 and 1,172 nets); the router names none | r25 `final-noise-b2` |
+| scan chains | 20, longest within 5% of the mean | 20, +1.2% (789 against 779.9) | r25 chain check |
+| scan links | at most 200 um | 185.8 um longest (lane 176.6 um) | r25 chain check |
+| shift through every chain, final netlist | all pass | top 20 of 20, lane 5 of 5; with routed timing at 40 ns, 20 of 20 at slow and fast | r25 |
+| capture with routed timing at 8.5 ns | as the zero-delay run | 0 bits differ on all 20 chains, slow and fast, 0 timing-check violations | r25 `timed-sims-b2` |
+| reset from an unknown state, final netlist | no control output unknown | none unknown | r25 |
+| power at the heaviest workload | .. | lane 43.9 mW, top with four lanes 206.2 mW | r25 sign-off, five-tap run |
+| coverage, lines and branches | 90% | lane 99.8% and 99.7%, top 99.9% and 99.3% | r25 sign-off |
+| mutants caught | 26 of 30 and 14 of 20 | lane 29 of 30 and 17 of 20, top 27 of 30 and 20 of 20 | r25 sign-off |
+| top DRC with the kit's extra rules | no marker | PASS: none outside the lanes, which count by their own extra-rule run (one marker inside a lane, from the check's cut copy of the black box, see r26) | r26, `44ed047` |
+
+The power and IR figures are read over the span in which all four engines run
+butterflies while the next interval fills the input buffer (41,489 to 50,184 ns of the top's
+workload run; the lane's own run over its butterfly stages, 9,474 to 33,910 ns). The top's
+figures count each lane at the power of the lane's own run, at its pins. The crosstalk
+figure of a net is the larger of the router's estimate, where it names the net, and the
+smaller of two extracted upper bounds (charge sharing, and Devgan's bound with the holding
+driver); the bound of 0.35 of the supply comes from DC sweeps of the kit's cells at every
+process corner (the specification's "B2 crosstalk on reset and control nets"). The worst
+paths of every run are in `runs/r25-release-2-0.rst`.
+
+## Release 2.0
+
+Release 2.0 is commit `44ed047`, recorded as run r25 (`runs/r25-release-2-0.rst`);
+`runs/signoff.csv` holds its figures under `rmi_lane_b2` and `ascella_rmi_b2`. What changed
+from release 1.1:
+
+- Each FFT engine runs two butterflies per cycle, so each lane bank is two
+  RM_IHPSG13_1P_256x64_c2_bm_bist macros addressed by word parity: 20 SRAMs in all, a
+  hypothesis in 3,916 cycles and an interval in 15,735 (release 1.1: 6,220 and 24,951).
+- MBIST_STATUS is 22 bits (done, pass and 20 fail bits), and the lane reports
+  `mbist_fail[3:0]`. The IDCODE is 0x10A52001 (part number 0x0A52). The function at the
+  ports is release 1.1's bit for bit, ECO 1's threshold included (see `doc/interface.rst`).
+- New outlines: lane 1,153.35 x 1,323.33 um with the four macros in a ring around the
+  engine, top 3,212.16 x 2,695.14 um with release 1.1's structure; same pins, edges and
+  taps (see `doc/integration.rst`).
+- Reset and control nets are held under a crosstalk bound by repeaters, strong drivers and
+  wide spacing, and `make signoff` checks them (run r24).
+- The top's hold ECO takes its list from a flat run of the routed top, and the runs with
+  routed timing (shift, capture, IDCODE, MBIST) cover B2 at both corners.
+
+Release 1.1's sources and scripts are checked against their digests at `e7226a9` in CI
+(`make release-1.1-check`), and `make signoff` compares its rebuilt layouts with run r15's.
+
+## Closed and open
+
+Closed for release 2.0: the B2 specification, interface, design review, integration and
+test notes (`doc/`); the traffic model and its fault vectors; the RTL of both B2 levels,
+frozen at `9ca8dce`; their benches with coverage and mutant scores above the bars, in CI;
+constraints for every mode; synthesis, scan, clock trees, routing and GDS at both levels;
+the crosstalk bound, the fix of the reset and control nets and their check; the hold ECO
+from a flat run; full sign-off and release runs of both B2 levels with the outline goals;
+our own checks of the final layouts; the runs with routed timing; the hand-off views
+(`make handoff`). Nothing is in `signoff/pending`.
+
+Known limits of release 2.0, each written down in the run records and notes:
+
+- The top's flat hold is +0.024 ns, the longest scan link 185.8 um of 200, and both move
+  with a new placement (the hold ECO's list is made again from each layout's flat run).
+- The crosstalk check leaves the chip's own wires to the block's reset and test pins to
+  the chip, takes nets behind tie cells by charge sharing alone, and gives aggressors behind
+  macros without transition tables the fastest edge of the library. The router's estimate
+  covers only the nets over its own threshold.
+- The timed runs leave out the wires from the top into the lanes' input pins (up to
+  0.150 ns), the SRAMs' BIST read delay, which the kit's Liberty lacks, and one timing check
+  with negative limits in each SRAM that the simulator could not satisfy at the slow corner.
+- No ATPG patterns exist (scan is checked by shift and two capture cycles).
+- The top's IR-drop and power figures count the lanes from their own runs at their pins.
+- The turned lane macros reach VDD through half as many vias as the upright ones (current
+  density within the limits).
+- The own checks' bad inputs for IR, current density, TopMetal2 spacing, off-grid shapes
+  and layout figures are release 1.1's cases run with B2's scripts.
+- A comment in `rtl/rmi_tap_b2.v`, copied from release 1.1's TAP, says that done is shown
+  one edge after pass and fail; the code registers all three on the same edge, and the test
+  notes follow the code.
+
+Release 1.1's layouts are not changed: its reset and control nets have 7 nets in the lane
+and 21 at the top over the bound, the router naming four trunks at the top at 0.72 to 0.74
+of the supply (run r24). That is a known weakness of release 1.1, for a later metal-only
+ECO.
+
+## Release 1.1
 
 **Release 1.1 is signed off.** It is release 1.0 with one functional ECO on the routed
 top (ECO 1): a result threshold (THRESHOLD, register 0x04), a count of the cells sent
@@ -22,7 +139,23 @@ on those layouts, and the release runs of the sign-off command passed on both (r
 The lanes are release 1.0's, untouched. Every figure below comes from run r15 at commit
 `e7226a9` unless the table names another run.
 
-## Targets and measured results
+Release 1.1 is commit `e7226a9`, recorded as run r15 (`runs/r15-release-1-1.rst`);
+`runs/signoff.csv` holds its figures. What changed from 1.0:
+
+- THRESHOLD (0x04) and DETECTIONS (0x05), and the result stream's filter; with THRESHOLD
+  at 0 the block behaves exactly as release 1.0 (see `doc/interface.rst`).
+- IDCODE 0x20A51001 (version 2).
+- The top's layout is release 1.0's routed database with ECO 1 applied by `flow/eco`:
+  55 new scan flops on the nearest chains, 8 clock leaf drivers for them, the patched
+  logic, 27 delay cells for hold on the bus inputs, 198 gates swept. The lanes, the
+  outline, the pins and their order, the placement of every other cell and the clock tree
+  are release 1.0's. Its hand-off views come from the ECO'd top.
+- Release 1.0's top sign-off stays available as `make signoff-ascella_rmi`: its RTL and
+  bench are unchanged, and its configuration holds the same settings, now split into a
+  part shared with ECO 1's (`signoff/ascella_rmi_design.toml`) and its own
+  (`signoff/ascella_rmi_release1.toml`).
+
+### Release 1.1: targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -64,7 +197,7 @@ reference and left 27 of the bus's first-stage inputs with no flat hold margin (
 worst), so the ECO stage puts a delay cell in front of each. The worst paths of every run
 are named in runs/r15.
 
-## Closed and open
+### Release 1.1: closed and open
 
 Closed: the specification, interface, design review, integration notes and the test
 engineers' notes (`doc/`); the bit-accurate reference model and its vectors; the full RTL
@@ -79,29 +212,15 @@ with the kit's extra rules on release 1.0's layout (r13) and on release 1.1's EC
 (r16, no marker); the hand-off views of the lane
 and the ECO'd top (`make handoff`).
 
-Open for release 1.1: nothing in `signoff/pending`. Known limits of what was run: the top's IR-drop and power figures count the lanes from
+Open for release 1.1: nothing in `signoff/pending`. Its reset and control nets were measured
+later against release 2.0's crosstalk bound of 0.35 of the supply (run r24): 7 nets in the
+lane and 21 at the top are over it, the router naming the top's four trunks from the west
+pins at 0.72 to 0.74. The layouts stay as released, and a later metal-only ECO is to mend
+them. Known limits of what was run: the top's IR-drop and power figures count the lanes from
 their own runs at their pins; no ATPG patterns exist (scan is checked by shift and by two
 capture cycles); the timed runs leave out the wires from the top into the lanes' input
 pins (up to 0.145 ns) and the SRAMs' BIST read delay, which the kit's Liberty lacks (see
 `doc/test.rst`).
-
-## Release 1.1
-
-Release 1.1 is commit `e7226a9`, recorded as run r15 (`runs/r15-release-1-1.rst`);
-`runs/signoff.csv` holds its figures. What changed from 1.0:
-
-- THRESHOLD (0x04) and DETECTIONS (0x05), and the result stream's filter; with THRESHOLD
-  at 0 the block behaves exactly as release 1.0 (see `doc/interface.rst`).
-- IDCODE 0x20A51001 (version 2).
-- The top's layout is release 1.0's routed database with ECO 1 applied by `flow/eco`:
-  55 new scan flops on the nearest chains, 8 clock leaf drivers for them, the patched
-  logic, 27 delay cells for hold on the bus inputs, 198 gates swept. The lanes, the
-  outline, the pins and their order, the placement of every other cell and the clock tree
-  are release 1.0's. Its hand-off views come from the ECO'd top.
-- Release 1.0's top sign-off stays available as `make signoff-ascella_rmi`: its RTL and
-  bench are unchanged, and its configuration holds the same settings, now split into a
-  part shared with ECO 1's (`signoff/ascella_rmi_design.toml`) and its own
-  (`signoff/ascella_rmi_release1.toml`).
 
 ## Release 1.0
 
@@ -109,57 +228,9 @@ Release 1.0 is commit `852a144`. Its sign-off and release runs, our own checks a
 hand-off build are run r12 (`runs/r12-release.rst`), and the figures of its top stay in
 `runs/signoff.csv` under `ascella_rmi`.
 
-## Derivative B2
-
-B2 runs two butterflies per engine, so each lane bank is two 256x64 macros (20 SRAMs in
-all) and an interval takes about 16,000 cycles. Its levels are `rmi_lane_b2` and
-`ascella_rmi_b2`, with release 1.1's function at the ports bit for bit, ECO 1's
-threshold included, and its own IDCODE (0x10A52001). Release 1.1 is untouched: its
-sources and scripts are checked against their digests at `e7226a9` in CI (`make
-release-1.1-check`), and `make signoff` checks its rebuilt layouts against run r15's.
-
-**B2 is signed off.** From a clean checkout of `76b40dd`, `make signoff` (run r23) gave
-SIGNOFF PASS on all four levels, release 1.1's lane and ECO'd top as well as `rmi_lane_b2`
-(28 checks) and `ascella_rmi_b2` (29), the lock check being not applicable in a folder
-without the locked files and passing in the working checkout, every one of our own checks passed on both
-releases' final layouts, and release 1.1's rebuilt layouts equalled run r15's. The B2
-figures below are those of its recorded sign-off runs (r18 for the lane, r20 for the top)
-and own checks (r21), which r23 repeated with the same layouts and results. B2's RTL is
-frozen at `9ca8dce`.
-
-| target | limit or plan | measured | run, commit |
-|---|---|---|---|
-| one hypothesis (lane pass) | at most 5,000 cycles | 3,916 | r18, `23e8eb4` |
-| one interval | at most 20,000 cycles | 15,735 | r20, `3f5031b` |
-| MBIST, 20 SRAMs, through the TAP | at most 20,000 cycles | 10,403 (RTL and final netlists, our and the kit's SRAM models), IDCODE 0x10A52001 | r20, r21 |
-| memory traffic against the model | equal | equal on 12 random passes; fails on a wrong address bit | `make b2-model-check`, `9d75ce4` |
-| size | lane 22,000, top 12,000 at synthesis (plan) | lane 24,514, top 9,499 (plan corrected); as placed 4 x 28,403 + 13,905 = 127,517, 20 SRAMs | r17, r19, r21 |
-| lane die | about 1,135 x 1,300 um, 53% at the start | 1,153.35 x 1,323.33 um, 55.5% routed | r17, r18 |
-| top die | about 3,175 x 2,640 um, 1.2 to 1 | 3,212.16 x 2,695.14 um, 1.192 to 1 | r19, r20 |
-| lane floorplan | the better of two at placement | ring: 23% less wire than the strip, no overflow | r17, `7a46fc6` |
-| lane timing, every mode, slow and fast | slack >= 0 | setup +0.210 ns (shift, `scan_out[2]`), hold +0.052 ns (bank write data) | r18 |
-| top timing, every mode, slow and fast | slack >= 0 | setup +0.576 ns (`tdo`), hold +0.061 ns (`u_buf1`) | r20 |
-| flat timing across the hierarchy | slack >= 0 | setup +0.466 ns (`tdo`), hold +0.029 ns (`bus_in[71]`, after the hold ECO) | r21 |
-| sign-off command, lane B2 and top B2 | SIGNOFF PASS | PASS (29 checks), PASS (30 checks) | r18, r20 |
-| scan chains | 20, longest within 5% of the mean | 20, +1.4% (791 against 779.9) | r21 |
-| scan links | at most 200 um | 191.5 um longest (lane 176.6 um) | r21 |
-| shift through every chain, final netlist | all pass | top 20 of 20, lane 5 of 5 | r21 |
-| reset from an unknown state, final netlist | no control output unknown | none unknown | r21 |
-| static IR drop at 1.25 x the workload, top + lane | at most 2% per rail | VDD 0.436%, VSS 0.462% | r21 |
-| static IR drop in shift at 1.25 x, top + lane | at most 2% per rail | VDD 0.103%, VSS 0.111% | r21 |
-| current density at 1.25 x both powers | technology LEF's DC limits | within them at both levels | r21 |
-| TopMetal2 spacing beside wide lines | 5 um | 5.38 um closest | r21 |
-| coverage, lines and branches | 90% | lane 99.8% and 99.7%, top 99.9% and 99.3% | r18, r20 |
-| mutants caught | 26 of 30 and 14 of 20 | lane 29 and 17, top 27 and 20 | r18, r20 |
-
-Open for B2: the runs with routed timing (SDF) have not been made for B2. The top B2's
-DRC with the kit's extra rules passed with no marker (r22). `make handoff` builds B2's
-views beside release 1.1's (see the integration notes). Its plan and figures are in the
-specification's Derivative B2 section and runs r17 to r23.
-
 ## Using it
 
-The test command is `make ci` (what `.ci/run` calls, about 17 minutes): model and vector
+The test command is `make ci` (what `.ci/run` calls, about 18 minutes): model and vector
 checks (the patched model's too), the sign-off command's function checks on the lane,
 on release 1.0's top and on ECO 1's patched top, both levels through placement (the lane
 routed first, for the top's views), the placed chains of both levels, an equivalence
@@ -168,19 +239,23 @@ the check that release 1.1's files are as released, the memory traffic model wit
 bad mappings and fault vectors, the function checks of both B2 levels, the B2 lane through
 placement with its floorplan, supply, constraint and chain checks, its early sign-off
 and equivalence, and the top B2's early sign-off on its netlist.
-`make signoff` rebuilds both levels to GDS, applies ECO 1 to the routed top, runs the
-sign-off command on the lane and then the ECO'd top, and then our own checks: scan chains
-and shift simulation, flat timing and the worst paths, IR drop per rail against the chip
-budget, current density, TopMetal2 spacing, off-grid shapes, layout figures, reset and
-MBIST runs of the final netlists (with our SRAM models and with the kit's), the runs with
-routed timing, and the ECO'd top's equivalence with the patched RTL. It then checks release
-1.1's rebuilt layouts against run r15's, and builds, signs off and checks both B2 levels the
-same way. `make handoff` builds the hand-off views of release 1.1 and B2 (listed in the
-integration notes).
+
+`make signoff` rebuilds both releases from their RTL. For release 1.1 it builds both levels
+to GDS, applies ECO 1 to the routed top, runs the sign-off command on the lane and then the
+ECO'd top, our own checks (scan chains and shift simulation, flat timing and the worst
+paths, IR drop per rail against the chip budget, current density, TopMetal2 spacing,
+off-grid shapes, layout figures, reset and MBIST runs of the final netlists with our SRAM
+models and with the kit's, the runs with routed timing, the ECO'd top's equivalence with
+the patched RTL), records the crosstalk figures of its reset and control nets, and checks
+its rebuilt layouts against run r15's. For release 2.0 it builds both B2 levels, the top
+with its hold ECO, signs them off, and runs the same own checks with B2's names, the runs
+with routed timing at both corners, the crosstalk bound from the kit's cells and the check
+of every reset and control net against it, with their bad inputs. `make handoff` builds the
+hand-off views of both releases (listed in the integration notes).
 
 The project needs the sign-off command (`signoff`), the team's synthesis, layout,
 simulation and equivalence tools (see `tools/README.rst`), OpenROAD-flow-scripts
-with its IHP SG13G2 platform, the IHP SG13G2 kit, Verilator, KLayout and Python 3
+with its IHP SG13G2 platform, the IHP SG13G2 kit, Verilator, KLayout, ngspice and Python 3
 with NumPy.
 
 | folder | contents |
@@ -192,9 +267,9 @@ with NumPy.
 | `constraints/` | SDC of both levels, every mode |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, routing, ECO and hand-off scripts and settings |
 | `eco/` | ECO 1's patches to the RTL, bench and model |
-| `b2/` | B2's patches to the benches and own checks, its bench and hand-off make rules |
+| `b2/` | B2's patches to the benches, own checks and timed runs, its bench and hand-off make rules |
 | `tools/` | everything specific to the team's tools |
-| `scripts/` | our own checks |
+| `scripts/` | our own checks, the crosstalk check and its bound |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `runs/` | the run table and run records |
 | `tests/cases/` | generated vectors and the checks' bad inputs |
