@@ -306,3 +306,6 @@ include $(ROOT)/tools/scan_sim.mk
 # Derivative B2's levels
 include $(ROOT)/flow/b2_lane.mk
 include $(ROOT)/flow/b2_top.mk
+
+# Release 1.2: ECO 2 on release 1.1
+include $(ROOT)/flow/eco2.mk
