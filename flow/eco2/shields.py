@@ -229,7 +229,7 @@ class Shields:
                 stack = self.stack_down(below, x, rail_y)
                 if stack is None:
                     continue
-                return (rail_net, x, [("stub", below, stub), (DOWN_VIA[layer], x, y)] + stack)
+                return (rail_net, x, [("stub", below, stub, (x, y, rail_y)), (DOWN_VIA[layer], x, y)] + stack)
         return None
 
     def joins_vertical(self, layer, x, low, high):
@@ -297,17 +297,16 @@ class Shields:
         box = (low, line - half, high, line + half) if horizontal else (line - half, low, line + half, high)
         self.add_shape(layer, box, net)
         if horizontal:
-            self.lines[net].append(f"NEW {layer} {2 * half} ( {low} {line} ) ( {high} {line} )")
+            self.write_wire(net, layer, 2 * half, (low + half, line), (high - half, line))
         else:
-            self.lines[net].append(f"NEW {layer} {2 * half} ( {line} {low} ) ( {line} {high} )")
+            self.write_wire(net, layer, 2 * half, (line, low + half), (line, high - half))
         for where, join in picked:
             if horizontal:
                 _, x, pad_y, stub = join
                 below = BELOW[layer]
                 self.add_shape(below, stub, net)
                 via = DOWN_VIA[layer]
-                width = stub[2] - stub[0]
-                self.lines[net].append(f"NEW {below} {width} ( {x} {stub[1]} ) ( {x} {stub[3]} )")
+                self.write_wire(net, below, stub[2] - stub[0], (x, line), (x, pad_y))
                 self.add_via(net, via, x, line)
             else:
                 _, y, stack = join
@@ -324,7 +323,7 @@ class Shields:
         net = first[0]
         half = self.tech.width[layer] // 2
         self.add_shape(layer, (low, line - half, high, line + half), net)
-        self.lines[net].append(f"NEW {layer} {2 * half} ( {low} {line} ) ( {high} {line} )")
+        self.write_wire(net, layer, 2 * half, (low + half, line), (high - half, line))
         picked = [first]
         self.emit(net, first[2])
         second = self.joins_to_rails(layer, line, max(low, first[1] + 2000), high, net=net, reverse=True)
@@ -336,17 +335,20 @@ class Shields:
 
     def emit(self, net, items):
         for item in items:
-            if item[0] in ("pad", "stub"):
-                _, pad_layer, pad = item
-                self.add_shape(pad_layer, pad, net)
-                if pad[2] - pad[0] > pad[3] - pad[1]:
-                    centre = (pad[1] + pad[3]) // 2
-                    self.lines[net].append(f"NEW {pad_layer} {pad[3] - pad[1]} ( {pad[0]} {centre} ) ( {pad[2]} {centre} )")
-                else:
-                    centre = (pad[0] + pad[2]) // 2
-                    self.lines[net].append(f"NEW {pad_layer} {pad[2] - pad[0]} ( {centre} {pad[1]} ) ( {centre} {pad[3]} )")
+            if item[0] == "stub":
+                _, layer, box, (x, start, end) = item
+                self.add_shape(layer, box, net)
+                self.write_wire(net, layer, box[2] - box[0], (x, start), (x, end))
             else:
                 self.add_via(net, *item)
+
+    def write_wire(self, net, layer, width, start, end):
+        """A supply wire between two centre points.
+
+        Some readers extend a special wire by half its width past each end point and others do
+        not, so every wire here keeps its spacing with that extension too.
+        """
+        self.lines[net].append(f"NEW {layer} {width} ( {start[0]} {start[1]} ) ( {end[0]} {end[1]} )")
 
     def write_shapes(self, out):
         """The added supply metal as rows: net, layer or via, then the box or the via's point."""
