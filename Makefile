@@ -1,9 +1,9 @@
 # ascella-rmi: model, synthesis, layout, checks and sign-off
 #
 #   make ci         what continuous integration runs (about 17 minutes; it aims at 20)
-#   make signoff    every level from a clean checkout to GDS, ECO 1 on the top, then the
-#                   sign-off command and our own checks on the lane and the ECO'd top
-#   make handoff    the hand-off views of the lane and the ECO'd top
+#   make signoff    every level from a clean checkout to GDS, then the sign-off command and our
+#                   own checks on release 1.2 (ECO 2 on release 1.1) and release 2.0 (B2)
+#   make handoff    the hand-off views
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -41,6 +41,7 @@ include tools/timing_sim.mk
 include scripts/final_checks.mk
 include b2/bench.mk
 include scripts/final_checks_b2.mk
+include scripts/routed_noise.mk
 include tools/final_sim_b2.mk
 include tools/timed_sim_b2.mk
 include b2/handoff.mk
@@ -141,7 +142,10 @@ final-shift:
 signoff-ascella_rmi-eco1:
 	signoff run signoff/ascella_rmi_eco1.toml --record
 
-signoff: layouts eco1
+# Release 1.1's own sign-off, kept as a target of its own; make signoff signs off release 1.2 in
+# its place and checks that release 1.1's layouts rebuild as released
+.PHONY: signoff-1.1
+signoff-1.1: layouts eco1
 	$(MAKE) --no-print-directory signoff-rmi_lane
 	$(MAKE) --no-print-directory signoff-ascella_rmi-eco1
 	$(MAKE) --no-print-directory -k final-scan final-checks final-sims final-mbist-kit-sim bench-mbist-kit-sim timed-sims \
@@ -258,6 +262,19 @@ release-1.1-check:
 	sha256sum --check --quiet $(RELEASE_1_1_DIGESTS)
 	@echo "release 1.1: $$(wc -l < $(RELEASE_1_1_DIGESTS)) files as released"
 
+# Release 2.0's sources and scripts in the same way, at its release commit
+RELEASE_2_0 := 44ed047
+RELEASE_2_0_DIGESTS := runs/release-2.0.sha256
+.PHONY: release-2.0-digests release-2.0-check
+release-2.0-digests:
+	git ls-tree -r --name-only $(RELEASE_2_0) -- rtl tb b2 eco constraints flow signoff designs model scripts tools \
+	  | grep -v -E '(\.mk|^flow/Makefile|^tools/README\.rst|^tools/check_tools\.sh|^signoff/pending)$$' \
+	  | while read -r path; do printf '%s  %s\n' "$$(git show $(RELEASE_2_0):$$path | sha256sum | cut -d' ' -f1)" "$$path"; done \
+	  > $(RELEASE_2_0_DIGESTS)
+release-2.0-check:
+	sha256sum --check --quiet $(RELEASE_2_0_DIGESTS)
+	@echo "release 2.0: $$(wc -l < $(RELEASE_2_0_DIGESTS)) files as released"
+
 # B2's lane through placement, with its checks, its early sign-off run and equivalence
 .PHONY: lane_b2-place lane_b2-ci-checks early-rmi_lane_b2 early-ascella_rmi_b2 ci-b2
 LANE_B2_PLACED := $(FLOW_WORK)/results/ihp-sg13g2/rmi_lane_b2/ring
@@ -271,7 +288,7 @@ early-rmi_lane_b2: lane_b2-place
 early-ascella_rmi_b2: build/ascella_rmi_b2/synth.v
 	signoff run signoff/ascella_rmi_b2.toml --early build/ascella_rmi_b2/synth.v --out $(CI_OUT)/ascella_rmi_b2-early
 
-ci-b2: release-1.1-check b2-model-check b2-model-bad b2-cases-check function-rmi_lane_b2 function-ascella_rmi_b2 \
+ci-b2: release-1.1-check release-2.0-check b2-model-check b2-model-bad b2-cases-check function-rmi_lane_b2 function-ascella_rmi_b2 \
   lane_b2-place lane_b2-ci-checks early-rmi_lane_b2 equiv-lane_b2-place early-ascella_rmi_b2
 ci: ci-b2
 
@@ -307,3 +324,62 @@ signoff: release-1.1-layouts-check
 
 # B2's hand-off views beside release 1.1's
 handoff: handoff-b2
+
+# Release 1.2: ECO 2 on release 1.1's routed lane and ECO'd top, metal alone
+# Release 1.1's own checks run on the ECO 2 layouts with their own folders, sign-off runs and
+# lane views.
+ECO2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2
+ECO2_CHECK_VARS = FINAL_DIR=$(BUILD)/final-eco2 FINAL_LANE_SIGNOFF=$(BUILD)/signoff/rmi_lane-eco2 \
+  FINAL_TOP_SIGNOFF=$(BUILD)/signoff/ascella_rmi-eco2 FINAL_LANE_CONFIG=signoff/rmi_lane_eco2.toml \
+  FINAL_TOP_CONFIG=signoff/ascella_rmi_eco2.toml FINAL_LANE_DEF=$(BUILD)/eco2/rmi_lane/final.def \
+  FINAL_TOP_DEF=$(BUILD)/eco2/ascella_rmi/final.def FINAL_LANE_LEF=$(BUILD)/eco2/rmi_lane/rmi_lane.lef \
+  FINAL_TOP_GDS=$(BUILD)/eco2/ascella_rmi/final.gds FINAL_IDCODE=20A51001 FINAL_RTL_DESIGN=$(BUILD)/eco1/ascella_rmi.json \
+  TIMED_DIR=$(BUILD)/timed-eco2 TIMED_IDCODE=20A51001 TIMED_CHAINS=$(ECO2_RESULTS)/ascella_rmi/eco2/6_final.chains \
+  TIMED_LANE_LIB_slow=$(BUILD)/eco2/rmi_lane/rmi_lane_slow.lib TIMED_LANE_LIB_fast=$(BUILD)/eco2/rmi_lane/rmi_lane_fast.lib
+
+ECO2_START_DEF_rmi_lane = $(BUILD)/rmi_lane/final.def
+ECO2_FINAL_DEF_rmi_lane = $(BUILD)/eco2/rmi_lane/final.def
+ECO2_NETS_rmi_lane = flow/eco2/rmi_lane_nets.txt
+ECO2_START_DEF_ascella_rmi = $(BUILD)/eco1/final.def
+ECO2_FINAL_DEF_ascella_rmi = $(BUILD)/eco2/ascella_rmi/final.def
+ECO2_NETS_ascella_rmi = flow/eco2/ascella_rmi_nets.txt
+include scripts/eco2_wiring.mk
+ECO2_OLD_GDS_rmi_lane = $(BUILD)/rmi_lane/final.gds
+ECO2_NEW_GDS_rmi_lane = $(BUILD)/eco2/rmi_lane/final.gds
+ECO2_OLD_GDS_ascella_rmi = $(BUILD)/eco1/final.gds
+ECO2_NEW_GDS_ascella_rmi = $(BUILD)/eco2/ascella_rmi/final.gds
+ECO2_LANE_GDS = $(FLOW_WORK)/views/rmi_lane_eco2/rmi_lane.gds
+include scripts/eco2_xor.mk
+
+.PHONY: eco2 signoff-rmi_lane-eco2 signoff-ascella_rmi-eco2 signoff-1.2 final-1.2 eco2-netlists eco2-netlists-bad
+eco2: layouts eco1
+	$(FLOW) eco2-final
+
+signoff-rmi_lane-eco2:
+	signoff run signoff/rmi_lane_eco2.toml --record
+signoff-ascella_rmi-eco2:
+	signoff run signoff/ascella_rmi_eco2.toml --record
+
+# A metal-only ECO keeps the netlists: each level's final netlist equals release 1.1's, as the
+# layout writes them
+eco2-netlists: eco2
+	cmp $(ECO2_RESULTS)/rmi_lane/base/6_final.v $(ECO2_RESULTS)/rmi_lane/eco2/6_final.v
+	cmp $(ECO2_RESULTS)/ascella_rmi/eco1/6_final.v $(ECO2_RESULTS)/ascella_rmi/eco2/6_final.v
+	@echo "eco2 netlists: both levels equal release 1.1's"
+eco2-netlists-bad: eco2
+	mkdir -p $(BUILD)/eco2/bad
+	sed '0,/ \.A(/s// .B(/' $(ECO2_RESULTS)/rmi_lane/eco2/6_final.v > $(BUILD)/eco2/bad/rmi_lane.v
+	! cmp -s $(ECO2_RESULTS)/rmi_lane/base/6_final.v $(BUILD)/eco2/bad/rmi_lane.v
+
+final-1.2: eco2
+	$(FLOW) -k eco2-scan-check eco2-shift
+	$(MAKE) --no-print-directory -k $(ECO2_CHECK_VARS) final-checks final-sims final-mbist-kit-sim bench-mbist-kit-sim \
+	  timed-sims
+	$(MAKE) --no-print-directory -k eco2-netlists eco2-netlists-bad eco2-wiring eco2-wiring-bad eco2-xor eco2-xor-bad \
+	  routed-noise-1.2
+
+signoff-1.2: eco2
+	$(MAKE) --no-print-directory signoff-rmi_lane-eco2
+	$(MAKE) --no-print-directory signoff-ascella_rmi-eco2
+	$(MAKE) --no-print-directory -k final-1.2
+signoff: signoff-1.2
