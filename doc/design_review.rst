@@ -197,3 +197,82 @@ once per stage. The same model showed that the in-macro address must leave out t
 same bit for the writer and the reader of a layout (see the specification's B2 bank
 addressing). IR drop and current density were not assessed, since the plan gives no
 power figure for B2.
+
+Release 1.2: metal-only ECO 2
+-----------------------------
+
+The plan for release 1.2 was reviewed in the same way before design work, against the
+requirements and the plan alone, with the specification's crosstalk section and run r24 for
+the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 12 26 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The router estimates crosstalk from placement parasitics, and a metal-only ECO
+       leaves every cell where it was. On any release 1.2 layout the router names the
+       four west trunks at 0.72 to 0.74 again, so a trunk whose shields bring its routed
+       extraction under 0.35 still fails a check that takes the larger of the two
+       figures. The four worst nets, which are the reason for the release, would ship
+       unmended.
+     - function (the release cannot close as planned)
+     - A trial with one trunk shielded settles how a net is judged before ECO 2 is
+       written. The router's estimate did not follow the wiring, so the specification
+       has one rule for every routed layout, release 2.0's included, in which the routed
+       extraction judges and the router's figures are listed beside it. The bound stays
+       0.35 of the supply.
+     - run r27 (the trial); the specification's "Crosstalk on a routed layout";
+       ``make routed-noise`` on release 2.0 and ``make routed-noise-1.2`` on release
+       1.2 (``scripts/check_routed_noise.py``)
+   * - M2
+     - ``[frozen]`` compares the clock tree's cells, places and sinks and counts the
+       rerouted nets, but cannot see which nets moved. Ripping up the trunks'
+       neighbours in the west channel can move the ``clk`` trunk there or a lane's clock
+       wires and still pass, while the top's tree is balanced against the lanes' latency
+       and release 1.1's flat hold is 7 ps. A count loose enough for the ECO passes
+       anything.
+     - timing
+     - The ECO routes with every net off its list held as fixed wiring. A project check
+       compares each net's wires with release 1.1's final DEF and fails on a changed net
+       that is not on the list. ``nets_rerouted`` is the list's length.
+     - the ECO stage, which holds every unlisted net while it routes
+       (``flow/eco2/reroute.tcl``); ``make eco2-wiring``
+       (``scripts/check_eco_wiring.py``), which compares every net's wires and
+       connections with release 1.1's final DEF and fails on a changed net off the list,
+       clock nets listed first; ``make eco2-wiring-bad``, failing on a moved clock wire;
+       the ``[frozen]`` table of both configurations; flat timing of release 1.2 (``make
+       final-1.2``). Run r28 gives the figures.
+   * - M3
+     - Nothing would catch the old lane inside the new top. The lane's LEF and netlist
+       equal release 1.1's, so a top built against release 1.1's lane views merges the
+       old lane GDS, and every check still passes. ``[frozen]`` reads the DEF, LVS sees
+       the same netlist, DRC is clean, the XOR finds no front-end change and the top's
+       crosstalk check judges only the top's nets. The lane's seven nets over the bound
+       would ship, and the hand-off would not tell the releases apart.
+     - function
+     - Release 1.2's lane views go to a folder of their own, and each top build records
+       the checksums of the views it read. The XOR compares the lane cell inside the
+       top with ``rmi_lane-eco2``'s own GDS (equal on every layer) and the lane with
+       release 1.1's (metal and vias only).
+     - lane views in ``build/flow/views/rmi_lane_eco2``; their SHA-256 in
+       ``lane_views.sha256`` beside the top's results; ``make eco2-xor``
+       (``scripts/check_mask_xor.py``), which lists the mask layers that differ and
+       checks the lane cell inside the top against ``rmi_lane-eco2``'s own GDS;
+       ``make eco2-xor-bad``, failing on a moved cell and on release 1.1's top (the top
+       merged with release 1.1's lane)
+
+Also noted, not faults: no supply metal runs east-west in the west middle channel on a
+layer that the top routes signals on, so the trunks can only be shielded. Behind an
+``sg13g2_nand2_1`` of 4 to 7 kohm, Devgan's bound for the lane's worst net is several times
+the supply, so charge sharing alone judges it. The fourfold gain of triple spacing in B2
+would leave it at about 0.356, and it is shielded too. Shields at the present spacing keep
+the neighbours' load and therefore their hold at the fast corner. The bound's cell sweep
+must cover release 1.2's receiving cells, and a lane input pin behind an unbuffered top
+trunk must be held through the trunk as well as the top's driver. Keeping the IDCODE at
+``0x20A51001`` is right, since its bits are gates.

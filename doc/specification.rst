@@ -843,7 +843,8 @@ Both are upper bounds of the same peak, so the smaller one is too. A net's figur
 larger of that and the router's estimate, taken over sign-off's extraction and the flow's
 own, which keeps small couplings that sign-off folds into ground.
 ``scripts/check_control_noise.py`` (``make final-noise-b2``) lists every control net with
-its figures and fails above the bound.
+its figures and fails above the bound. Since run r27 a routed layout is judged by the rule in
+"Crosstalk on a routed layout" below instead, in which the router's estimate no longer counts.
 
 The first B2 layouts (run r20) missed the bound badly. The router named four trunks from the west
 pins to the spine, about 1.2 mm of unbuffered wire through the west middle channel, at 0.71
@@ -886,3 +887,118 @@ At the freeze the lane B2's die is 1,153.35 x 1,323.33 um (1,526,263 um2, 55.5% 
 core routed, from 53% at the start) and the top B2's is 3,212.16 x 2,695.14 um
 (8,657,221 um2, 80.8% of its core with the lanes and macros). These outlines join B2's
 limits as goals on the die area.
+
+Crosstalk on a routed layout
+----------------------------
+
+Every routed layout is judged by one rule, release 2.0's and release 1.2's levels
+included. The control nets and the bound are those of "B2 crosstalk on reset and control
+nets", and the routed extraction alone judges a net. From an extraction with coupling
+capacitors each control net gets the two upper bounds of that section, charge sharing
+(coupling over total capacitance with the pins) and Devgan's driven bound. Charge sharing
+leaves out the driver that holds the net, so it is the ceiling for the routed net, and the
+smaller of the two is the net's figure on that extraction. The figure that is judged is the
+worse of two extractions, sign-off's at the slow corner and the flow's own.
+
+The router's two estimates are listed beside each net and are not judged. One comes from
+placement parasitics, the other from the routed layout's own extraction with couplings.
+``scripts/check_routed_noise.py`` applies the rule. ``make routed-noise`` runs it on release
+2.0's levels and ``make routed-noise-1.2`` on release 1.2's, and both fail on a net over the
+bound. ``make routed-noise-1.1`` lists release 1.1's nets without judging them, because those
+layouts stay as released.
+
+We took this rule after a trial on release 1.1's ECO'd top, in which one trunk from the west
+pins was shielded (run r27). The router's estimate from placement parasitics cannot see a
+change of metal, so it named the same four trunks at 0.72 to 0.74 before and after the shields.
+Its estimate from the routed extraction is made only after its own repair has changed
+thousands of nets. Before the shields it missed the trunk, whose coupling was 0.87 of its
+capacitance, and after them it named the trunk at 0.66, although its own coupling report
+bounds the glitch at 0.10 by charge sharing. The extracted bounds follow the wiring (0.665
+before the shields, 0.051 after them), so they judge.
+
+The bound stays 0.35 of the supply. ``make noise-bound`` now sweeps release 1.1's receiving
+cells as well as release 2.0's, since release 1.2 keeps release 1.1's cells, and it gives the
+same bound. The smallest excursion is again 0.396 of the supply, on ``RESET_B`` of
+``sg13g2_sdfrbpq_1`` at the skewed corner with slow NMOS and fast PMOS (1.08 V, 125 C).
+
+At a lane level, an input port net is held by the top's driver through the top's wire up to
+the lane's pin. ``scripts/lane_port_hold.py`` reads that resistance from the top's routed
+layout and extraction and takes the worst of the four lanes for each port. Before, the
+constraints' driving cell (``sg13g2_buf_4``) alone was taken, which understates the driven
+bound behind a long unbuffered trunk of the top. Run r27 lists the holding resistances of
+both tops. Input ports of a top still take the constraints' driving cell.
+
+The rule leaves two things out:
+
+- At a lane level the port net carries the lane's own couplings only. The coupling along the
+  top's trunk up to the lane's pin is not added to it, and the top's check judges that trunk
+  as a net of its own.
+- The router's repair changes many nets before it estimates from the routed extraction (3,812
+  at release 1.1's ECO'd top), so that figure is of a repaired netlist and not of the layout
+  as built. This is one more reason why it is only listed.
+
+Release 1.2: metal-only ECO 2
+-----------------------------
+
+Release 1.2 is the successor of release 1.1, the 12-SRAM product, with a second ECO that
+brings its reset and control nets under the crosstalk bound of 0.35 of the supply. Release
+1.1's base layers are taken as taped out, so ECO 2 works in the metal layers alone. It changes
+no function and no cell, and release 2.0 is not touched.
+
+====================  ===================================  =============================  ============================
+level                 configuration                        starts from                    routes on
+====================  ===================================  =============================  ============================
+``rmi_lane-eco2``     ``signoff/rmi_lane_eco2.toml``,      release 1.1's routed lane      Metal1 to Metal5, supply
+                      with ``rmi_lane``'s limits                                          grid on Metal5 and TopMetal1
+``ascella_rmi-eco2``  ``signoff/ascella_rmi_eco2.toml``,   release 1.1's ECO'd top, with  Metal1 to TopMetal1,
+                      with ``ascella_rmi``'s limits        four ``rmi_lane-eco2`` lanes   TopMetal2 for supply only
+====================  ===================================  =============================  ============================
+
+Clocks, modes, ports, pins, pin order, outline, taps, scan chains and the IDCODE are release
+1.1's. The IDCODE stays ``0x20A51001`` because its bits are logic gates, not ties that a metal
+change could set, so a tester cannot tell release 1.2 from release 1.1 by reading it. Only the
+release records tell them apart.
+
+ECO 2 may change wires, vias and supply metal on the routing layers of each level. Every
+cell with its master, place and orientation, every fill and decap cell, every connection, the
+pins and their order, the outline and the clock tree stay release 1.1's, and so does the
+wiring of every net that is not on the ECO's list. The ``[frozen]`` table of each
+configuration holds the cells, connections and pins against release 1.1's final DEF of the
+level:
+
+=====================================  ==========================================================
+item                                   rule
+=====================================  ==========================================================
+``keep``                               ``netlist``, ``base_layers``, ``pins``, ``pin_order``,
+                                       ``outline`` and ``clock_tree``
+cells added, removed, resized, moved   0 each (goals)
+``nets_rerouted``                      at most the length of the net list, 14 in the lane and 30
+                                       at the top
+=====================================  ==========================================================
+
+Without new cells no driver can be made stronger, so ECO 2 lowers each listed net's coupling
+against the rest of its capacitance. Every listed net gets supply shields on the free tracks
+beside it. A shield is joined to the grid by a short stub to the via stack of a TopMetal1
+strap, or by a via stack down to a Metal1 rail. Where a net's neighbouring tracks are taken,
+the net is first routed again with a spacing rule that keeps one track free on each side
+(0.76 um on Metal2 and Metal4, 0.64 um on Metal3 and Metal5), and every other net is held as
+fixed wiring meanwhile. Since no cell may be added, an antenna is mended by a change of layer
+and a hold miss by a detour, never by a diode or a delay cell.
+
+The nets are listed in ``flow/eco2/rmi_lane_nets.txt`` and ``flow/eco2/ascella_rmi_nets.txt``.
+They are every reset and control net whose figure was over 0.30 of the supply at release 1.1,
+0.05 below the bound, and at the top also the trunk ``net5510``, which the router
+had named at 0.74. A net marked ``reroute`` is routed again before it is shielded.
+
+Setup and hold stay non-negative at both levels and flat, in every mode at every corner.
+Release 1.1's flat hold is +0.007 ns, so nets on hold paths that the ECO reroutes must be
+watched. IR drop, current density and TopMetal2 spacing are checked again on the new supply
+metal.
+
+A per-layer XOR of each level's GDS against release 1.1's lists the mask layers that differ.
+The front-end layers (well, active, implants, poly, contact) must not differ, and the lane cell
+inside release 1.2's top must equal ``rmi_lane-eco2``'s own GDS on every layer. Release 1.2's
+lane views (GDS, LEF, Liberty by corner, SPEF) are built into a folder of their own
+(``build/flow/views/rmi_lane_eco2``), and the top's build records their SHA-256 in
+``lane_views.sha256`` beside its results, so that a top merged with release 1.1's lane can be
+found. For the ECO's results, see run r28.

@@ -251,3 +251,12 @@ Each run's record is the file of its name.
      - ..
      - 0
      - ..
+   * - r27
+     - all four
+     - crosstalk rule for routed layouts from a trial with one shielded trunk of release 1.1's ECO'd top, release 2.0 passing and release 1.1 recorded under it
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
