@@ -3,7 +3,7 @@
 #   make ci         what continuous integration runs (about 17 minutes; it aims at 20)
 #   make signoff    every level from a clean checkout to GDS, then the sign-off command and our
 #                   own checks on release 1.2 (ECO 2 on release 1.1) and release 2.0 (B2)
-#   make handoff    the hand-off views
+#   make handoff    the hand-off views of release 1.2 and release 2.0
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -163,7 +163,9 @@ HANDOFF_VARIANT = $$([ $$level = rmi_lane ] && echo base || echo $(RELEASE_TOP_V
 HANDOFF_CHAINS = ODB_FILE=$(HANDOFF_RESULTS)/$$level/$(HANDOFF_VARIANT)/6_final.odb CHAIN_FILE=$(HANDOFF)/$$level.chains \
   $(OPENROAD_EXE) -exit -no_init -threads 4 flow/scan/write_chains.tcl > $(HANDOFF_WORK)/$$level.chains.log 2>&1
 
-handoff: layouts eco1 handoff-bad-inputs
+# Release 1.1's hand-off stays available as its own target
+.PHONY: handoff-1.1
+handoff-1.1: layouts eco1 handoff-bad-inputs
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	for level in rmi_lane ascella_rmi; do \
@@ -311,7 +313,7 @@ signoff-b2: layouts-b2 b2-src
 	$(MAKE) --no-print-directory signoff-ascella_rmi_b2
 	$(MAKE) --no-print-directory final-b2
 	$(MAKE) --no-print-directory -k timed-sims-b2 timed-left-out-b2 timed-sim-bad-inputs-b2 noise-bound final-noise-b2 \
-	  final-noise-bad-b2
+	  final-noise-bad-b2 routed-noise routed-noise-bad noise-bound-all-bad
 signoff: signoff-b2
 
 # Release 1.1's rebuilt layouts against those of its release run r15: the lane's DEF and
@@ -322,7 +324,7 @@ release-1.1-layouts-check: layouts eco1
 	sha256sum --check runs/r15-layouts.sha256
 signoff: release-1.1-layouts-check
 
-# B2's hand-off views beside release 1.1's
+# B2's hand-off views beside release 1.2's
 handoff: handoff-b2
 
 # Release 1.2: ECO 2 on release 1.1's routed lane and ECO'd top, metal alone
@@ -376,10 +378,50 @@ final-1.2: eco2
 	$(MAKE) --no-print-directory -k $(ECO2_CHECK_VARS) final-checks final-sims final-mbist-kit-sim bench-mbist-kit-sim \
 	  timed-sims
 	$(MAKE) --no-print-directory -k eco2-netlists eco2-netlists-bad eco2-wiring eco2-wiring-bad eco2-xor eco2-xor-bad \
-	  routed-noise-1.2
+	  routed-noise-1.1 routed-noise-1.2
 
 signoff-1.2: eco2
 	$(MAKE) --no-print-directory signoff-rmi_lane-eco2
 	$(MAKE) --no-print-directory signoff-ascella_rmi-eco2
 	$(MAKE) --no-print-directory -k final-1.2
 signoff: signoff-1.2
+
+# Release 1.2's hand-off views, from ECO 2's layouts and release 1.2's lane views
+# The netlists and the lane's LEF must equal release 1.1's, which a metal-only ECO keeps, and the
+# mask layers that differ from release 1.1 come from the XOR.
+HANDOFF_1_2 ?= $(BUILD)/handoff_1.2
+HANDOFF_1_2_WORK ?= $(BUILD)/handoff_1.2_work
+HANDOFF_1_2_CHAINS = ODB_FILE=$(HANDOFF_RESULTS)/$$level/eco2/6_final.odb CHAIN_FILE=$(HANDOFF_1_2)/$$level.chains \
+  $(OPENROAD_EXE) -exit -no_init -threads 4 flow/scan/write_chains.tcl > $(HANDOFF_1_2_WORK)/$$level.chains.log 2>&1
+
+.PHONY: handoff-1.2
+handoff-1.2: eco2 handoff-bad-inputs eco2-xor
+	rm -rf $(HANDOFF_1_2) $(HANDOFF_1_2_WORK)
+	mkdir -p $(HANDOFF_1_2) $(HANDOFF_1_2_WORK)
+	for level in rmi_lane ascella_rmi; do \
+	  for kind in odb def gds; do cp $(HANDOFF_RESULTS)/$$level/eco2/6_final.$$kind $(HANDOFF_1_2)/$$level.$$kind || exit 1; done; \
+	  cp $(BUILD)/eco2/xor/$$level.txt $(HANDOFF_1_2)/$$level.mask_layers.txt || exit 1; \
+	done
+	python3 scripts/pin_order.py $(HANDOFF_1_2)/rmi_lane.def > $(HANDOFF_1_2)/rmi_lane.pins
+	python3 scripts/pin_order.py --taps $(HANDOFF_1_2)/ascella_rmi.def > $(HANDOFF_1_2)/ascella_rmi.pins
+	level=rmi_lane; $(HANDOFF_1_2_CHAINS)
+	level=ascella_rmi; LANE_CHAIN_FILE=$(HANDOFF_1_2)/rmi_lane.chains $(HANDOFF_1_2_CHAINS)
+	$(MAKE) --no-print-directory -C flow -j $(HANDOFF_JOBS) WORK=$(abspath $(HANDOFF_SOURCE)) \
+	  HANDOFF_DIR=$(abspath $(HANDOFF_1_2)) HANDOFF_WORK=$(abspath $(HANDOFF_1_2_WORK)) TOP_VARIANT=eco2 \
+	  LANE_VIEWS=$(abspath $(FLOW_WORK))/views/rmi_lane_eco2 LANE_HANDOFF_VARIANT=eco2 handoff-views handoff-check
+	test $$(grep -c '^ *rmi_lane ' $(HANDOFF_1_2)/ascella_rmi.v) -eq 4
+	cmp $(HANDOFF_1_2)/rmi_lane.lef $(BUILD)/rmi_lane/rmi_lane.lef
+	cmp $(HANDOFF_1_2)/rmi_lane.v $(FLOW_WORK)/views/rmi_lane/rmi_lane.v
+	ODB_FILE=$(HANDOFF_RESULTS)/ascella_rmi/eco1/6_final.odb VERILOG_FILE=$(HANDOFF_1_2_WORK)/release_1.1_ascella_rmi.v \
+	  SPEF_STEM=$(HANDOFF_1_2_WORK)/release_1.1_ascella_rmi $(OPENROAD_EXE) -exit -no_init -threads 4 \
+	  flow/handoff_layout.tcl > $(HANDOFF_1_2_WORK)/release_1.1_ascella_rmi.log 2>&1
+	cmp $(HANDOFF_1_2)/ascella_rmi.v $(HANDOFF_1_2_WORK)/release_1.1_ascella_rmi.v
+	@echo "handoff 1.2: netlists of both levels and the lane's LEF equal release 1.1's"
+handoff: handoff-1.2
+
+# Picture of the top's west middle channel, release 1.1 above and release 1.2 below, with the
+# shields and stubs that ECO 2 adds in blue
+.PHONY: picture-eco2
+picture-eco2:
+	klayout -zz -r flow/eco2/picture.py -rd before=$(BUILD)/eco1/final.gds -rd after=$(BUILD)/eco2/ascella_rmi/final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd box=100,1202,150,1222 -rd png=doc/eco2_west_channel.png

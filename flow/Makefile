@@ -166,6 +166,9 @@ HANDOFF_VIEWS = $(HANDOFF_LANE_VIEWS) $(HANDOFF_TOP_VIEWS) \
 HANDOFF_REPORTS = $(foreach level,rmi_lane ascella_rmi,$(foreach corner,$(HANDOFF_CORNERS), \
   $(HANDOFF_REPORT_MODES:%=$(HANDOFF_WORK)/$(level)_$(corner)_%.ports)))
 TOP_HANDOFF_FLOW = $(TOP_FLOW) LANE_VIEWS=$(HANDOFF_DIR) FLOW_VARIANT=$(TOP_VARIANT)
+# The lane's layout that its constraints and port timing are resolved against: base, or an ECO's
+LANE_HANDOFF_VARIANT ?= base
+LANE_HANDOFF_FLOW = $(LANE_FLOW) FLOW_VARIANT=$(LANE_HANDOFF_VARIANT)
 
 .PHONY: handoff-views handoff-check
 handoff-views: $(HANDOFF_VIEWS)
@@ -215,7 +218,7 @@ define handoff_sdc
 	grep '^handoff sdc' $(HANDOFF_WORK)/$(4)_$(2)_sdc_read.log | diff $(HANDOFF_WORK)/$(4)_$(2)_sdc.slack -
 endef
 $(HANDOFF_DIR)/rmi_lane_%.sdc: $(HANDOFF_WORK)/rmi_lane_typ.spef $(LANE_SDC) $(FLOW_DIR)/handoff_sdc.tcl
-	$(call handoff_sdc,$(LANE_FLOW),$*,$@,rmi_lane)
+	$(call handoff_sdc,$(LANE_HANDOFF_FLOW),$*,$@,rmi_lane)
 $(HANDOFF_DIR)/ascella_rmi_%.sdc: $(HANDOFF_WORK)/ascella_rmi_typ.spef $(HANDOFF_LANE_VIEWS) $(TOP_SDC) \
   $(FLOW_DIR)/handoff_sdc.tcl
 	$(call handoff_sdc,$(TOP_HANDOFF_FLOW),$*,$@,ascella_rmi)
@@ -235,7 +238,7 @@ handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 	exit $$status
 
 $(HANDOFF_WORK)/rmi_lane_%.ports: $(HANDOFF_WORK)/rmi_lane_typ.spef $(FLOW_DIR)/handoff_ports.tcl $(FLOW_DIR)/handoff_load.tcl
-	$(LANE_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/handoff_ports.tcl VIEW_CORNER=$(word 1,$(subst _, ,$*)) \
+	$(LANE_HANDOFF_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/handoff_ports.tcl VIEW_CORNER=$(word 1,$(subst _, ,$*)) \
 	  SIGNOFF_MODE=$(word 2,$(subst _, ,$*)) VIEW_REPORT=$@ VIEW_PARASITICS=$(HANDOFF_WORK)/rmi_lane \
 	  RUN_LOG_NAME_STEM=handoff_ports_$* > $(HANDOFF_WORK)/rmi_lane_$*_ports.log
 $(HANDOFF_WORK)/ascella_rmi_%.ports: $(HANDOFF_WORK)/ascella_rmi_typ.spef $(HANDOFF_LANE_VIEWS) $(FLOW_DIR)/handoff_ports.tcl
