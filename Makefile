@@ -337,7 +337,8 @@ ECO2_CHECK_VARS = FINAL_DIR=$(BUILD)/final-eco2 FINAL_LANE_SIGNOFF=$(BUILD)/sign
   FINAL_TOP_DEF=$(BUILD)/eco2/ascella_rmi/final.def FINAL_LANE_LEF=$(BUILD)/eco2/rmi_lane/rmi_lane.lef \
   FINAL_TOP_GDS=$(BUILD)/eco2/ascella_rmi/final.gds FINAL_IDCODE=20A51001 FINAL_RTL_DESIGN=$(BUILD)/eco1/ascella_rmi.json \
   TIMED_DIR=$(BUILD)/timed-eco2 TIMED_IDCODE=20A51001 TIMED_CHAINS=$(ECO2_RESULTS)/ascella_rmi/eco2/6_final.chains \
-  TIMED_LANE_LIB_slow=$(BUILD)/eco2/rmi_lane/rmi_lane_slow.lib TIMED_LANE_LIB_fast=$(BUILD)/eco2/rmi_lane/rmi_lane_fast.lib
+  TIMED_LANE_LIB_slow=$(BUILD)/eco2/rmi_lane/rmi_lane_slow.lib TIMED_LANE_LIB_fast=$(BUILD)/eco2/rmi_lane/rmi_lane_fast.lib \
+  'FINAL_DENSITY=python3 scripts/check_current_density_vias.py --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef'
 
 ECO2_START_DEF_rmi_lane = $(BUILD)/rmi_lane/final.def
 ECO2_FINAL_DEF_rmi_lane = $(BUILD)/eco2/rmi_lane/final.def
@@ -374,11 +375,13 @@ eco2-netlists-bad: eco2
 	! cmp -s $(ECO2_RESULTS)/rmi_lane/base/6_final.v $(BUILD)/eco2/bad/rmi_lane.v
 
 final-1.2: eco2
-	$(FLOW) -k eco2-scan-check eco2-shift
+	status=0; \
+	$(FLOW) -k eco2-scan-check eco2-shift || status=1; \
 	$(MAKE) --no-print-directory -k $(ECO2_CHECK_VARS) final-checks final-sims final-mbist-kit-sim bench-mbist-kit-sim \
-	  timed-sims
+	  timed-sims final-bad-inputs || status=1; \
 	$(MAKE) --no-print-directory -k eco2-netlists eco2-netlists-bad eco2-wiring eco2-wiring-bad eco2-xor eco2-xor-bad \
-	  routed-noise-1.1 routed-noise-1.2
+	  routed-noise-1.1 routed-noise-1.2 || status=1; \
+	exit $$status
 
 signoff-1.2: eco2
 	$(MAKE) --no-print-directory signoff-rmi_lane-eco2
