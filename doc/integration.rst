@@ -689,6 +689,137 @@ abstract against its DEF                    133 pins, VDD and VSS       443 pins
 scan chains                                 5                           20 (15,597 flops)
 ==========================================  ==========================  ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 of ``ascella_rmi`` takes the place of release 1.1 in a chip built with it. It is
+release 1.1's routed lane and ECO'd top with a second, metal-only ECO (ECO 2) that brings the
+block's reset and control nets under the crosstalk bound of 0.35 of the supply, which the
+specification derives in "B2 crosstalk on reset and control nets". In release 1.1, 7 of these
+nets in the lane and 20 at the top were over the bound, the worst at 0.687 and 0.665 of the
+supply. ECO 2 puts supply shields on the free tracks beside them, and where a net's
+neighbouring tracks were taken it routes the net again with room for the shields first (2 nets
+in the lane, 9 at the top). In release 1.2 the worst net is at 0.322 in the lane and 0.340 at
+the top. Run r28 has the figures of every net.
+
+What stays
+~~~~~~~~~~
+
+ECO 2 moves no cell and changes no connection. The outline, the 443 signal pins with their
+positions, layers and order, the TopMetal2 supply straps and the ten taps are release 1.1's,
+and so are both levels' netlists and the lane's LEF. The timing views have release 1.1's pins
+and arcs, with delays from release 1.2's layouts, and the clocks, modes and port budgets are
+those given above. A chip floorplanned and connected for release 1.1 therefore takes release
+1.2 as it stands, and the sections before "Derivative B2" hold for it with the figures below.
+
+Mask layers
+~~~~~~~~~~~
+
+The shields, their stubs and their vias are shapes of the block's own VDD and VSS inside its
+outline, so the chip gets no new keep-out, pin or connection. They change Metal2 to Metal5 and
+Via1 to Via4 at both levels. The XOR against release 1.1, in um2, as the hand-off's tables of
+mask layers give it:
+
+===========  =======  ==============================
+layer        lane     top, with its four lanes
+===========  =======  ==============================
+Metal2       93.3     1,695.5
+Via1         7.1      55.9
+Via2         6.7      53.4
+Metal3       168.7    1,443.9
+Via3         4.9      36.0
+Metal4       853.0    5,504.5
+Via4         3.8      31.4
+Metal5       495.0    4,739.7
+===========  =======  ==============================
+
+The front-end layers (well, active, implants, poly and contact), Metal1, TopVia1, TopMetal1,
+TopVia2 and TopMetal2 do not change. The Metal1 via pads of the new stacks lie inside the
+existing rails, so Metal1's mask is release 1.1's. The top's GDS carries its four lanes, and
+their cell must equal the lane's own GDS of release 1.2, which the hand-off checks. The chip
+must therefore take both levels' GDS of release 1.2 together, and release 1.2's top must not
+be merged with release 1.1's lane.
+
+Timing and drop
+~~~~~~~~~~~~~~~
+
+=========================================  ============  ============
+figure                                     release 1.1   release 1.2
+=========================================  ============  ============
+lane setup, sign-off (ns)                  +0.254        +0.255
+lane hold, sign-off (ns)                   +0.033        +0.033
+top setup, sign-off (ns)                   +0.493        +0.493
+top hold, sign-off (ns)                    +0.038        +0.038
+flat setup (ns)                            +0.339        +0.339
+flat hold (ns)                             +0.007        +0.023
+block drop, VDD, 1.25 times workload (%)   0.477         0.479
+block drop, VSS, 1.25 times workload (%)   0.491         0.491
+block drop, VDD, shift (%)                 0.106         0.106
+block drop, VSS, shift (%)                 0.112         0.112
+=========================================  ============  ============
+
+Release 1.1's flat and drop figures in this table were measured again beside release 1.2's,
+with the same scripts, and its VDD drop came out 0.001 above run r15's figure given earlier.
+The chip's share of the drop is still 1.50% of 1.20 V (18.1 mV) on either rail, with the chip
+at 1.25 times its heaviest workload. Current density stays within the LEF's limits, and the
+closest TopMetal2 spacing inside the block is 6.000 um.
+
+Telling the releases apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The IDCODE stays ``0x20A51001``. Its bits are logic gates, not ties that a metal change could
+set, so a tester cannot tell release 1.2 from release 1.1 by reading it. The hand-off's records
+tell them apart:
+
+- Each level's table of mask layers (``LEVEL.mask_layers.txt``) names release 1.1's GDS and
+  release 1.2's by their SHA-256, and lists the layers that differ.
+- The top's build records the SHA-256 of the lane views that it read (LEF, GDS and the three
+  Liberty files) in ``lane_views.sha256`` beside its results. A top built or merged with
+  release 1.1's lane shows there.
+
+A GDS carries its build time in its header, so the digest of a rebuilt GDS differs even when
+its shapes do not. The chip team should keep the digests of the files it received.
+
+Reset and test pins
+~~~~~~~~~~~~~~~~~~~
+
+``make routed-noise-1.2`` judges every reset and control net inside the block. It takes the
+top's reset and test inputs (``rst_n``, ``cfg_rst_n``, ``trst_n``, ``scan_en`` and
+``test_mode``) as driven by the constraints' driving cell, an ``sg13g2_buf_4``, so the chip
+must drive each of them at least as strongly. The chip's own wires up to these pins lie outside
+the block's check, and a glitch on them adds to the block's own, so they remain the chip's to
+check for crosstalk.
+
+Hand-off files of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` builds release 1.2's hand-off through ``make handoff-1.2`` in
+``build/handoff_1.2/``, with its work files in ``build/handoff_1.2_work/``, beside B2's. It
+starts afresh on every run. Release 1.1's hand-off is built by ``make handoff-1.1`` in
+``build/handoff/``. Release 1.2's has the files of the table in "Hand-off files", made in the
+same way from ECO 2's final layouts and release 1.2's lane views, and one more of each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``LEVEL.odb``, ``LEVEL.def``, ``LEVEL.gds``
+     - copies of ECO 2's final database, DEF and GDS, the lanes merged into the top's GDS
+   * - ``LEVEL.v``, ``LEVEL.lef``
+     - the netlist and the abstract. The build checks both netlists and the lane's abstract
+       equal to release 1.1's.
+   * - ``LEVEL_CORNER.lib``, ``LEVEL_CORNER.spef``, ``LEVEL_MODE.sdc``
+     - timing views, parasitics and constraints of release 1.2's layouts
+   * - ``LEVEL.pins``, ``LEVEL.chains``
+     - the pin order with the taps, and the scan chains, both written from release 1.2's
+       layouts
+   * - ``LEVEL.mask_layers.txt``
+     - the XOR against release 1.1's GDS, layer by layer, with both files' SHA-256
+
+The views are checked against their layouts as for release 1.1, and the build stops unless the
+top's netlist holds the four ``rmi_lane`` instances.
+
 .. Layout figures of B2, each defined once. Every one changes with a new layout.
 
 .. Runs that the figures come from

@@ -1028,3 +1028,38 @@ with the extra rules on its own (run r26, passing). What has not run:
   order free in the first case.
 - Release 1.1's control nets are only listed (``make noise-record-1.1``) and not judged
   against the crosstalk bound, since its layouts stay as released.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's lane and ECO'd top with a metal-only ECO that shields the reset
+and control nets against crosstalk (see the integration notes, section "Release 1.2"). Its
+netlists are release 1.1's and no cell moved, so nothing in the test access changes: the 20
+chains with their order, lengths and lockup latches, the TAP and its codes, IDCODE
+``0x20A51001``, the MBIST sequence and status, and the cycle counts are as described above
+for release 1.1. A tester program for release 1.1 runs unchanged on release 1.2.
+``make handoff`` writes release 1.2's chain files (``ascella_rmi.chains`` and
+``rmi_lane.chains``) from release 1.2's layout databases, and their content equals release
+1.1's.
+
+``make final-1.2`` runs release 1.1's checks and simulations again on release 1.2's layouts
+(run r28), with the same results:
+
+=================================  ==========================================================
+run                                result
+=================================  ==========================================================
+chain check                        lane 5 chains, longest link 158.6 um; top 20 chains,
+                                   longest 681 flops, longest link 187.0 um
+shift, lane and top                5 of 5 and 20 of 20 chains pass
+``final-reset-sim``                0 unknown
+``final-mbist-sim``                IDCODE 0x20a51001, status 0x0003 after 10,362 core cycles
+``final-mbist-kit-sim``            the same
+``bench-mbist-kit-sim``            BENCH PASS
+timed shift, slow and fast         20 of 20 chains pass at 40 ns
+timed capture, slow and fast       0 of 13,105 bits differ from the zero-delay unload
+timed TAP run, slow and fast       IDCODE 0x20a51001, MBIST 0x0003 after 10,362 cycles
+timing-check violations            0
+=================================  ==========================================================
+
+Release 1.2's control nets, every scan enable, ``test_mode``, reset and MBIST enable net among
+them, are judged against the crosstalk bound (``make routed-noise-1.2``), and all pass.

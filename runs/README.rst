@@ -260,3 +260,12 @@ Each run's record is the file of its name.
      - ..
      - ..
      - ..
+   * - r28
+     - both
+     - release 1.2: ECO 2 on release 1.1's routed lane and ECO'd top, every control net under the crosstalk bound, own checks passing
+     - +0.255 (lane, sign-off), +0.493 (top, sign-off), +0.339 (flat)
+     - 0
+     - +0.033 (lane), +0.038 (top), +0.023 (flat)
+     - ..
+     - 0
+     - 331,665 (lane), 270,097 (ECO'd top)
