@@ -65,6 +65,21 @@ rmi_lane,setup_slack_ns,0.25442
 rmi_lane,synth_cells,17795
 rmi_lane,timed_endpoints,28788
 rmi_lane,wire_length_um,955048
+rmi_lane-eco2,bench_heavy_from_ns,9474
+rmi_lane-eco2,bench_heavy_to_ns,53494
+rmi_lane-eco2,bench_hypothesis_cycles,6220
+rmi_lane-eco2,cell_area_um2,331665
+rmi_lane-eco2,core_area_um2,1.14933e+06
+rmi_lane-eco2,die_area_um2,1.19717e+06
+rmi_lane-eco2,excepted_endpoints,15
+rmi_lane-eco2,exceptions,3
+rmi_lane-eco2,hold_slack_ns,0.033162
+rmi_lane-eco2,period_ns,8.5
+rmi_lane-eco2,power_mw,32.0882
+rmi_lane-eco2,setup_slack_ns,0.254538
+rmi_lane-eco2,synth_cells,17795
+rmi_lane-eco2,timed_endpoints,28788
+rmi_lane-eco2,wire_length_um,955082
 rmi_lane_b2,bench_heavy_from_ns,9474
 rmi_lane_b2,bench_heavy_to_ns,33910
 rmi_lane_b2,bench_hypothesis_cycles,3916
