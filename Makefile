@@ -149,7 +149,7 @@ signoff-1.1: layouts eco1
 	$(MAKE) --no-print-directory signoff-rmi_lane
 	$(MAKE) --no-print-directory signoff-ascella_rmi-eco1
 	$(MAKE) --no-print-directory -k final-scan final-checks final-sims final-mbist-kit-sim bench-mbist-kit-sim timed-sims \
-	  equiv-eco1 noise-record-1.1
+	  equiv-eco1 noise-record-1.1 routed-noise-1.1
 
 # Hand-off views of both levels, from the layouts
 # HANDOFF_SOURCE is the flow folder whose routed layouts are handed off. HANDOFF_WORK keeps the
@@ -314,7 +314,7 @@ signoff-b2: layouts-b2 b2-src
 	$(MAKE) --no-print-directory final-b2
 	$(MAKE) --no-print-directory -k timed-sims-b2 timed-left-out-b2 timed-sim-bad-inputs-b2 noise-bound final-noise-b2 \
 	  final-noise-bad-b2 routed-noise routed-noise-bad noise-bound-all-bad
-signoff: signoff-b2
+signoff: signoff-1.2 signoff-b2
 
 # Release 1.1's rebuilt layouts against those of its release run r15: the lane's DEF and
 # LEF, release 1.0's routed top and the ECO'd top. The GDS files differ in their dates
@@ -380,14 +380,13 @@ final-1.2: eco2
 	$(MAKE) --no-print-directory -k $(ECO2_CHECK_VARS) final-checks final-sims final-mbist-kit-sim bench-mbist-kit-sim \
 	  timed-sims final-bad-inputs || status=1; \
 	$(MAKE) --no-print-directory -k eco2-netlists eco2-netlists-bad eco2-wiring eco2-wiring-bad eco2-xor eco2-xor-bad \
-	  routed-noise-1.1 routed-noise-1.2 || status=1; \
+	  routed-noise-1.2 || status=1; \
 	exit $$status
 
 signoff-1.2: eco2
 	$(MAKE) --no-print-directory signoff-rmi_lane-eco2
 	$(MAKE) --no-print-directory signoff-ascella_rmi-eco2
 	$(MAKE) --no-print-directory -k final-1.2
-signoff: signoff-1.2
 
 # Release 1.2's hand-off views, from ECO 2's layouts and release 1.2's lane views
 # The netlists and the lane's LEF must equal release 1.1's, which a metal-only ECO keeps, and the
