@@ -758,9 +758,8 @@ block drop, VDD, shift (%)                 0.106         0.106
 block drop, VSS, shift (%)                 0.112         0.112
 =========================================  ============  ============
 
-Release 1.1's flat and drop figures in this table were measured again beside release 1.2's,
-with the same scripts, and its VDD drop came out 0.001 above run r15's figure given earlier.
-The chip's share of the drop is still 1.50% of 1.20 V (18.1 mV) on either rail, with the chip
+Release 1.1's flat figures in this table were measured again beside release 1.2's with the
+same scripts; its drop figures are run r15's, given earlier. The chip's share of the drop is still 1.50% of 1.20 V (18.1 mV) on either rail, with the chip
 at 1.25 times its heaviest workload. Current density stays within the LEF's limits, and the
 closest TopMetal2 spacing inside the block is 6.000 um.
 
