@@ -269,3 +269,12 @@ Each run's record is the file of its name.
      - ..
      - 0
      - 331,665 (lane), 270,097 (ECO'd top)
+   * - r29
+     - all four
+     - release 1.2: make signoff from a clean checkout of 111d349 (release 1.2 and release 2.0), release runs of both release 1.2 levels, make handoff
+     - +0.339 (release 1.2 flat), +0.409 (B2 flat)
+     - 0
+     - +0.023 (release 1.2 flat), +0.024 (B2 flat)
+     - 0
+     - 0
+     - 331,665 (lane), 270,097 (top)

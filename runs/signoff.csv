@@ -33,6 +33,23 @@ ascella_rmi-eco1,setup_slack_ns,0.493009
 ascella_rmi-eco1,synth_cells,9463
 ascella_rmi-eco1,timed_endpoints,40751
 ascella_rmi-eco1,wire_length_um,1.97806e+06
+ascella_rmi-eco2,bench_heavy_from_ns,41489
+ascella_rmi-eco2,bench_heavy_to_ns,50184
+ascella_rmi-eco2,bench_interval_cycles,24951
+ascella_rmi-eco2,bench_mbist_cycles,10362
+ascella_rmi-eco2,cell_area_um2,270097
+ascella_rmi-eco2,core_area_um2,7.06944e+06
+ascella_rmi-eco2,die_area_um2,7.09614e+06
+ascella_rmi-eco2,excepted_endpoints,10142
+ascella_rmi-eco2,exceptions,16
+ascella_rmi-eco2,hold_slack_ns,0.037953
+ascella_rmi-eco2,max_delays_ns,98.5
+ascella_rmi-eco2,period_ns,8.5
+ascella_rmi-eco2,power_mw,158.39
+ascella_rmi-eco2,setup_slack_ns,0.492713
+ascella_rmi-eco2,synth_cells,9463
+ascella_rmi-eco2,timed_endpoints,40751
+ascella_rmi-eco2,wire_length_um,1.97834e+06
 ascella_rmi_b2,bench_heavy_from_ns,41489
 ascella_rmi_b2,bench_heavy_to_ns,50184
 ascella_rmi_b2,bench_interval_cycles,15735

@@ -14,8 +14,14 @@ Two products are signed off:
 
 - **Release 2.0** is derivative B2 (`ascella_rmi_b2` with four `rmi_lane_b2`): two
   butterflies per engine, 20 SRAMs, an interval in about 16,000 cycles.
-- **Release 1.1** (`ascella_rmi` with four `rmi_lane`) is release 1.0 with one functional
-  ECO on the routed top, and stays buildable and signed off beside release 2.0.
+- **Release 1.2** (`ascella_rmi` with four `rmi_lane`, 12 SRAMs) replaces release 1.1. It is
+  release 1.1 with a metal-only ECO 2 on both levels that brings the reset and control nets
+  under the crosstalk bound of 0.35 of the supply, which release 1.1's are over. Its cells,
+  netlist, pins, outline and IDCODE are release 1.1's.
+
+Release 1.1 (release 1.0 with one functional ECO on the routed top) stays buildable, and its
+own sign-off stays available as `make signoff-1.1`. The team's tools are listed in
+`tools/README.rst`.
 
 ![routed top of release 2.0](doc/b2_top_routed.png)
 
@@ -46,7 +52,7 @@ run.
 | static IR drop in scan shift at 1.25 x its power, top + lane | at most 2% per rail | VDD 0.105%, VSS 0.115% | r25 `final-ir-budget-b2` |
 | supply current density at 1.25 x both powers | technology LEF's DC limits | within them at both levels | r25 `final-current-density-b2` |
 | TopMetal2 spacing beside wide lines | 5 um | 5.38 um closest | r25 |
-| crosstalk on reset and control nets | at most 0.35 of the supply | lane 0.283, top 0.174 (1,237 and 1,172 nets); the router names none | r25 `final-noise-b2` |
+| crosstalk on reset and control nets | at most 0.35 of the supply | lane 0.283, top 0.174 (1,237 and 1,172 nets); the router names none; the same under the rule for routed layouts | r25 `final-noise-b2`, r27 `routed-noise` |
 | scan chains | 20, longest within 5% of the mean | 20, +1.2% (789 against 779.9) | r25 chain check |
 | scan links | at most 200 um | 185.8 um longest (lane 176.6 um) | r25 chain check |
 | shift through every chain, final netlist | all pass | top 20 of 20, lane 5 of 5; with routed timing at 40 ns, 20 of 20 at slow and fast | r25 |
@@ -60,12 +66,55 @@ run.
 The power and IR figures are read over the span in which all four engines run
 butterflies while the next interval fills the input buffer (41,489 to 50,184 ns of the top's
 workload run; the lane's own run over its butterfly stages, 9,474 to 33,910 ns). The top's
-figures count each lane at the power of the lane's own run, at its pins. The crosstalk
-figure of a net is the larger of the router's estimate, where it names the net, and the
-smaller of two extracted upper bounds (charge sharing, and Devgan's bound with the holding
-driver); the bound of 0.35 of the supply comes from DC sweeps of the kit's cells at every
-process corner (the specification's "B2 crosstalk on reset and control nets"). The worst
-paths of every run are in `runs/r25-release-2-0.rst`.
+figures count each lane at the power of the lane's own run, at its pins. The bound of 0.35
+of the supply comes from DC sweeps of the kit's cells at every process corner (the
+specification's "B2 crosstalk on reset and control nets"). Since run r27 a routed layout's
+net is judged by its extraction alone, the smaller of charge sharing and Devgan's bound with
+the holding driver, with the router's estimates listed beside it (the specification's
+"Crosstalk on a routed layout"). The worst paths of every run are in
+`runs/r25-release-2-0.rst`.
+
+## Release 1.2: targets and measured results
+
+From a clean checkout of commit `111d349` with an empty `build/`, `make signoff` rebuilt
+release 1.1's levels, applied ECO 1 and ECO 2, and gave SIGNOFF PASS on both release 1.2
+levels and both release 2.0 levels with every own check of both releases, and release 1.1's
+rebuilt layouts equalled run r15's. The sign-off command's release runs passed on
+`rmi_lane-eco2` (31 checks) and `ascella_rmi-eco2` (32) with nothing open, and
+`make handoff` built every hand-off view of both releases (run r29). Every figure below comes
+from run r29 at `111d349`; release 1.1's figures beside some of them come from runs r15
+and r27 (crosstalk under the rule for routed layouts).
+
+| target | limit | measured | run |
+|---|---|---|---|
+| one hypothesis (lane pass) | at most 7,600 cycles | 6,220 | r29, lane bench `+test=passes` |
+| one interval | at most 30,400 cycles | 24,951 | r29, top bench `+test=workload` |
+| MBIST, all 12 SRAMs, through the TAP | at most 20,000 cycles | 10,362 (final netlists with our and the kit's SRAM models, and with routed timing at both corners), IDCODE 0x20A51001, status 0x0003 | r29 `final-1.2` |
+| size at synthesis | about 84,000 cells, 12 SRAMs | 80,643 (4 x 17,795 + 9,463, sign-off's count), release 1.1's netlist | r29 sign-off |
+| size as placed | .. | 94,544 (4 x 20,098 + 14,152), 12 SRAMs, release 1.1's cells | r29 layout figures |
+| lane die area | at most 1,200,000 um2 | 1,197,170 (1,004.62 x 1,191.665 um), release 1.1's | r29 sign-off |
+| top die area | at most 7,100,000 um2 | 7,096,140 (2,915.04 x 2,434.32 um), release 1.1's | r29 sign-off |
+| lane timing, every mode, slow, typical and fast | slack >= 0 | setup +0.255 ns, hold +0.033 ns (release 1.1: +0.254, +0.033) | r29 sign-off |
+| top timing, every mode, slow, typical and fast | slack >= 0 | setup +0.493 ns, hold +0.038 ns (release 1.1: +0.493, +0.038) | r29 sign-off |
+| flat timing across the hierarchy, every mode | slack >= 0 | setup +0.339 ns (`port_rdata[9]`, slow), hold +0.023 ns (`u_lane1` bank 1 write data, fast; release 1.1: +0.007 ns) | r29 `final-1.2` |
+| sign-off command, lane and top | SIGNOFF PASS with `frozen` and the goals | PASS (30 checks), PASS (31 checks); release runs PASS (31), PASS (32) | r29 |
+| ECO 2 against release 1.1 (`frozen`) | netlist, base layers, pins, pin order, outline, clock tree kept; 0 cells added, removed, resized, moved; nets rerouted at most 14 and 30 | kept; 0, 0, 0, 0; 4 and 11 nets rerouted (2 and 9 listed nets, and VDD and VSS) | r29 sign-off |
+| wiring against release 1.1's final DEF | no changed net off the ECO's list | none: 2 of 14 listed nets changed in the lane, 9 of 30 at the top | r29 `eco2-wiring` |
+| mask layers against release 1.1 | front-end layers unchanged, the lane inside the top equal to its own GDS | only Metal2 to Metal5 and Via1 to Via4 differ at both levels; the lane cell equals `rmi_lane-eco2`'s GDS | r29 `eco2-xor` |
+| final netlists and the lane's LEF | equal to release 1.1's | equal | r29 `eco2-netlists`, `make handoff` |
+| crosstalk on reset and control nets, under the rule for routed layouts | at most 0.35 of the supply | lane 0.322, top 0.340 (971 and 1,141 nets, none over; release 1.1: 7 and 20 over, worst 0.687 and 0.665) | r29 `routed-noise-1.2` |
+| static IR drop at 1.25 x the heaviest workload, top + lane | at most 2% per rail | VDD 0.479%, VSS 0.491% | r29 `final-ir-budget` |
+| static IR drop in scan shift at 1.25 x its power, top + lane | at most 2% per rail | VDD 0.106%, VSS 0.112% | r29 `final-ir-budget` |
+| supply current density at 1.25 x both powers | technology LEF's DC limits | within them at both levels | r29 `final-current-density` |
+| TopMetal2 spacing beside wide lines | 5 um | 6.0 um closest | r29 |
+| scan chains | 20, longest within 5% of the mean | 20, +3.9% (681 against 655.25), chain files equal to release 1.1's | r29 chain check |
+| scan links | at most 200 um | 187.0 um longest (lane 158.6 um) | r29 chain check |
+| shift through every chain | all pass | top 20 of 20, lane 5 of 5; with routed timing at 40 ns, 20 of 20 at slow and fast | r29 |
+| capture with routed timing at 8.5 ns | as the zero-delay run | 0 of 13,105 bits differ, slow and fast, 0 timing-check violations | r29 `timed-sims` |
+| reset from an unknown state, final netlist | no control output unknown | none unknown | r29 |
+| power at the heaviest workload | .. | lane 32.1 mW, top with four lanes 158.4 mW | r29 sign-off |
+| coverage, lines and branches | 90% | lane 99.8% and 99.6%, top 99.9% and 99.1% | r29 sign-off |
+| mutants caught | 26 of 30 and 14 of 20 | lane 86.7% and 95%, top 93.3% (90% by its own bench) and 100% | r29 sign-off |
 
 ## Release 2.0
 
@@ -88,7 +137,32 @@ from release 1.1:
   routed timing (shift, capture, IDCODE, MBIST) cover B2 at both corners.
 
 Release 1.1's sources and scripts are checked against their digests at `e7226a9` in CI
-(`make release-1.1-check`), and `make signoff` compares its rebuilt layouts with run r15's.
+(`make release-1.1-check`), release 2.0's against theirs at `44ed047`
+(`make release-2.0-check`), and `make signoff` compares release 1.1's rebuilt layouts with
+run r15's.
+
+## Release 1.2
+
+Release 1.2 is commit `111d349`, recorded as run r29 (`runs/r29-release-1-2.rst`);
+`runs/signoff.csv` holds its figures under `rmi_lane-eco2` and `ascella_rmi-eco2`. It is
+release 1.1 with ECO 2 in the metal layers of both levels (`flow/eco2/`, run r28):
+
+- Every reset and control net over 0.30 of the supply at release 1.1 (14 in the lane, 30 at
+  the top, the four trunks from the west pins among them) gets supply shields on the free
+  tracks beside it, joined to the grid; the 2 and 9 nets whose neighbouring tracks were taken
+  are first routed again with room for shields, every other net held as it was. No cell is
+  added, removed, resized or moved.
+- Release 1.1's 7 lane nets and 20 top nets over the bound are now under it, worst 0.322 and
+  0.340. A routed layout's net is judged by its own extraction (the trial of run r27), since
+  the router's estimate comes from placement parasitics, which no metal change can move, or,
+  from the routed extraction, counts the shields as aggressors.
+- Masks: Metal2 to Metal5 and Via1 to Via4 of both levels are new; the front-end layers,
+  Metal1 outside the rails, TopVia1, TopMetal1, TopVia2 and TopMetal2 are release 1.1's. The
+  IDCODE stays 0x20A51001, because its bits are gates, so the hand-off's records tell the two
+  releases apart (see `doc/integration.rst`).
+- Release 1.2's lane views are built into a folder of their own, the top records their
+  checksums, and a per-layer XOR of the GDS files, a wiring check against release 1.1's final
+  DEF and `[frozen]` in both sign-off configurations hold the ECO to metal.
 
 ## Closed and open
 
@@ -122,10 +196,29 @@ Known limits of release 2.0, each written down in the run records and notes:
   one edge after pass and fail; the code registers all three on the same edge, and the test
   notes follow the code.
 
-Release 1.1's layouts are not changed: its reset and control nets have 7 nets in the lane
-and 21 at the top over the bound, the router naming four trunks at the top at 0.72 to 0.74
-of the supply (run r24). That is a known weakness of release 1.1, for a later metal-only
-ECO.
+Closed for release 1.2: the trial that settled how a routed layout's crosstalk is judged
+(r27) and the rule in the specification; the ECO 2 stage on both levels with its shields and
+held routing (r28); its sign-off configurations with `[frozen]` and the goals; the wiring,
+mask-layer XOR and netlist checks with their bad inputs; every own check of release 1.1 on
+the ECO 2 layouts; the crosstalk check of every reset and control net, none over the bound;
+the release run and the hand-off views (`make handoff`), r29. Nothing is in
+`signoff/pending`.
+
+Known limits of release 1.2:
+
+- The router's crosstalk estimates are listed, not judged: from placement parasitics it
+  still names the four trunks at 0.72 to 0.74, and from the routed extraction at 0.66 to
+  0.67, although their extracted figures are 0.001 to 0.049.
+- 414 free stretches beside listed nets had no way to the grid and carry no shield; the
+  worst net at the top (`net6438`, 0.340) keeps 0.010 to the bound.
+- At a lane level the port nets carry the lane's own couplings, not those of the top's wire
+  up to the pin; the chip's own wires to the block's reset and test pins are the chip's to
+  check.
+- Release 1.1's current-density check cannot read the kit's vias in a supply net, so release
+  1.2's own checks use `scripts/check_current_density_vias.py`, which adds them.
+- As for release 1.1: no ATPG patterns, the top's IR counts the lanes at their pins from
+  their own runs, and the timed runs leave out the wires into the lanes' input pins and the
+  SRAMs' BIST read delay.
 
 ## Release 1.1
 
@@ -214,9 +307,9 @@ and the ECO'd top (`make handoff`).
 
 Open for release 1.1: nothing in `signoff/pending`. Its reset and control nets were measured
 later against release 2.0's crosstalk bound of 0.35 of the supply (run r24): 7 nets in the
-lane and 21 at the top are over it, the router naming the top's four trunks from the west
-pins at 0.72 to 0.74. The layouts stay as released, and a later metal-only ECO is to mend
-them. Known limits of what was run: the top's IR-drop and power figures count the lanes from
+lane and 21 at the top are over it (20 under the rule for routed layouts, run r27), the
+router naming the top's four trunks from the west pins at 0.72 to 0.74. The layouts stay as
+released; release 1.2 mends them in metal. Known limits of what was run: the top's IR-drop and power figures count the lanes from
 their own runs at their pins; no ATPG patterns exist (scan is checked by shift and by two
 capture cycles); the timed runs leave out the wires from the top into the lanes' input
 pins (up to 0.145 ns) and the SRAMs' BIST read delay, which the kit's Liberty lacks (see
@@ -230,28 +323,29 @@ hand-off build are run r12 (`runs/r12-release.rst`), and the figures of its top 
 
 ## Using it
 
-The test command is `make ci` (what `.ci/run` calls, about 18 minutes): model and vector
+The test command is `make ci` (what `.ci/run` calls, about 18 to 21 minutes): model and vector
 checks (the patched model's too), the sign-off command's function checks on the lane,
 on release 1.0's top and on ECO 1's patched top, both levels through placement (the lane
 routed first, for the top's views), the placed chains of both levels, an equivalence
 check of the placed lane against its RTL, and the early sign-off checks. For B2 it adds
-the check that release 1.1's files are as released, the memory traffic model with its
+the checks that release 1.1's and release 2.0's files are as released, the memory traffic model with its
 bad mappings and fault vectors, the function checks of both B2 levels, the B2 lane through
 placement with its floorplan, supply, constraint and chain checks, its early sign-off
 and equivalence, and the top B2's early sign-off on its netlist.
 
-`make signoff` rebuilds both releases from their RTL. For release 1.1 it builds both levels
-to GDS, applies ECO 1 to the routed top, runs the sign-off command on the lane and then the
-ECO'd top, our own checks (scan chains and shift simulation, flat timing and the worst
-paths, IR drop per rail against the chip budget, current density, TopMetal2 spacing,
-off-grid shapes, layout figures, reset and MBIST runs of the final netlists with our SRAM
-models and with the kit's, the runs with routed timing, the ECO'd top's equivalence with
-the patched RTL), records the crosstalk figures of its reset and control nets, and checks
-its rebuilt layouts against run r15's. For release 2.0 it builds both B2 levels, the top
+`make signoff` rebuilds the releases from their RTL. For release 1.2 it builds release 1.1's
+levels to GDS, applies ECO 1 to the routed top and ECO 2 to the lane and the ECO'd top, runs
+the sign-off command on the lane and then the top, our own checks (scan chains and shift
+simulation, flat timing and the worst paths, IR drop per rail against the chip budget,
+current density, TopMetal2 spacing, off-grid shapes, layout figures, reset and MBIST runs of
+the final netlists with our SRAM models and with the kit's, the runs with routed timing),
+the netlists, wiring and mask layers against release 1.1 and the crosstalk check, with the
+checks' bad inputs, and it checks release 1.1's rebuilt layouts against run r15's. Release
+1.1's own sign-off is `make signoff-1.1` and its hand-off `make handoff-1.1`. For release 2.0 it builds both B2 levels, the top
 with its hold ECO, signs them off, and runs the same own checks with B2's names, the runs
 with routed timing at both corners, the crosstalk bound from the kit's cells and the check
 of every reset and control net against it, with their bad inputs. `make handoff` builds the
-hand-off views of both releases (listed in the integration notes).
+hand-off views of release 1.2 and release 2.0 (listed in the integration notes).
 
 The project needs the sign-off command (`signoff`), the team's synthesis, layout,
 simulation and equivalence tools (see `tools/README.rst`), OpenROAD-flow-scripts
@@ -265,11 +359,11 @@ with NumPy.
 | `rtl/` | Verilog of both levels |
 | `tb/` | testbenches, bench models of the SRAMs, shift and final-netlist benches |
 | `constraints/` | SDC of both levels, every mode |
-| `flow/` | floorplan, pins, power grid, scan, clock tree, routing, ECO and hand-off scripts and settings |
+| `flow/` | floorplan, pins, power grid, scan, clock tree, routing, ECO 1 and ECO 2 and hand-off scripts and settings |
 | `eco/` | ECO 1's patches to the RTL, bench and model |
 | `b2/` | B2's patches to the benches, own checks and timed runs, its bench and hand-off make rules |
 | `tools/` | everything specific to the team's tools |
-| `scripts/` | our own checks, the crosstalk check and its bound |
+| `scripts/` | our own checks, the crosstalk checks and their bound, ECO 2's wiring and mask-layer checks |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `runs/` | the run table and run records |
 | `tests/cases/` | generated vectors and the checks' bad inputs |
