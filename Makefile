@@ -45,6 +45,7 @@ include scripts/routed_noise.mk
 include tools/final_sim_b2.mk
 include tools/timed_sim_b2.mk
 include b2/handoff.mk
+include patterns/patterns.mk
 
 .PHONY: all ci lane-scan-check top-scan-check final-scan final-scan-check final-shift picture handoff layouts signoff-rmi_lane signoff-ascella_rmi lane-ci-checks model-check cases-check function-rmi_lane function-ascella_rmi \
   lane-place top-place floorplan-check early-rmi_lane early-ascella_rmi signoff handoff-bad-inputs
@@ -293,6 +294,9 @@ early-ascella_rmi_b2: build/ascella_rmi_b2/synth.v
 ci-b2: release-1.1-check release-2.0-check b2-model-check b2-model-bad b2-cases-check function-rmi_lane_b2 function-ascella_rmi_b2 \
   lane_b2-place lane_b2-ci-checks early-rmi_lane_b2 equiv-lane_b2-place early-ascella_rmi_b2
 ci: ci-b2
+
+# The pattern generator on its own small circuits, each fault class worked by hand
+ci: atpg-cases atpg-cases-bad
 
 # B2's lane from its netlist to GDS and views, then its sign-off run
 .PHONY: layouts-b2 signoff-rmi_lane_b2

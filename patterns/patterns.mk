@@ -1,0 +1,56 @@
+# Stuck-at scan patterns of releases 1.3 (release 1.2's layouts) and 2.1 (release 2.0's), made by
+# the project's own generator in atpg/ from each product's final netlists and chain files
+
+ATPG_ENGINE ?= $(BUILD)/atpg/engine
+ATPG_THREADS ?= 8
+ATPG_SEED ?= 1
+ATPG_BACKTRACK_LIMIT ?= 100
+PATTERNS ?= $(BUILD)/patterns
+ATPG_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ATPG_CELL_LIB = $(ATPG_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+atpg_sram_libs = $(foreach macro,$(1),--liberty $(ATPG_KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+
+# Portable flags only: the engine must give the same files on every host
+$(ATPG_ENGINE): atpg/engine.cpp
+	mkdir -p $(dir $@)
+	g++ -O2 -std=c++17 -pthread -Wall -o $@ atpg/engine.cpp
+
+.PHONY: atpg-engine
+atpg-engine: $(ATPG_ENGINE)
+
+include atpg/tests/cases.mk
+
+PRODUCTS := release-1.3 release-2.1
+PATTERN_TOP_release-1.3 = ascella_rmi
+PATTERN_NETLISTS_release-1.3 = $(ECO2_RESULTS)/ascella_rmi/eco2/6_final.netlist.v $(ECO2_RESULTS)/rmi_lane/eco2/6_final.netlist.v
+PATTERN_CHAINS_release-1.3 = $(ECO2_RESULTS)/ascella_rmi/eco2/6_final.chains
+PATTERN_SRAMS_release-1.3 = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+PATTERN_TOP_release-2.1 = ascella_rmi_b2
+PATTERN_NETLISTS_release-2.1 = $(B2_FINAL_SCAN)/ascella_rmi_b2.v $(B2_FINAL_SCAN)/rmi_lane_b2.v
+PATTERN_CHAINS_release-2.1 = $(B2_FINAL_SCAN)/ascella_rmi_b2.chains
+PATTERN_SRAMS_release-2.1 = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+pattern_generate = python3 atpg/generate.py --engine $(ATPG_ENGINE) \
+  $(foreach netlist,$(PATTERN_NETLISTS_$(1)),--netlist $(netlist)) --top $(PATTERN_TOP_$(1)) \
+  --liberty $(ATPG_CELL_LIB) $(call atpg_sram_libs,$(PATTERN_SRAMS_$(1))) \
+  --chains $(PATTERN_CHAINS_$(1)) --tester patterns/$(1).tester \
+  --threads $(ATPG_THREADS) --seed $(ATPG_SEED) --backtrack-limit $(ATPG_BACKTRACK_LIMIT) --out $(2)
+PATTERN_FILES := patterns.txt patterns.stil faults.txt coverage.txt
+
+.PHONY: patterns $(addprefix patterns-,$(PRODUCTS)) $(addprefix patterns-rerun-,$(PRODUCTS))
+patterns: $(addprefix patterns-,$(PRODUCTS))
+
+$(addprefix patterns-,$(PRODUCTS)): patterns-%: $(ATPG_ENGINE)
+	rm -rf $(PATTERNS)/$*
+	mkdir -p $(PATTERNS)/$*
+	$(call pattern_generate,$*,$(PATTERNS)/$*) > $(PATTERNS)/$*.log 2>&1 || { tail -20 $(PATTERNS)/$*.log; exit 1; }
+	grep "^test coverage" $(PATTERNS)/$*.log
+	cmp $(PATTERN_CHAINS_$*) $(PATTERNS)/$*.chains 2>/dev/null || cp $(PATTERN_CHAINS_$*) $(PATTERNS)/$*.chains
+
+# A second run at the same thread count and seed must give the same files byte for byte
+$(addprefix patterns-rerun-,$(PRODUCTS)): patterns-rerun-%: patterns-%
+	rm -rf $(PATTERNS)/rerun/$*
+	mkdir -p $(PATTERNS)/rerun/$*
+	$(call pattern_generate,$*,$(PATTERNS)/rerun/$*) > $(PATTERNS)/rerun/$*.log 2>&1 || { tail -20 $(PATTERNS)/rerun/$*.log; exit 1; }
+	for file in $(PATTERN_FILES); do cmp $(PATTERNS)/$*/$$file $(PATTERNS)/rerun/$*/$$file || exit 1; done
+	@echo "patterns $*: a rerun gave the same $(PATTERN_FILES)"
