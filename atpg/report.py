@@ -125,13 +125,15 @@ def write_report(out_path, product, faults_path, table_path, modules, top, cells
     patterns = sum(kinds.values())
     shift_period = tester.get("shift_period_ns", 40.0)
     capture_period = tester.get("capture_period_ns", 8.5)
-    # setup, then per load_unload: scan enable on, the shifts, scan enable off; events; a last unload
-    cycles = 1 + (patterns + 1) * (longest + 2) + 2 * resets
+    # setup (resets low, then high), then per load_unload: scan enable on, the shifts, scan
+    # enable off; events; a last unload
+    cycles = 2 + (patterns + 1) * (longest + 2) + 2 * resets
     time_ns = cycles * shift_period + captures * capture_period
 
-    lines = ["# Stuck-at coverage; written by atpg/generate.py", "product %s" % product,
-             "cells %d" % flat.cell_count]
     physical = sum(flat.physical.values())
+    lines = ["# Stuck-at coverage; written by atpg/generate.py", "product %s" % product,
+             "cells %d with_fault_sites %d srams %d" % (flat.cell_count, flat.cell_count - physical - len(flat.memories),
+                                                       len(flat.memories))]
     lines.append("physical_only_cells %d %s" % (physical, " ".join("%s=%d" % item for item in sorted(flat.physical.items()))))
     lines.append("scan_flops %d" % sum(chains.values()))
     lines.append("chains %d longest %d" % (len(chains), longest))

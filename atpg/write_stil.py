@@ -148,7 +148,9 @@ def write(table_path, chains_path, tester_path, out_path, widths, directions):
         return ("%.3f" % value).rstrip("0").rstrip(".") + "ns"
 
     emit("Timing {")
-    for name, period, rise, fall, strobe in (("shift", shift_period, shift_period / 2, shift_period * 3 / 4, shift_period * 3 / 8),
+    # The shift clock rises 0.55 of a period into the cycle, so that the inputs, which change at
+    # its start, change 0.45 of a period after the last edge: the budget of the scan constraints.
+    for name, period, rise, fall, strobe in (("shift", shift_period, shift_period * 0.55, shift_period * 0.8, shift_period * 3 / 8),
                                              ("capture", capture_period, 0.0, capture_period / 2, None)):
         emit('  WaveformTable "%s" {' % name)
         emit("    Period '%s';" % ns(period))

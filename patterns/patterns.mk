@@ -39,16 +39,19 @@ PATTERN_FILES := patterns.txt patterns.stil faults.txt coverage.txt
 
 .PHONY: patterns $(addprefix patterns-,$(PRODUCTS)) $(addprefix patterns-rerun-,$(PRODUCTS))
 patterns: $(addprefix patterns-,$(PRODUCTS))
+$(addprefix patterns-,$(PRODUCTS)): patterns-%: $(PATTERNS)/%/coverage.txt
+	grep "^test coverage" $(PATTERNS)/$*.log
 
-$(addprefix patterns-,$(PRODUCTS)): patterns-%: $(ATPG_ENGINE)
+.SECONDEXPANSION:
+$(addsuffix /coverage.txt,$(addprefix $(PATTERNS)/,$(PRODUCTS))): $(PATTERNS)/%/coverage.txt: $(ATPG_ENGINE) \
+  $$(PATTERN_NETLISTS_$$*) $$(PATTERN_CHAINS_$$*) patterns/%.tester atpg/generate.py atpg/model.py atpg/netlist.py \
+  atpg/report.py atpg/write_stil.py
 	rm -rf $(PATTERNS)/$*
 	mkdir -p $(PATTERNS)/$*
 	$(call pattern_generate,$*,$(PATTERNS)/$*) > $(PATTERNS)/$*.log 2>&1 || { tail -20 $(PATTERNS)/$*.log; exit 1; }
-	grep "^test coverage" $(PATTERNS)/$*.log
-	cmp $(PATTERN_CHAINS_$*) $(PATTERNS)/$*.chains 2>/dev/null || cp $(PATTERN_CHAINS_$*) $(PATTERNS)/$*.chains
 
 # A second run at the same thread count and seed must give the same files byte for byte
-$(addprefix patterns-rerun-,$(PRODUCTS)): patterns-rerun-%: patterns-%
+$(addprefix patterns-rerun-,$(PRODUCTS)): patterns-rerun-%: $(PATTERNS)/%/coverage.txt
 	rm -rf $(PATTERNS)/rerun/$*
 	mkdir -p $(PATTERNS)/rerun/$*
 	$(call pattern_generate,$*,$(PATTERNS)/rerun/$*) > $(PATTERNS)/rerun/$*.log 2>&1 || { tail -20 $(PATTERNS)/rerun/$*.log; exit 1; }
