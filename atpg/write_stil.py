@@ -177,21 +177,33 @@ def write(table_path, chains_path, tester_path, out_path, widths, directions):
 
     zeros = "0" * count
     xs = "X" * count
+    held_values = "".join(str(constants[name]) for name in held)
+    resets_inactive = "".join(str(1 - resets[name]) for name in resets)
+
+    # Every procedure states every input first, since a procedure does not inherit the states
+    # of the pattern that calls it
+    def condition(table_name):
+        emit('    W "%s";' % table_name)
+        emit('    C { "%s"=0; "held_inputs"=%s; "control_inputs"=%d%s; "unknown_inputs"=%s; "scan_inputs"=%s; '
+             '"scan_outputs"=%s; "other_outputs"=%s; }'
+             % (clock, held_values, 1 - enable_value, resets_inactive, "N" * len(unknown_inputs), zeros, xs,
+                "X" * len(outputs)))
+
     emit("Procedures {")
     emit('  "load_unload" {')
-    emit('    W "shift";')
+    condition("shift")
     emit('    V { "%s"=0; "%s"=%d; "scan_outputs"=%s; }' % (clock, enable, enable_value, xs))
     shift = " ".join('%s=#;' % _quote(n) for n in scan_ins + scan_outs)
     emit('    Shift { V { "%s"=P; %s } }' % (clock, shift))
     emit('    V { "%s"=0; "%s"=%d; "scan_inputs"=%s; "scan_outputs"=%s; }' % (clock, enable, 1 - enable_value, zeros, xs))
     emit("  }")
     emit('  "capture" {')
-    emit('    W "capture";')
+    condition("capture")
     emit('    V { "%s"=P; "%s"=%d; "scan_inputs"=%s; "scan_outputs"=%s; }' % (clock, enable, 1 - enable_value, zeros, xs))
     emit("  }")
     for port, active in resets.items():
         emit('  "reset_%s" {' % port)
-        emit('    W "shift";')
+        condition("shift")
         emit('    V { "%s"=0; "%s"=%d; "%s"=%d; "scan_inputs"=%s; "scan_outputs"=%s; }'
              % (clock, enable, 1 - enable_value, port, active, zeros, xs))
         emit('    V { "%s"=%d; }' % (port, 1 - active))
@@ -201,8 +213,6 @@ def write(table_path, chains_path, tester_path, out_path, widths, directions):
     emit("MacroDefs {")
     emit('  "test_setup" {')
     emit('    W "shift";')
-    held_values = "".join(str(constants[name]) for name in held)
-    resets_inactive = "".join(str(1 - resets[name]) for name in resets)
     setup = table.get("setup", [])
     if setup[:1] != ["reset"] or sorted(setup[1:]) != sorted(resets):
         raise InputError("the table's setup line must pulse every reset of the tester model")

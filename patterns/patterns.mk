@@ -57,3 +57,49 @@ $(addprefix patterns-rerun-,$(PRODUCTS)): patterns-rerun-%: $(PATTERNS)/%/covera
 	$(call pattern_generate,$*,$(PATTERNS)/rerun/$*) > $(PATTERNS)/rerun/$*.log 2>&1 || { tail -20 $(PATTERNS)/rerun/$*.log; exit 1; }
 	for file in $(PATTERN_FILES); do cmp $(PATTERNS)/$*/$$file $(PATTERNS)/rerun/$*/$$file || exit 1; done
 	@echo "patterns $*: a rerun gave the same $(PATTERN_FILES)"
+
+# Checks of each product's patterns on its final netlist, through the simulator's rules in tools/
+PATTERN_SDF_DIR_release-1.3 = $(BUILD)/timed-eco2
+PATTERN_SDF_DIR_release-2.1 = $(B2_TIMED_DIR)
+pattern_files = PRODUCT=$(1) ROOT=. BUILD=$(BUILD) PATTERN_DIR=$(PATTERNS)/$(1) \
+  SERIAL_TOP_NETLIST=$(word 1,$(PATTERN_NETLISTS_$(1))) SERIAL_LANE_NETLIST=$(word 2,$(PATTERN_NETLISTS_$(1))) \
+  SERIAL_CHAINS=$(PATTERN_CHAINS_$(1)) SERIAL_SDF_DIR_$(1)=$(PATTERN_SDF_DIR_$(1))
+PATTERN_SERIAL = $(MAKE) --no-print-directory -f tools/pattern_serial.mk
+
+STIL_READER = python3 tb/patterns/stil_reader.py
+STIL_BAD_COPY = python3 tb/patterns/stil_bad_copy.py
+STIL_TABLE_CHECK = python3 scripts/check_stil_table.py
+
+.PHONY: $(foreach kind,table serial timed,$(addprefix pattern-$(kind)-,$(PRODUCTS))) pattern-checks
+
+# The STIL file against the table; a table with one expected bit of pattern 1 flipped must fail,
+# and the reader must refuse a string one character short, a waveform character that no table
+# defines and a statement it does not know, each in the second load_unload call
+$(addprefix pattern-table-,$(PRODUCTS)): pattern-table-%: $(PATTERNS)/%/coverage.txt
+	mkdir -p $(PATTERNS)/$*/check/bad
+	$(STIL_TABLE_CHECK) --stil $(PATTERNS)/$*/patterns.stil --table $(PATTERNS)/$*/patterns.txt \
+	  --chains $(PATTERN_CHAINS_$*) > $(PATTERNS)/$*/check/stil_table.log 2>&1 || { cat $(PATTERNS)/$*/check/stil_table.log; exit 1; }
+	cat $(PATTERNS)/$*/check/stil_table.log
+	awk '$$1 == "pattern" { current = $$2 } \
+	  !done && current == 1 && $$1 == "expect" && match($$3, /[01]/) { \
+	    bit = substr($$3, RSTART, 1); $$3 = substr($$3, 1, RSTART - 1) (bit == "0" ? "1" : "0") substr($$3, RSTART + 1); \
+	    done = 1 } { print }' $(PATTERNS)/$*/patterns.txt > $(PATTERNS)/$*/check/bad/flipped.txt
+	! cmp -s $(PATTERNS)/$*/patterns.txt $(PATTERNS)/$*/check/bad/flipped.txt
+	! $(STIL_TABLE_CHECK) --stil $(PATTERNS)/$*/patterns.stil --table $(PATTERNS)/$*/check/bad/flipped.txt \
+	  --chains $(PATTERN_CHAINS_$*) > $(PATTERNS)/$*/check/bad/flipped.log 2>&1
+	grep "^check_stil_table: pattern 1, chain [0-9]*, bit [0-9]* .*: the table expects" $(PATTERNS)/$*/check/bad/flipped.log
+	grep "^check_stil_table: FAIL, 1 difference$$" $(PATTERNS)/$*/check/bad/flipped.log
+	for case in shorten character statement; do \
+	  $(STIL_BAD_COPY) $$case $(PATTERNS)/$*/patterns.stil $(PATTERNS)/$*/check/bad/reader_$$case.stil --call 1 || exit 1; \
+	  ! $(STIL_READER) $(PATTERNS)/$*/check/bad/reader_$$case.stil --chain-test > $(PATTERNS)/$*/check/bad/reader_$$case.log 2>&1 || exit 1; \
+	  cat $(PATTERNS)/$*/check/bad/reader_$$case.log; \
+	done
+	grep -q "disagree in length" $(PATTERNS)/$*/check/bad/reader_shorten.log
+	grep -q "waveform character 'Q' of 'scan_in\[0\]' is not defined" $(PATTERNS)/$*/check/bad/reader_character.log
+	grep -q "statement 'Stop' is not understood" $(PATTERNS)/$*/check/bad/reader_statement.log
+	rm -f $(PATTERNS)/$*/check/bad/*.stil
+
+$(addprefix pattern-serial-,$(PRODUCTS)): pattern-serial-%: $(PATTERNS)/%/coverage.txt
+	$(PATTERN_SERIAL) $(call pattern_files,$*) serial-sram-start serial-zero serial-bad-inputs
+$(addprefix pattern-timed-,$(PRODUCTS)): pattern-timed-%: $(PATTERNS)/%/coverage.txt
+	$(PATTERN_SERIAL) $(call pattern_files,$*) serial-timed
