@@ -431,3 +431,11 @@ handoff: handoff-1.2
 picture-eco2:
 	klayout -zz -r flow/eco2/picture.py -rd before=$(BUILD)/eco1/final.gds -rd after=$(BUILD)/eco2/ascella_rmi/final.gds \
 	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd box=100,1202,150,1222 -rd png=doc/eco2_west_channel.png
+
+# Releases 1.3 and 2.1: the stuck-at patterns of both products and their checks, after the
+# sign-off of releases 1.2 and 2.0, whose files they read and leave as they are
+.PHONY: signoff-patterns
+signoff-patterns:
+	$(MAKE) --no-print-directory -k patterns-rerun-release-1.3 patterns-rerun-release-2.1 \
+	  $(foreach product,$(PRODUCTS),$(foreach kind,$(PATTERN_CHECKS),pattern-$(kind)-$(product)))
+signoff: signoff-patterns

@@ -36,6 +36,7 @@ pattern_generate = python3 atpg/generate.py --engine $(ATPG_ENGINE) \
   --chains $(PATTERN_CHAINS_$(1)) --tester patterns/$(1).tester \
   --threads $(ATPG_THREADS) --seed $(ATPG_SEED) --backtrack-limit $(ATPG_BACKTRACK_LIMIT) --out $(2)
 PATTERN_FILES := patterns.txt patterns.stil faults.txt coverage.txt
+PATTERN_CHECKS := table serial timed
 
 .PHONY: patterns $(addprefix patterns-,$(PRODUCTS)) $(addprefix patterns-rerun-,$(PRODUCTS))
 patterns: $(addprefix patterns-,$(PRODUCTS))
