@@ -36,7 +36,7 @@ pattern_generate = python3 atpg/generate.py --engine $(ATPG_ENGINE) \
   --chains $(PATTERN_CHAINS_$(1)) --tester patterns/$(1).tester \
   --threads $(ATPG_THREADS) --seed $(ATPG_SEED) --backtrack-limit $(ATPG_BACKTRACK_LIMIT) --out $(2)
 PATTERN_FILES := patterns.txt patterns.stil faults.txt coverage.txt
-PATTERN_CHECKS := table serial timed
+PATTERN_CHECKS := table serial timed parallel inject
 
 .PHONY: patterns $(addprefix patterns-,$(PRODUCTS)) $(addprefix patterns-rerun-,$(PRODUCTS))
 patterns: $(addprefix patterns-,$(PRODUCTS))
@@ -66,12 +66,16 @@ pattern_files = PRODUCT=$(1) ROOT=. BUILD=$(BUILD) PATTERN_DIR=$(PATTERNS)/$(1) 
   SERIAL_TOP_NETLIST=$(word 1,$(PATTERN_NETLISTS_$(1))) SERIAL_LANE_NETLIST=$(word 2,$(PATTERN_NETLISTS_$(1))) \
   SERIAL_CHAINS=$(PATTERN_CHAINS_$(1)) SERIAL_SDF_DIR_$(1)=$(PATTERN_SDF_DIR_$(1))
 PATTERN_SERIAL = $(MAKE) --no-print-directory -f tools/pattern_serial.mk
+pattern_parallel_files = PRODUCT=$(1) ROOT=. BUILD=$(BUILD) PATTERN_DIR=$(PATTERNS)/$(1) THREADS=4 \
+  TOP_NETLIST=$(word 1,$(PATTERN_NETLISTS_$(1))) LANE_NETLIST=$(word 2,$(PATTERN_NETLISTS_$(1))) \
+  CHAIN_FILE=$(PATTERN_CHAINS_$(1))
+PATTERN_PARALLEL = $(MAKE) --no-print-directory -f tools/pattern_parallel.mk
 
 STIL_READER = python3 tb/patterns/stil_reader.py
 STIL_BAD_COPY = python3 tb/patterns/stil_bad_copy.py
 STIL_TABLE_CHECK = python3 scripts/check_stil_table.py
 
-.PHONY: $(foreach kind,table serial timed,$(addprefix pattern-$(kind)-,$(PRODUCTS))) pattern-checks
+.PHONY: $(foreach kind,$(PATTERN_CHECKS),$(addprefix pattern-$(kind)-,$(PRODUCTS)))
 
 # The STIL file against the table; a table with one expected bit of pattern 1 flipped must fail,
 # and the reader must refuse a string one character short, a waveform character that no table
@@ -104,3 +108,10 @@ $(addprefix pattern-serial-,$(PRODUCTS)): pattern-serial-%: $(PATTERNS)/%/covera
 	$(PATTERN_SERIAL) $(call pattern_files,$*) serial-sram-start serial-zero serial-bad-inputs
 $(addprefix pattern-timed-,$(PRODUCTS)): pattern-timed-%: $(PATTERNS)/%/coverage.txt
 	$(PATTERN_SERIAL) $(call pattern_files,$*) serial-timed
+
+# Every pattern with the scan cells loaded directly, and the fault-injection check of the
+# classes, each with its bad inputs
+$(addprefix pattern-parallel-,$(PRODUCTS)): pattern-parallel-%: $(PATTERNS)/%/coverage.txt
+	$(PATTERN_PARALLEL) $(call pattern_parallel_files,$*) pattern-parallel pattern-bad-inputs
+$(addprefix pattern-inject-,$(PRODUCTS)): pattern-inject-%: $(PATTERNS)/%/coverage.txt
+	$(PATTERN_PARALLEL) $(call pattern_parallel_files,$*) pattern-inject
