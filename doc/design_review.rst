@@ -276,3 +276,104 @@ the neighbours' load and therefore their hold at the fast corner. The bound's ce
 must cover release 1.2's receiving cells, and a lane input pin behind an unbuffered top
 trunk must be held through the trunk as well as the top's driver. Keeping the IDCODE at
 ``0x20A51001`` is right, since its bits are gates.
+
+Releases 1.3 and 2.1: production scan patterns
+-----------------------------------------------
+
+The plan for releases 1.3 and 2.1 was reviewed in the same way before the pattern generator
+was written, against the requirements and the plan, with the released design's test notes,
+specification, interface, RTL and the kit's Liberty for the facts. Four findings were
+serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 12 26 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The STIL file for the tester was only compared with the plain table by the
+       project's own reader, and every simulation read the table. A convention that the
+       writer and the reader share (which end of a scan string shifts first, where the
+       padding of a 645-flop chain goes against the 681-flop longest, when ``scan_out``
+       is strobed) would pass every check and fail every pattern on a good die. The
+       planned bad input, the other product's chain file, fails at instance lookup and
+       says nothing about chain order.
+     - function
+     - The serial runs are driven cycle by cycle from the STIL file itself, with its
+       procedures, waveform tables and scan strings, and the table feeds only the
+       parallel-load runs. Two bad inputs test the order: one chain's scan string
+       reversed in the STIL file, and two adjacent flops of one chain swapped in the
+       product's chain file.
+     - ``make pattern-serial-release-1.3`` and ``-2.1`` (the chain test and the first
+       and last 16 patterns from the STIL file at zero delay); ``make
+       pattern-timed-release-1.3`` and ``-2.1`` (the chain test and 8 patterns with
+       routed timing at both corners); the reversed scan string and the swapped flops,
+       each of which must fail
+   * - P2
+     - Faults that only functional operation reaches were tested by nothing. A stuck-at
+       0 on ``A_ADDR[3]`` of ``u_lane2/u_bank1`` sits behind a black box for scan, and
+       the memory BIST drives the BIST address, not ``A_ADDR``, so the die passes both
+       and corrupts every FFT pass. The same holds for ``A_DIN``, ``A_BM``, ``A_MEN``,
+       ``A_WEN`` and ``A_REN`` of every macro, about 1,700 functional input pins in
+       release 1.3. With ``test_mode`` at 1 the clock-gate enables, the ``cfg_clk`` leg
+       of the register port's clock mux, the synchronized reset legs and the register
+       file's hold reset are blocked, and they would have left the denominator unseen.
+     - test escape
+     - The macros' pins are in the fault list. Multi-capture patterns write a word
+       through the functional port, read it back and capture the read data, with a
+       model of each macro's port in the generator. The test notes list the faults that
+       only functional operation reaches by group, each with the functional test that
+       the chip must run.
+     - the SRAM pins in the fault list; the multi-capture patterns; the coverage
+       report's table by macro; the test notes' list of faults that only functional
+       operation reaches
+   * - P3
+     - A scan enable stuck at 1 cannot be seen in a flush, since every flop shifts
+       anyway, and only a capture shows it. With scan cells as bare pseudo-inputs, all
+       13,105 scan-enable stuck-at-1 faults (15,597 in release 2.1) and the end of the
+       scan-enable tree stay undetected, about 2% of some 650,000 faults. Scan-data
+       faults and scan-enable stuck-at 0 (about 6%) need the chain test fault-simulated,
+       and reset-pin stuck-at 1 needs reset patterns, which the plan had held back as a
+       fallback.
+     - coverage figure, schedule
+     - Each scan cell is modelled from its Liberty description with its scan mux and
+       asynchronous reset, its scan data wired to the previous element through the
+       lockup latch where there is one. A capture credits scan-enable stuck-at 1, the
+       chain test is fault-simulated with many faults per word, and reset patterns are
+       in the first set. No fault is credited by rule.
+     - scan cells modelled from the Liberty with scan mux and reset; the chain test
+       fault-simulated shift by shift; the reset patterns; the generator's own circuits
+       in CI (``make atpg-cases``)
+   * - P4
+     - The injection check could not show that 95% is met. 200 random faults miss a
+       generator error that miscredits 1% of the detected faults (every input branch of
+       one state-table cell type, such as a clock gate) with a probability of 13%, and
+       no miss in 200 bounds the error only at 1.5%, so a coverage of 95.0% to 96.4%
+       would prove nothing. Forcing a cell's input pin in a simulator that collapses
+       ports forces the whole net and turns a branch fault into its stem. Tied and
+       blocked faults, which leave the denominator, were never sampled.
+     - coverage figure
+     - The sample is stratified by class and by pin kind, includes TI, BL, UO, RE and
+       AU faults, and is sized from the margin (at least 3 over the margin as a fraction
+       of the detected faults, and at least 200). Faults are injected on their own pin
+       by an edited netlist, never by forcing a net, and each detected fault is
+       simulated up to its detecting pattern.
+     - ``make pattern-inject-release-1.3`` and ``-2.1``, stratified by class and pin
+       kind, sized from the margin, each fault injected on its own pin by an edited
+       netlist
+
+Also noted, not faults: the chain figures (681 and 13,105 flops for release 1.3, 789 and
+15,597 for release 2.1) are right, and the test notes' shift text, which called chain 11 at
+660 clocks the longest, now gives chain 16 at 681. In shift and capture the register port's
+domain runs on clk through its mux and is timed with hold, so a capture crosses no untimed
+path. Every asynchronous reset comes straight from ``rst_n`` or ``cfg_rst_n`` in test mode.
+The lockup latches pass the captured value before the first unload edge and lie on no
+functional path, and no chain inverts, since the stitch joins scan data to the previous
+flop's ``Q``. Every macro output is registered beside the macro before any logic. The only
+TAP signal into the core, the MBIST run bit, is cleared by ``trst_n`` and is therefore a
+constant 0. The TAP-side flops that ``rst_n`` clears (18 in release 1.3 and 26 in release
+2.1) are not scanned and reach no observed bit.

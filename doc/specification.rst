@@ -1002,3 +1002,275 @@ lane views (GDS, LEF, Liberty by corner, SPEF) are built into a folder of their 
 (``build/flow/views/rmi_lane_eco2``), and the top's build records their SHA-256 in
 ``lane_views.sha256`` beside its results, so that a top merged with release 1.1's lane can be
 found. For the ECO's results, see run r28.
+
+Releases 1.3 and 2.1: production scan patterns
+-----------------------------------------------
+
+Releases 1.2 and 2.0 have scan chains and a shift test, but no patterns that test the
+logic. Releases 1.3 and 2.1 add single stuck-at scan patterns, with their fault lists and
+coverage, made by the project's own pattern generator. Their layouts, netlists, chain files
+and sign-off are those of releases 1.2 and 2.0, and no cell changes, so the patterns test
+the design as it was signed off. No new sign-off level is made.
+
+=======  =====================================================  ======  =======  ==========  =====
+release  layouts and netlists                                   chains  longest  scan flops  SRAMs
+=======  =====================================================  ======  =======  ==========  =====
+1.3      release 1.2, ``ascella_rmi-eco2`` with four            20      681      13,105      12
+         ``rmi_lane-eco2``
+2.1      release 2.0, ``ascella_rmi_b2`` with four              20      789      15,597      20
+         ``rmi_lane_b2``
+=======  =====================================================  ======  =======  ==========  =====
+
+Patterns are made for the flat product, which is the top's final netlist with the four
+lanes' final netlists bound in. They load and unload the 20 top chains in the order of the
+chain file that the release's hand-off carries (``ascella_rmi.chains`` for release 1.3 and
+``ascella_rmi_b2.chains`` for release 2.1). The tester model of each product is in
+``patterns/release-1.3.tester`` and ``patterns/release-2.1.tester``.
+
+Tester model
+~~~~~~~~~~~~
+
+The tester keeps the block in test mode and the TAP in reset for the whole test. Per
+pattern it drives the scan pins, the clock and the two core-side resets. The functional
+inputs belong to the chip's other logic, so the patterns take them as unknown, and only the
+scan outputs are observed.
+
+==========================  ==============================================================
+ports                       in the scan test
+==========================  ==============================================================
+``test_mode``               held at 1
+``trst_n``                  held at 0, which keeps the TAP's flops in reset
+``tms``                     held at 1
+``tck``, ``tdi``            held at 0
+``cfg_clk``                 held at 0 (in test mode the register port's domain runs on clk)
+``scan_in[19:0]``           load data in shift, 0 in capture
+``scan_en``                 1 in shift, 0 in capture
+``clk``                     one pulse per shift cycle and one per capture
+``rst_n``, ``cfg_rst_n``    1 in shift and capture, pulsed low with the clock stopped in the
+                            setup and in reset patterns
+functional inputs           ``smp_valid``, ``smp_last``, ``smp_i``, ``smp_q``, ``res_ready``,
+                            ``bus_in``, ``cfg_req``, ``cfg_we``, ``cfg_addr`` and
+                            ``cfg_wdata``, unknown (X) in every cycle
+``scan_out[19:0]``          observed
+other outputs               not observed
+==========================  ==============================================================
+
+The SRAMs' contents are unknown at the start of every pattern. A non-scan flop that no held
+input keeps in reset is unknown at the start of every capture pattern. Nothing in a pattern
+relies on state that the pattern did not load or write itself.
+
+A fault that only the functional ports can reach is counted in its own class (UO) under the
+port group through which a test would reach it:
+
+=================  =====================================================================
+group              ports
+=================  =====================================================================
+``samples``        ``smp_valid``, ``smp_last``, ``smp_i``, ``smp_q``, ``smp_ready``
+``results``        ``res_ready``, ``res_valid``, ``res_cell``, ``res_hyp``, ``res_mag``
+``bus``            ``bus_in``, ``bus_out``
+``register_port``  ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``,
+                   ``cfg_rdata``
+``tap``            ``tdo``
+=================  =====================================================================
+
+Protocol
+~~~~~~~~
+
+The test begins with a setup that pulses ``rst_n`` and ``cfg_rst_n`` low with the clock
+stopped, so every flop that those resets clear holds 0 when the chain test starts. Each
+pattern is then one load_unload, which shifts all 20 chains at 40 ns per clock with
+``scan_en`` at 1, followed by the pattern's event. A load_unload shifts as many clocks as the
+product's longest chain has flops, and it unloads the previous pattern's response while it
+loads the next pattern. A last load_unload unloads the last pattern. The captures run at the
+capture mode's 8.5 ns, and the first capture edge follows the last shift edge by more than a
+shift period, so the stuck-at patterns do not depend on the capture timing. The production
+test notes give the waveforms and the format of the scan strings.
+
+The patterns come in four kinds, in this order:
+
+=====  ===============  ==================================================================
+order  kind             event between load and unload
+=====  ===============  ==================================================================
+1      chain test       none (pattern 0 loads the flush ``0011`` repeated and expects it
+                        back)
+2      reset            one pulse of ``rst_n`` or ``cfg_rst_n`` with the clock stopped
+3      single capture   one capture pulse
+4      multi capture    three capture pulses through an SRAM's functional port
+=====  ===============  ==================================================================
+
+There are two reset patterns per reset port, one with every flop loaded with 1 and one
+with a random load. In a multi-capture pattern the first pulse writes a word into an SRAM
+through its functional port with the macro's BIST enable low, the second reads the same
+word, and the third captures the read data into the read-data register beside the macro.
+These patterns reach the macros' functional address, data, bit-mask and enable pins, which
+neither a single capture nor the memory BIST (which uses the BIST port) can test.
+
+Fault model
+~~~~~~~~~~~
+
+The faults are single stuck-at 0 and stuck-at 1 on these pins of the flat netlist:
+
+========  ===============================================================================
+kind      fault sites
+========  ===============================================================================
+out       the output pin of every logic cell
+in        every input pin of every logic cell, as a branch of its net
+scan      every pin of every scan flop (``D``, ``SCD``, ``SCE``, ``RESET_B``, ``CLK``, ``Q``)
+seq       every pin of every non-scan flop, lockup latch and clock gate
+macro     every pin of every SRAM
+port      every top-level port
+========  ===============================================================================
+
+Cells without an output function in the Liberty (fill, decap, tap cells and antenna
+diodes) are physical only. They have no fault sites, and the coverage report counts them.
+
+Every cell is modelled from the kit's Liberty. A scan flop takes its function from the
+``ff`` group, with the next state ``SCE ? SCD : D`` and an asynchronous clear from
+``RESET_B``, so its scan mux and reset pins are fault sites like any other. Its ``SCD`` is
+wired to the previous element of its chain, through the lockup latch where there is one.
+The clock gate (``sg13g2_slgcp_1``) is modelled from its Liberty state table as a latch that
+is open while ``CLK`` is low.
+
+An SRAM is modelled from its pins between the pulses of a multi-capture pattern. The pin
+names below are port A's, and port B of the two-port macros works the same way. The read
+data after the second pulse is known only where the first pulse wrote the same address,
+with every bit of ``A_ADDR`` known and equal in both pulses, ``A_MEN`` and ``A_WEN`` at 1
+and the bit's ``A_BM`` at 1, and where the second pulse reads (``A_MEN`` and ``A_REN`` at 1)
+without writing. Where ``A_BIST_EN`` is 1 the BIST pins take the functional port's place.
+Any other read data is unknown.
+
+Faults are listed uncollapsed, one line per fault. The collapsed count merges faults that
+are equivalent within one cell, which are those on the inputs and the output of an AND, OR,
+NAND, NOR, buffer or inverter (an input of an AND stuck at 0 and its output stuck at 0, for
+example).
+
+Classes and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+Every fault ends in one class. The rules are tried in the order of the table, and the
+first that holds gives the class. The last column is the detail that the fault list gives.
+
+=====  ==========================================================  ========================
+class  decided by                                                  detail
+=====  ==========================================================  ========================
+DT     fault simulation of the chain test or of a capture          the first detecting
+       pattern gives a known good value against the opposite at    pattern (``p17``)
+       ``scan_out`` or at an unloaded scan cell
+PT     the same simulation gives X in the faulty machine where     the pattern
+       the good value is known (not counted as detected)
+TI     under the tester model's constants and the tie cells the    the constant
+       site is constant at the stuck value                         (``test_mode=1``) or
+                                                                   ``tie``
+BL     every path from the site to a scan flop, a ``scan_out``,    the blocking constant,
+       an SRAM pin or a functional output is blocked by a          or ``unconnected``
+       constant controlling value, or the site drives nothing
+RE     a complete search finds no test under the tester model,     ``no-test``
+       and a complete relaxed search finds none either
+UO     the relaxed search finds a test, and the same search with   the port group
+       only the functional ports kept X and unobserved finds none
+AU     anything else that the search leaves, because a test needs  ``sram NAME``,
+       SRAM contents or non-scan state that the pattern kinds      ``xsource NAME``,
+       cannot give, or a search hit its limit                      ``limit``, ``shift``
+ND     a clock-network fault that the chain test does not detect   ``clock-network``
+=====  ==========================================================  ========================
+
+The search is PODEM with a backtrack limit of 100 per search, run for the faults that
+simulation has not credited. The relaxed search frees the functional inputs, the SRAM read
+data and the non-scan flops, and observes the functional outputs, the SRAM pins and the
+non-scan flops. An RE fault is therefore redundant with the test-mode constants held, not
+in functional operation.
+
+A fault in the shift logic whose capture searches find no test is AU with the reason
+``shift``, because a capture search proves nothing about the shift. A fault in the clock
+network is simulated in the shift only, and no search is made for it.
+
+A fault is credited only by fault simulation, of a capture pattern or of the chain test's
+shift, and never by a rule. A test that the search finds is credited only if the fault
+simulation of the pattern that holds it confirms the detection. Otherwise the fault stays
+AU. The chain test is simulated shift by shift, with up to 64 faults per machine word. A
+fault that leaves one scan flop holding its power-up value (a stuck clock pin, for example)
+shows X at that flop in three-valued simulation. Such a fault is simulated twice more, with
+that flop's power-up value at 0 and at 1 and everything else unknown, and is credited only
+if both runs detect it.
+
+Two figures are reported, each uncollapsed and collapsed::
+
+   test coverage  = DT / (all - TI - BL - RE)
+   fault coverage = DT / all
+
+PT, UO, AU and ND stay in the denominator of the test coverage. The target is a test
+coverage of at least 95%, uncollapsed, for each product. If a product stays under it after
+three different, well-founded attempts, its figure is listed with the classes that limit it
+and the design change that would lift it in a later release.
+
+Pattern generator
+~~~~~~~~~~~~~~~~~
+
+The generator has a front end in Python, ``atpg/generate.py``, which reads the Verilog
+netlists, the Liberty files, the chain file and the tester model, and an engine in C++,
+``atpg/engine.cpp``. ``make atpg-engine`` compiles the engine with ``-O2 -std=c++17`` and no
+host-specific flag. It works as follows:
+
+- Each capture pattern is unrolled into one combinational graph, with one frame per clock
+  pulse and the SRAM model between frames.
+- Simulation is three-valued, with 64 patterns per machine word for the captures
+  (event-driven per fault) and 64 faults per word for the chain test.
+- Random single-capture patterns are simulated in blocks of 64 until a block detects fewer
+  than 64 new faults.
+- Deterministic tests are searched in batches of 256 faults per thread. Their cubes are
+  merged in fault order into patterns (dynamic compaction), and the open bits are filled
+  from a random generator seeded per pattern.
+- Fault simulation in reverse order drops the patterns that detect nothing new (static
+  compaction), and a last forward simulation gives each fault its first detecting pattern.
+
+The runs use 8 threads and seed 1, and a rerun gives the same files byte for byte (``make
+patterns-rerun-release-1.3`` and ``make patterns-rerun-release-2.1`` check this). ``make
+atpg-cases`` runs the generator in CI on three small circuits of the project's own in
+``atpg/tests``, in which every class but ND occurs and the expected class of each fault is
+written down beside the circuit.
+
+``make patterns-release-1.3`` and ``make patterns-release-2.1`` write four files into
+``patterns/<product>/`` in the build:
+
+=================  ========================================================================
+file               contents
+=================  ========================================================================
+``patterns.stil``  the patterns for the tester, in STIL (IEEE 1450)
+``patterns.txt``   the same patterns as a plain table, for the parallel-load runs
+``faults.txt``     one line per uncollapsed fault, with its class, stuck value, pin kind,
+                   site and detail
+``coverage.txt``   the classes, both coverage figures, the classes by pin kind, the UO
+                   port groups, the SRAM pins by macro, the reasons, the patterns by kind,
+                   the shift clocks and the test time at 25 MHz
+=================  ========================================================================
+
+Checks
+~~~~~~
+
+The patterns are checked on the final netlists with the project's simulator:
+
+- Every pattern is simulated with the scan cells loaded directly from the plain table, with
+  its captures, and every expected bit is compared (X is not compared).
+- The chain test and the first 16 and last 16 patterns are applied serially through the
+  chains at zero delay, cycle by cycle from the STIL file, with its procedures, waveform
+  tables and scan strings (``make pattern-serial-release-1.3`` and ``-2.1``). The chain test
+  and 8 patterns are applied the same way with routed timing at the slow and fast corners
+  (``make pattern-timed-release-1.3`` and ``-2.1``). A separate check reads the STIL file
+  and the plain table and fails on any difference between them.
+- Fault injection checks the credit (``make pattern-inject-release-1.3`` and ``-2.1``).
+  Faults are injected on their own pin by an edited netlist, never by forcing a net, since a
+  forced input branch becomes its stem. Each sampled DT fault is simulated up to its
+  detecting pattern and must make a compare fail. A TI, BL, UO, RE or AU fault that a
+  pattern catches is a generator error.
+
+The injection sample is drawn with a fixed seed and stratified by class and by pin kind, so
+that the TI, BL, UO, RE and AU faults, which leave the denominator or stay undetected, are
+sampled as well as the DT faults. The DT part holds at least 200 faults, and enough that no
+miss in it bounds the rate of miscredited faults under the margin to the target at 95%
+confidence. With ``TC`` the reported test coverage in percent, its size ``n`` must meet::
+
+   n >= 3 / m,   m = (TC - 95) / TC
+
+These bad inputs must each fail: one expected bit flipped, one chain's scan string reversed
+in the STIL file, two adjacent flops of one chain swapped in the product's chain file, and a
+netlist with a detected fault injected.

@@ -91,8 +91,8 @@ During shift the pins are held as follows, which is what the shift simulation do
   stays in reset, which also holds the MBIST run bit at 0.
 - ``scan_en`` at 1.
 
-Each rising edge of clk shifts every chain by one flop. The longest chain (chain 11)
-takes 660 clocks to load or unload, which is 26.40 us at 40 ns. Lockup latches add no
+Each rising edge of clk shifts every chain by one flop. The longest chain (chain 16)
+takes 681 clocks to load or unload, which is 27.24 us at 40 ns. Lockup latches add no
 clock. A chain file lists the flops from ``scan_in``, so after a load of ``N`` clocks
 the first bit applied sits in the last flop listed and drives ``scan_out``. At the top
 every chain ends in a band flop, which drives ``scan_out`` through a buffer.
@@ -125,6 +125,8 @@ time clk at 8.5 ns. The register port's pins are timed against clk in this mode,
 can drive them, with the clocks stopped while they change.
 
 No ATPG patterns exist for this design, and no capture cycle has been simulated.
+Releases 1.3 and 2.1 add the patterns described under Stuck-at patterns of releases 1.3
+and 2.1.
 
 Reset bypass
 ~~~~~~~~~~~~
@@ -1016,7 +1018,8 @@ extra rules too (run r16, no marker), and on B2's layouts (run r25), the top B2'
 with the extra rules on its own (run r26, passing). What has not run:
 
 - No ATPG patterns exist for either release, so there is no fault coverage figure. The
-  only capture cycles simulated are the two of each release's timed scan runs.
+  only capture cycles simulated are the two of each release's timed scan runs. Releases
+  1.3 and 2.1 add the patterns described under Stuck-at patterns of releases 1.3 and 2.1.
 - MBIST through the BIST port has not run with the SRAMs' real read timing, since the
   kit gives no arc from the BIST clock to the read data. Both releases passed with the
   functional clock's arcs in its place (see Runs with routed timing and B2's runs with
@@ -1063,3 +1066,191 @@ timing-check violations            0
 
 Release 1.2's control nets, every scan enable, ``test_mode``, reset and MBIST enable net among
 them, are judged against the crosstalk bound (``make routed-noise-1.2``), and all pass.
+
+Stuck-at patterns of releases 1.3 and 2.1
+-----------------------------------------
+
+Release 1.3 is release 1.2 (``ascella_rmi-eco2`` with four ``rmi_lane-eco2``) and release
+2.1 is release 2.0 (``ascella_rmi_b2`` with four ``rmi_lane_b2``), each with single stuck-at
+scan patterns. The chains, the TAP and the MBIST are as described above. A tester program is
+built from the product's STIL file (``patterns.stil``) and the chain files of the release's
+hand-off. How the patterns are made and how each fault is classed is given in the
+specification, section "Releases 1.3 and 2.1: production scan patterns".
+
+Pins
+~~~~
+
+The STIL file's ``test_setup`` macro applies the held values, and its procedures drive the
+rest. The functional inputs of the tester model are driven unknown (``N``) in every cycle,
+and the outputs other than ``scan_out`` are never compared.
+
+============================  ==============  ==========  ============  ========================
+pin                           setup           shift       capture       reset pulse
+============================  ==============  ==========  ============  ========================
+``test_mode``, ``tms``        1               1           1             1
+``trst_n``, ``tck``, ``tdi``  0               0           0             0
+``cfg_clk``                   0               0           0             0
+``scan_en``                   0               1           0             0
+``clk``                       stopped         pulsed      pulsed        stopped
+``rst_n``, ``cfg_rst_n``      low, then high  1           1             the pattern's reset low,
+                                                                        then high, the other 1
+``scan_in[19:0]``             0               scan data   0             0
+``scan_out[19:0]``            not compared    compared    not compared  not compared
+============================  ==============  ==========  ============  ========================
+
+Waveforms
+~~~~~~~~~
+
+Two waveform tables set the timing of every cycle:
+
+=======  ======  =============  ===============================  ================
+table    period  inputs change  ``clk``                          ``scan_out``
+=======  ======  =============  ===============================  ================
+shift    40 ns   at 0 ns        rises at 22 ns, falls at 32 ns   strobed at 15 ns
+capture  8.5 ns  at 0 ns        rises at 0 ns, falls at 4.25 ns  not compared
+=======  ======  =============  ===============================  ================
+
+The shift clock rises 22 ns into its cycle, so ``scan_in`` changes 18 ns after the previous
+rising edge, at the end of the window that the constraints time it against (see Shift), and
+22 ns ahead of the next edge. The strobe comes before the cycle's own clock edge, so it reads
+the bit that the previous edge shifted out, 33 ns after that edge and inside the ``scan_out``
+window given under Shift. ``scan_en`` changes only in cycles without a clock edge. The serial
+runs with routed timing apply this waveform.
+
+A load_unload is one 40 ns cycle in which ``scan_en`` rises with the clock stopped, then one
+shift cycle per flop of the longest chain, then one 40 ns cycle in which ``scan_en`` falls,
+with ``scan_in`` at 0 and the clock stopped. The first capture edge therefore follows the
+last shift edge by 58 ns. A reset pulse takes two 40 ns cycles with the clock stopped, the
+reset low in the first and high in the second, and the next load_unload's first shift edge
+comes 102 ns after the release. The setup is the same two cycles with both resets at once.
+
+The start of a test, with a reset pattern and a single-capture pattern as examples::
+
+   test_setup                        rst_n and cfg_rst_n low, then high
+   load_unload   pattern 0 chain     loads the flush, compares nothing
+   load_unload   pattern 1 reset     compares pattern 0, loads pattern 1
+   reset_rst_n                       rst_n low, then high
+   load_unload   pattern 2 reset     compares pattern 1, loads pattern 2
+   reset_rst_n
+   ...
+   load_unload   pattern 5 single    compares pattern 4, loads pattern 5
+   capture
+   ...
+   load_unload   unload              compares the last pattern
+
+A load_unload takes the longest chain plus two 40 ns cycles, 683 cycles in release 1.3
+(27.32 us) and 791 in release 2.1 (31.64 us). With ``P`` patterns, the chain test included, a test is
+``P + 1`` load_unloads, plus two 40 ns cycles for the setup and for each reset pattern and
+8.5 ns for each capture pulse. The coverage report gives the test time of each product.
+
+Scan strings
+~~~~~~~~~~~~
+
+Each ``Call "load_unload"`` carries one string per ``scan_in`` and per ``scan_out`` signal.
+The ``Shift`` block takes one character of each string per shift cycle, leftmost first, as
+IEEE 1450 defines it. Every string has as many characters as the longest chain has flops.
+The first character of a scan-in string therefore ends up in the chain's last flop, the one
+listed last in the chain file, which drives ``scan_out``, and the last character ends up in
+the first flop. The first character of a scan-out string is compared at the first shift
+cycle's strobe and is the value that the chain's last flop holds when the unload starts.
+
+A shorter chain's scan-in string starts with padding (0), which passes through the chain and
+out of it ahead of the data, and its scan-out string ends with X. For example, chain 17 of
+release 1.3 has 645 flops against the longest 681, so its scan-in strings start with 36
+padding characters and its scan-out strings end with 36 X. The scan-out strings of a Call
+hold the previous pattern's expected values, where ``L`` and ``H`` are compared and ``X`` is
+not. The first Call compares nothing, and the last one loads 0.
+
+Pattern order
+~~~~~~~~~~~~~
+
+Every pattern is one load_unload and the calls that follow it. The kinds come in this
+order:
+
+===============  ====================================================================
+kind             calls after the pattern's load_unload
+===============  ====================================================================
+chain test       none (pattern 0, the flush ``0011`` repeated, expected back as loaded)
+reset            ``reset_rst_n`` or ``reset_cfg_rst_n``, two patterns per reset
+single capture   ``capture`` once
+multi capture    ``capture`` three times (an SRAM write, its read, the read data
+                 captured)
+===============  ====================================================================
+
+Each Call is labelled with the pattern's index and kind (``"pattern 12 single"``). The index
+is the same in the plain table and in the fault list, where ``p12`` names the pattern that
+first detects a fault.
+
+Classes and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+Every fault in ``faults.txt`` is in one class, and ``coverage.txt`` counts them:
+
+=====  ================================================================  =================
+class  meaning                                                           test coverage
+=====  ================================================================  =================
+DT     detected by a pattern                                             detected
+PT     possibly detected (X in the faulty machine against a known        not detected
+       value)
+TI     tied at the stuck value by the held inputs or a tie cell          left out
+BL     blocked by the held inputs, or driving nothing                    left out
+RE     redundant while the held inputs are applied                       left out
+UO     reachable only through the functional ports                       not detected
+AU     not credited, because the test needs state that no pattern kind   not detected
+       gives, a search hit its limit, or the site is in the shift logic
+ND     in the clock network and not detected by the chain test           not detected
+=====  ================================================================  =================
+
+Test coverage is DT / (all - TI - BL - RE), and fault coverage is DT / all. The target of
+95% applies to the uncollapsed test coverage of each product.
+
+Faults that only functional operation reaches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Holding ``test_mode`` at 1 and the TAP in reset makes some logic constant, and a pattern
+that writes and reads the same SRAM word cannot see every pin of the macro. Faults there are
+classed TI, BL or AU, with the constant or the macro as their detail, and no scan pattern
+tests them. The chip must run these functional tests to cover them:
+
+==============================  =========================================================
+group                           functional test
+==============================  =========================================================
+clock-gate enables              ``test_mode`` holds every gate open (``u_result_clock_gate``
+                                in the top, ``u_load_gate`` and ``u_butterfly_gate`` in
+                                each lane), so the ``GATE`` pins and the logic that drives
+                                them are blocked. A functional run must toggle each gated
+                                domain's enable and check its registers, for example
+                                intervals with idle gaps between them, so that every gate
+                                closes and opens again, with every result compared with the
+                                reference model.
+``cfg_clk`` leg of the mux      In test mode ``u_cfg_clock_mux`` selects clk and ``cfg_clk``
+                                is held at 0. Register writes and reads over the register
+                                port on ``cfg_clk`` with ``test_mode`` at 0 cover it, every
+                                written value read back.
+synchronized reset legs         The bypass muxes of ``u_core_reset_sync``,
+                                ``u_cfg_reset_sync`` and ``u_tap_status_reset_sync`` pass
+                                the reset pin in test mode, and ``u_regfile`` takes
+                                ``rst_n`` instead of its synchronized hold. A functional
+                                reset with ``test_mode`` at 0, followed by a register read
+                                that returns the reset values, covers them. A status read
+                                through the TAP after a core reset (``0x0000``, see Status)
+                                covers the TAP's copies.
+SRAM functional pins            A multi-capture pattern writes and reads one word through
+                                the same address pins, so a stuck address bit moves both
+                                accesses to the same wrong word and the data still comes
+                                back. ``A_ADDR`` (and ``B_ADDR`` of the two-port macros)
+                                and any other functional pin that the coverage report's
+                                table by macro shows undetected need a functional FFT pass
+                                checked against the reference model. A whole interval
+                                addresses every word of every macro through its functional
+                                port.
+TAP                             The TAP's flops and the MBIST run bit are held in reset by
+                                ``trst_n``. The IDCODE read and the MBIST run through the
+                                TAP (see Memory BIST through the TAP) cover them.
+==============================  =========================================================
+
+Note that a clock gate stuck open is seen only where a register depends on the gate to hold
+its value. Elsewhere it only raises the supply current.
+
+Faults classed UO lie between a functional port and the nearest scan flops. The coverage
+report lists them by port group, for the chip's interconnect test to take over.
