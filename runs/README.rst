@@ -278,3 +278,12 @@ Each run's record is the file of its name.
      - 0
      - 0
      - 331,665 (lane), 270,097 (top)
+   * - r30
+     - flat products of releases 1.3 and 2.1
+     - stuck-at patterns of both products on run r29's build: test coverage 96.23% and 96.40%, every pattern, the serial and timed runs and the bad inputs passing; the injection check confirms every sampled credit but the chain test's power-up credits
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..

@@ -164,6 +164,45 @@ release 1.1 with ECO 2 in the metal layers of both levels (`flow/eco2/`, run r28
   checksums, and a per-layer XOR of the GDS files, a wiring check against release 1.1's final
   DEF and `[frozen]` in both sign-off configurations hold the ECO to metal.
 
+## Releases 1.3 and 2.1: stuck-at scan patterns (in progress)
+
+Releases 1.3 and 2.1 will be releases 1.2 and 2.0 with single stuck-at scan patterns for the
+flat product, made by the project's own generator (`atpg/`, `patterns/`; the specification's
+"Releases 1.3 and 2.1: production scan patterns", the test notes' "Stuck-at patterns of
+releases 1.3 and 2.1"). No cell, wire, netlist, chain file or sign-off file of releases 1.2
+and 2.0 changes. Every figure below comes from run r30 (`runs/r30-stuck-at-patterns.rst`) on
+release run r29's build, with the generator of commit `de87309` and the STIL writer of
+`45958a5`.
+
+| figure | release 1.3 | release 2.1 | run |
+|---|---|---|---|
+| stuck-at test coverage (target at least 95%) | 96.23% | 96.40% | r30 |
+| fault coverage | 94.12% | 94.36% | r30 |
+| faults, uncollapsed / collapsed | 682,866 / 599,801 | 910,804 / 799,479 | r30 |
+| classes limiting the figure | PT 17,755, UO 4,121, AU 2,824 | PT 22,632, UO 4,597, AU 4,357 | r30 |
+| patterns: chain, reset, single, multi-capture | 1, 4, 1,797, 29 | 1, 4, 2,184, 44 | r30 |
+| test time at 25 MHz shift | 50.07 ms | 70.70 ms | r30 |
+| generator, 8 threads, seed 1; rerun identical | 383 s, yes | 556 s, yes | r30 |
+| STIL against table | PASS | PASS | r30 |
+| serial from the STIL at zero delay (chain test, first and last 16) | 0 mismatches | 0 mismatches | r30 |
+| serial from the STIL with routed timing, 9 patterns, slow / fast | 0 / 0 mismatches | 0 / 0 mismatches | r30 |
+| every pattern, scan cells loaded directly | 0 mismatches | 0 mismatches | r30 |
+| bad inputs (flipped bit, reversed string, swapped flops, faulty netlist, reader's three) | all fail | all fail | r30 |
+| fault injection: DT sample confirmed; TI, BL, UO, RE, AU caught | see r30; none caught | 229 of 235; none caught | r30 |
+
+Open for releases 1.3 and 2.1:
+
+- The fault-injection check fails on the chain test's power-up credits: a fault that leaves
+  one scan flop without a functional reset holding its power-up value is credited when the
+  chain test detects it with that value at 0 and at 1, but the four-state simulator starts the
+  flop unknown and sees X (6 of release 2.1's 235 sampled DT faults). Every other sampled
+  credit was confirmed. The simulator can start one flop at a chosen value, and the check
+  is to run those chain tests that way. Without these credits neither product
+  would reach 95% (release 1.3 has 17,718 of them).
+- The patterns are not yet in the hand-off; the test and integration notes' sections on taking
+  them to a tester, the release run from a clean checkout and the README's product list
+  follow with the release.
+
 ## Closed and open
 
 Closed for release 2.0: the B2 specification, interface, design review, integration and
