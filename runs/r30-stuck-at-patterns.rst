@@ -141,8 +141,23 @@ simulated with every pattern and must never show the opposite value. The DT part
 from the margin: at 96.400% for release 2.1 the margin is 1.452% of the detected faults, so
 at least 3 / 0.01452 = 207 faults, and 235 were drawn.
 
-Release 2.1 (the committed rules, on release 2.0's hand-off netlists, 246 runs, 36 min at 4
-processes):
+Release 1.3 (``make pattern-inject-release-1.3`` at ``56ad092``, on the flow's netlists, 262
+runs, 27 min at 4 processes; the margin is 1.274% of the detected faults, so at least 236, and
+264 were drawn):
+
+.. code-block:: text
+
+   detected faults sampled 264, agreeing 261; with no miss, the miscredit rate is under 1.136% at 95% confidence
+   class  kind       n simulated  agree disagree
+   DT     out       55        55     55        0
+   DT     in       127       127    127        0
+   DT     scan      52        52     49        3
+   DT     seq/macro/port  10 each, all agree
+   TI     34, none caught;  BL 28, none caught;  UO 16, none caught;  RE 27, none caught
+   AU     18, none caught (trst_n stuck at 1 and u_tap.mbist_run/RESET_B stuck at 1 leave unknown values only)
+
+Release 2.1 (the same rules, run by hand on release 2.0's hand-off netlists, 246 runs, 36 min
+at 4 processes):
 
 .. code-block:: text
 
@@ -155,7 +170,7 @@ processes):
    TI     34, none caught;  BL 28, none caught;  UO 16, none caught;  RE 27, none caught
    AU     18, none caught (trst_n stuck at 1 and u_tap.mbist_run/RESET_B stuck at 1 leave unknown values only)
 
-The check fails. The six DT faults that disagree are all clock pins of scan flops without a
+The check fails for both products. The DT faults that disagree (3 and 6) are all clock pins of scan flops without a
 functional reset, credited by the chain test through the power-up rule (detected with the
 flop's power-up value at 0 and at 1). The four-state simulator starts the flop unknown, so the
 compares see X, never the opposite value, and the bench does not yet start one flop at a

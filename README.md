@@ -188,14 +188,15 @@ release run r29's build, with the generator of commit `de87309` and the STIL wri
 | serial from the STIL with routed timing, 9 patterns, slow / fast | 0 / 0 mismatches | 0 / 0 mismatches | r30 |
 | every pattern, scan cells loaded directly | 0 mismatches | 0 mismatches | r30 |
 | bad inputs (flipped bit, reversed string, swapped flops, faulty netlist, reader's three) | all fail | all fail | r30 |
-| fault injection: DT sample confirmed; TI, BL, UO, RE, AU caught | see r30; none caught | 229 of 235; none caught | r30 |
+| fault injection: DT sample confirmed; TI, BL, UO, RE, AU caught | 261 of 264; none caught | 229 of 235; none caught | r30 |
 
 Open for releases 1.3 and 2.1:
 
 - The fault-injection check fails on the chain test's power-up credits: a fault that leaves
   one scan flop without a functional reset holding its power-up value is credited when the
   chain test detects it with that value at 0 and at 1, but the four-state simulator starts the
-  flop unknown and sees X (6 of release 2.1's 235 sampled DT faults). Every other sampled
+  flop unknown and sees X (3 of release 1.3's 264 and 6 of release 2.1's 235 sampled DT
+  faults), so the check fails and `make signoff` with it. Every other sampled
   credit was confirmed. The simulator can start one flop at a chosen value, and the check
   is to run those chain tests that way. Without these credits neither product
   would reach 95% (release 1.3 has 17,718 of them).
