@@ -1,9 +1,4 @@
-# Parallel-load runs of a product's scan patterns with poppy, the fault injection check of the
-# generator's classes, and their bad inputs. Every simulator process runs on one thread, and
-# THREADS of them run side by side.
-#
-#   make -f tools/pattern_parallel.mk pattern-parallel pattern-inject pattern-bad-inputs \
-#     BUILD=... PRODUCT=release-2.1 PATTERN_DIR=...
+# Parallel-load pattern runs, fault injection and their bad inputs, with poppy
 
 SHELL := /bin/bash
 PARALLEL_MK := $(lastword $(MAKEFILE_LIST))
@@ -47,9 +42,9 @@ PARALLEL_SRAM_MODELS = $(PARALLEL_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_be
   $(foreach macro,$(PARALLEL_MACROS_$(PRODUCT)),$(PARALLEL_KIT)/sg13g2_sram/verilog/$(macro).v)
 PARALLEL_BENCH = $(ROOT)/tb/patterns/parallel_patterns_tb.sv
 
-# One simulator path per process (--repeat): without it a second thread made the runs ten to
-# twenty times slower after some thirty patterns and took up to 8 GB. Each variant of the design
-# compiles into its own cache, once, before the processes that share it start.
+# Each process keeps to one simulator path (--repeat), since the default second thread came and
+# went with phases ten times slower. THREADS processes run side by side, and each variant of the
+# design compiles into its own cache, once, before the processes that share it start.
 PARALLEL_SIM = poppy sim -nospecify --threads 1 --build-threads 1 --repeat --seed 1 --timescale 1ns/1ps \
   +define+FUNCTIONAL $(PARALLEL_CELL_MODELS) $(PARALLEL_SRAM_MODELS)
 
