@@ -179,3 +179,17 @@ clock tied low, which then reads 0 or 1 as asked), so the next step is to run th
 chain tests twice that way. Every other credit in the sample was confirmed, and no TI, BL, UO,
 RE or AU fault was caught by a pattern. PT faults that the patterns do detect understate the
 coverage and are not errors.
+
+Weak points, as found
+---------------------
+
+- The sample draws fewer non-DT faults than DT faults: about 25 each of TI, BL and RE (which
+  leave the denominator) and 12 each of PT, UO and AU, so each of those strata bounds an error
+  rate only loosely. ND faults are not sampled; an earlier trial run caught some of them with
+  the patterns, which only understates the coverage.
+- Faults that share one injection run are chosen by the check's own analysis of fault-effect
+  cones, and each mismatch is traced back to one fault; a fault whose site keeps the stuck value
+  through a pattern skips that pattern. Both are the check's own reasoning, not the generator's.
+- Some PT faults (``test_mode`` and ``clk`` stuck at 0, a clock gate's ``SCE``) show definite
+  opposite values in simulation: the generator's three-valued model is pessimistic there.
+- Release 2.1's whole injection check took 36 minutes at 4 processes, against an aim of 30.
