@@ -1254,6 +1254,104 @@ def read_chain_outputs(path, flat):
     return chains
 
 
+# Power-up runs
+
+def read_chain_flops(path):
+    """The scan cells of the chain file, by instance path."""
+    flops = set()
+    for line in read_text(path).splitlines():
+        words = line.split()
+        if len(words) >= 2 and words[0] == "flop":
+            flops.add(words[1].replace("\\", ""))
+    if not flops:
+        raise CheckError(f"{path} names no scan cell")
+    return flops
+
+
+def read_plan_runs(path):
+    """Each run of the plan: name, mode, expectation and members with their scan outputs."""
+    runs = []
+    for line in read_text(path).splitlines():
+        words = line.split()
+        if not words or words[0] != "run":
+            continue
+        if len(words) < 7:
+            raise CheckError(f"{path}: unread line: {line}")
+        members = {}
+        for item in words[6:]:
+            index, _, outputs = item.partition(":")
+            members[int(index)] = [] if outputs == "-" else [int(value) for value in outputs.split(",")]
+        runs.append({"name": words[1], "mode": words[2], "expect": words[3], "owners": words[5],
+                     "members": members})
+    if not runs:
+        raise CheckError(f"{path} holds no run")
+    return runs
+
+
+def powerup(args):
+    """A detected fault that the chain test credits through the power-up rule leaves one scan
+    cell holding its power-up value, which the four-state simulator keeps unknown. Each such
+    fault whose chain test shows no opposite value runs the chain test again twice, alone, with
+    that scan cell started at 0 and at 1; the judge needs both to fail a compare."""
+    faults, _ = read_sample(args.sample)
+    flops = read_chain_flops(args.chains)
+    chain_table = None
+    entries = []
+    for run in read_plan_runs(args.plan):
+        if run["expect"] != "chains":
+            continue
+        log = read_log(os.path.join(args.logs, f"{run['name']}.log"))
+        for index, outputs in run["members"].items():
+            fault = faults[index]
+            if fault["class"] != "DT":
+                continue
+            opposite = sum(log["chains"].get(chain, (0, 0))[0] for chain in outputs)
+            if opposite:
+                continue
+            instance = fault["site"].rpartition("/")[0]
+            if instance not in flops:
+                continue
+            chain_table = os.path.join(os.path.dirname(args.plan), "chain_test.txt")
+            entries.append((index, instance, outputs))
+    os.makedirs(args.out, exist_ok=True)
+    names = []
+    make = []
+    record = [f"# {len(entries)} faults, each with its scan cell started at 0 and at 1"]
+    for number, (index, instance, outputs) in enumerate(entries):
+        scope = f"{args.bench}.{args.instance}." + instance.replace("/", ".")
+        if "'" in scope:
+            raise CheckError(f"scan cell {instance} has a quote in its name")
+        for value in (0, 1):
+            name = f"powerup{number:03d}_{value}"
+            names.append(name)
+            make.append(f"POWERUP_ARGS_{name} := +mode=chain +patterns={chain_table} +fault_mask={1 << index:x}")
+            make.append(f"POWERUP_VALUE_{name} := {value}")
+            make.append(f"POWERUP_SCOPE_{name} := {scope.replace('$', '$$')}")
+            record.append(f"powerup {name} {index} {value} {','.join(map(str, outputs))} {instance}")
+    make.insert(0, f"POWERUP_RUNS := {' '.join(names)}")
+    write_text(os.path.join(args.out, "runs.mk"), "\n".join(make) + "\n")
+    write_text(os.path.join(args.out, "plan.txt"), "\n".join(record) + "\n")
+    print(f"{len(entries)} detected faults whose chain test shows no opposite value at a scan cell's pin: "
+          f"{2 * len(entries)} power-up runs")
+
+
+def read_powerup(plan_path, logs):
+    """Per fault, the opposite values on its scan outputs with its scan cell started at 0 and at 1."""
+    found = defaultdict(dict)
+    for line in read_text(plan_path).splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 6 or words[0] != "powerup":
+            raise CheckError(f"{plan_path}: unread line: {line}")
+        name, index, value, outputs = words[1], int(words[2]), int(words[3]), [int(item) for item in words[4].split(",")]
+        log = read_log(os.path.join(logs, f"{name}.log"))
+        opposite = sum(log["chains"].get(chain, (0, 0))[0] for chain in outputs)
+        stray = [chain for chain in log["chains"] if chain not in outputs]
+        found[index][value] = (opposite, name, stray)
+    return found
+
+
 # Judge
 
 def read_log(path):
@@ -1307,10 +1405,29 @@ def attribute(log, members, owners_path):
     return {index: tuple(counts) for index, counts in blame.items()}, []
 
 
+def class_agrees(name, opposite, unknown):
+    """Whether a run of a fault of the class other than DT agrees with the class, and a remark.
+    TI, BL and RE leave the test coverage's denominator, so any effect at a compare, opposite or
+    unknown, disagrees. UO and AU stay in it undetected: a pattern catches one only with the
+    opposite value, and unknown values alone are remarked (the class PT would fit them, which
+    counts the same in the test coverage). PT, a possible detection, agrees with any outcome: a
+    catch is remarked as one that the generator did not credit, which understates the coverage,
+    and a run without effect can be a pattern that excites the site but leaves the X elsewhere."""
+    if name in ("TI", "BL", "RE"):
+        return opposite + unknown == 0, None
+    if name in ("UO", "AU"):
+        return opposite == 0, "unknown values only" if unknown and not opposite else None
+    if name == "PT":
+        return True, "caught, not credited by the generator" if opposite else None
+    raise CheckError(f"no rule for class {name}")
+
+
 def judge(args):
     faults, header = read_sample(args.sample)
     verdicts = {fault["index"]: [] for fault in faults}
     problems = []
+    notes = []
+    started = read_powerup(args.powerup_plan, args.powerup_logs)
     for line in read_text(args.plan).splitlines():
         words = line.split()
         if not words or words[0] != "run":
@@ -1338,21 +1455,39 @@ def judge(args):
             elif expect == "chains":
                 opposite = sum(log["chains"].get(chain, (0, 0))[0] for chain in outputs)
                 unknown = sum(log["chains"].get(chain, (0, 0))[1] for chain in outputs)
+                note = f"{name}: chains {outputs} opposite {opposite} unknown {unknown}"
                 if fault["class"] == "DT":
                     good = opposite > 0
-                elif fault["class"] == "PT":
-                    good = opposite == 0
+                    if not good and index in started:
+                        runs = started[index]
+                        if sorted(runs) != [0, 1]:
+                            problems.append(f"fault {index}: power-up runs {sorted(runs)} of [0, 1]")
+                        else:
+                            good = all(runs[value][0] > 0 for value in (0, 1))
+                            note += (f"; scan cell started at 0: opposite {runs[0][0]} ({runs[0][1]}), "
+                                     f"at 1: opposite {runs[1][0]} ({runs[1][1]})")
+                            for value in (0, 1):
+                                if runs[value][2]:
+                                    problems.append(f"{runs[value][1]}: mismatches on chains {runs[value][2]}, "
+                                                    f"which fault {index} does not reach")
+                            if good:
+                                notes.append(f"confirmed with its scan cell started at 0 and at 1: fault {index} "
+                                             f"{fault['site']} stuck-at {fault['stuck']}; {note}")
                 else:
-                    good = opposite + unknown == 0
-                verdicts[index].append((good, f"{name}: chains {outputs} opposite {opposite} unknown {unknown}"))
+                    good, remark = class_agrees(fault["class"], opposite, unknown)
+                    if remark:
+                        notes.append(f"{remark}: fault {index} {fault['class']} stuck-at {fault['stuck']} "
+                                     f"{fault['kind']} {fault['site']} {fault['detail']}; {note}")
+                verdicts[index].append((good, note))
             else:
                 opposite, unknown = blame[index] if blame is not None else (log["opposite"], log["unknown"])
-                if fault["class"] == "PT":
-                    good = opposite == 0
-                else:
-                    good = opposite + unknown == 0
                 where = "" if blame is not None or len(members) == 1 else f" in a group of {len(members)}"
-                verdicts[index].append((good, f"{name}: opposite {opposite} unknown {unknown}{where}"))
+                note = f"{name}: opposite {opposite} unknown {unknown}{where}"
+                good, remark = class_agrees(fault["class"], opposite, unknown)
+                if remark:
+                    notes.append(f"{remark}: fault {index} {fault['class']} stuck-at {fault['stuck']} "
+                                 f"{fault['kind']} {fault['site']} {fault['detail']}; {note}")
+                verdicts[index].append((good, note))
         if mode == "chain":
             stray = [chain for chain in log["chains"] if not any(chain in outputs for outputs in members.values())]
             if stray:
@@ -1391,6 +1526,7 @@ def judge(args):
         sampled, simulated, good, bad = table[key]
         out.append(f"{key[0]:6} {key[1]:6} {sampled:5d} {simulated:9d} {good:6d} {bad:8d} {100 * 3.0 / sampled:8.2f}")
     out.append("")
+    out.extend(notes)
     out.extend(lines)
     out.extend(problems)
     # A missed detection, or a tied, blocked or redundant fault that a pattern catches, makes the
@@ -1460,6 +1596,17 @@ def main():
     command.add_argument("--sample", required=True)
     command.add_argument("--plan", required=True)
     command.add_argument("--logs", required=True)
+    command.add_argument("--powerup-plan", required=True)
+    command.add_argument("--powerup-logs", required=True)
+    command.add_argument("--out", required=True)
+
+    command = commands.add_parser("powerup", help="plan the chain tests with one scan cell started at 0 and at 1")
+    command.add_argument("--sample", required=True)
+    command.add_argument("--plan", required=True)
+    command.add_argument("--logs", required=True)
+    command.add_argument("--chains", required=True)
+    command.add_argument("--bench", default="parallel_patterns_tb")
+    command.add_argument("--instance", default="dut")
     command.add_argument("--out", required=True)
 
     command = commands.add_parser("fixed", help="write the netlists with one fault injected for good")
@@ -1473,7 +1620,7 @@ def main():
 
     args = parser.parse_args()
     try:
-        {"sample": sample, "plan": plan, "judge": judge, "fixed": fixed}[args.command](args)
+        {"sample": sample, "plan": plan, "powerup": powerup, "judge": judge, "fixed": fixed}[args.command](args)
     except CheckError as error:
         fail(str(error))
 
