@@ -78,7 +78,7 @@ define parallel_ranges
 	          printf "FAIL: %d of $(5) runs finished, %d of %d patterns, exit %d\n", logs, patterns, count, status; exit 1 } }'
 endef
 
-.PHONY: pattern-parallel pattern-inject pattern-inject-runs pattern-bad-inputs pattern-bad-expect pattern-bad-fault
+.PHONY: pattern-parallel pattern-inject pattern-inject-runs pattern-powerup-runs pattern-bad-inputs pattern-bad-expect pattern-bad-fault
 
 # Bench for the product
 $(GOOD_DIR)/parallel_access.svh: $(NETLISTS) $(CHAIN_FILE) $(TESTER_FILE) $(ROOT)/tb/patterns/parallel_bench.py
@@ -136,8 +136,32 @@ pattern-inject: $(INJECT_DIR)/plan/runs.mk
 	  TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) CHAIN_FILE=$(CHAIN_FILE) THREADS=$(THREADS) \
 	  INJECT_RUN_LIST=$(INJECT_DIR)/logs/runs.mk || exit 1; \
 	echo "fault runs: wall $$(( $$(date +%s) - start )) s with $(THREADS) processes" | tee $(INJECT_DIR)/time.txt
+	rm -rf $(INJECT_DIR)/powerup
+	set -o pipefail; $(INJECT) powerup --sample $(INJECT_DIR)/sample.txt --plan $(INJECT_DIR)/plan/plan.txt \
+	  --logs $(INJECT_DIR)/logs --chains $(CHAIN_FILE) --bench parallel_patterns_tb --instance dut \
+	  --out $(INJECT_DIR)/powerup | tee $(INJECT_DIR)/powerup.log
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(PARALLEL_MK) -j $(THREADS) pattern-powerup-runs \
+	  ROOT=$(ROOT) BUILD=$(BUILD) PRODUCT=$(PRODUCT) PATTERN_DIR=$(PATTERN_DIR) PARALLEL_WORK=$(PARALLEL_WORK) \
+	  TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) CHAIN_FILE=$(CHAIN_FILE) THREADS=$(THREADS) \
+	  POWERUP_RUN_LIST=$(INJECT_DIR)/powerup/runs.mk || exit 1; \
+	echo "power-up runs: wall $$(( $$(date +%s) - start )) s with $(THREADS) processes" | tee -a $(INJECT_DIR)/time.txt
 	$(INJECT) judge --sample $(INJECT_DIR)/sample.txt --plan $(INJECT_DIR)/plan/plan.txt --logs $(INJECT_DIR)/logs \
+	  --powerup-plan $(INJECT_DIR)/powerup/plan.txt --powerup-logs $(INJECT_DIR)/powerup \
 	  --out $(INJECT_DIR)/summary.txt
+	# Bad input: the first power-up fault's run from 1 with its opposite values taken out must fail
+	rm -rf $(INJECT_DIR)/powerup_bad
+	mkdir -p $(INJECT_DIR)/powerup_bad
+	cp $(INJECT_DIR)/powerup/*.log $(INJECT_DIR)/powerup_bad/
+	run=$$(awk '$$1 == "powerup" && $$4 == 1 { print $$2; exit }' $(INJECT_DIR)/powerup/plan.txt); \
+	test -n "$$run" || { echo "no power-up fault in the sample: the bad input cannot be made"; exit 1; }; \
+	sed -E 's/^(chain test chain [0-9]+) opposite [0-9]+/\1 opposite 0/' $(INJECT_DIR)/powerup/$$run.log \
+	  > $(INJECT_DIR)/powerup_bad/$$run.log; \
+	! $(INJECT) judge --sample $(INJECT_DIR)/sample.txt --plan $(INJECT_DIR)/plan/plan.txt --logs $(INJECT_DIR)/logs \
+	  --powerup-plan $(INJECT_DIR)/powerup/plan.txt --powerup-logs $(INJECT_DIR)/powerup_bad \
+	  --out $(INJECT_DIR)/powerup_bad/summary.txt > $(INJECT_DIR)/powerup_bad/judge.log 2>&1
+	grep "^disagreement: fault [0-9]* DT .*scan cell started at 0: opposite [1-9][0-9]* .*at 1: opposite 0 " \
+	  $(INJECT_DIR)/powerup_bad/summary.txt
 
 # The sub-make reads a copy of the run list, which no rule here remakes.
 ifdef INJECT_RUN_LIST
@@ -149,6 +173,20 @@ pattern-inject-runs: $(foreach run,$(INJECT_RUNS),$(INJECT_DIR)/logs/$(run).log)
 
 $(INJECT_DIR)/logs/%.log:
 	$(INJECT_SIM) $(INJECT_ARGS_$*) > $@.part 2>&1 || true
+	mv $@.part $@
+
+# A power-up run starts its one scan cell at 0 or 1 (the simulator's two-state part), everything
+# else unknown as in the other runs; each compiles on its own, without the shared cache.
+ifdef POWERUP_RUN_LIST
+include $(POWERUP_RUN_LIST)
+endif
+
+pattern-powerup-runs: $(foreach run,$(POWERUP_RUNS),$(INJECT_DIR)/powerup/$(run).log)
+
+$(INJECT_DIR)/powerup/%.log:
+	$(PARALLEL_SIM) +define+FAULT_SITES +incdir+$(GOOD_DIR) +incdir+$(INJECT_DIR) $(INJECT_DIR)/injected.v \
+	  $(PARALLEL_BENCH) --top parallel_patterns_tb --two-state=$(POWERUP_VALUE_$*) \
+	  --two-state-scope '$(POWERUP_SCOPE_$*)' $(POWERUP_ARGS_$*) > $@.part 2>&1 || true
 	mv $@.part $@
 
 # Bad inputs, each of which must make its run fail
