@@ -433,9 +433,13 @@ picture-eco2:
 	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd box=100,1202,150,1222 -rd png=doc/eco2_west_channel.png
 
 # Releases 1.3 and 2.1: the stuck-at patterns of both products and their checks, after the
-# sign-off of releases 1.2 and 2.0, whose files they read and leave as they are
+# sign-off of releases 1.2 and 2.0, whose files they read and leave as they are. PATTERN_JOBS
+# checks run side by side (the generator keeps its own pinned thread count); the longest go first.
+PATTERN_JOBS ?= 4
 .PHONY: signoff-patterns
 signoff-patterns:
-	$(MAKE) --no-print-directory -k patterns-rerun-release-1.3 patterns-rerun-release-2.1 \
-	  $(foreach product,$(PRODUCTS),$(foreach kind,$(PATTERN_CHECKS),pattern-$(kind)-$(product)))
+	$(MAKE) --no-print-directory -k -j $(PATTERN_JOBS) \
+	  $(foreach product,release-2.1 release-1.3,pattern-inject-$(product) pattern-timed-$(product)) \
+	  $(foreach product,release-2.1 release-1.3,pattern-serial-$(product) pattern-table-$(product)) \
+	  patterns-rerun-release-2.1 patterns-rerun-release-1.3
 signoff: signoff-patterns

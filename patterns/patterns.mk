@@ -110,8 +110,58 @@ $(addprefix pattern-timed-,$(PRODUCTS)): pattern-timed-%: $(PATTERNS)/%/coverage
 	$(PATTERN_SERIAL) $(call pattern_files,$*) serial-timed
 
 # Every pattern with the scan cells loaded directly, and the fault-injection check of the
-# classes, each with its bad inputs
+# classes, each with its bad inputs. The injection check follows the first, whose bench it shares.
 $(addprefix pattern-parallel-,$(PRODUCTS)): pattern-parallel-%: $(PATTERNS)/%/coverage.txt
 	$(PATTERN_PARALLEL) $(call pattern_parallel_files,$*) pattern-parallel pattern-bad-inputs
-$(addprefix pattern-inject-,$(PRODUCTS)): pattern-inject-%: $(PATTERNS)/%/coverage.txt
+$(addprefix pattern-inject-,$(PRODUCTS)): pattern-inject-%: pattern-parallel-% $(PATTERNS)/%/coverage.txt
 	$(PATTERN_PARALLEL) $(call pattern_parallel_files,$*) pattern-inject
+
+# Hand-off of releases 1.3 and 2.1: each product's STIL file, pattern table, fault list with
+# classes, coverage report and the chain file and tester model that the patterns were built from,
+# in a folder of its own beside the views of release 1.2 or release 2.0, which stay as they are.
+# The chain file must equal the release's own, views.sha256 ties the patterns to that release's
+# views, and the hand-off's own copy of the STIL is checked against its table and run serially
+# (the chain test, the first 3 and the last 3 patterns) on the release's final netlists from its
+# hand-off folder.
+HANDOFF_PATTERNS_release-1.3 = $(BUILD)/handoff_1.3
+HANDOFF_PATTERNS_release-2.1 = $(BUILD)/handoff_2.1
+HANDOFF_VIEWS_release-1.3 = $(BUILD)/handoff_1.2
+HANDOFF_VIEWS_release-2.1 = $(BUILD)/handoff_b2
+HANDOFF_VIEWS_TARGET_release-1.3 = handoff-1.2
+HANDOFF_VIEWS_TARGET_release-2.1 = handoff-b2
+PATTERN_LANE_release-1.3 = rmi_lane
+PATTERN_LANE_release-2.1 = rmi_lane_b2
+HANDOFF_SERIAL_SELECT = --chain-test --first 3 --last 3
+
+handoff_pattern_files = PRODUCT=$(1) ROOT=. BUILD=$(BUILD) PATTERN_DIR=$(HANDOFF_PATTERNS_$(1)) \
+  SERIAL_STIL=$(HANDOFF_PATTERNS_$(1))/$(PATTERN_TOP_$(1))_stuck_at.stil \
+  SERIAL_TABLE=$(HANDOFF_PATTERNS_$(1))/$(PATTERN_TOP_$(1))_stuck_at.txt \
+  SERIAL_TOP_NETLIST=$(HANDOFF_VIEWS_$(1))/$(PATTERN_TOP_$(1)).v \
+  SERIAL_LANE_NETLIST=$(HANDOFF_VIEWS_$(1))/$(PATTERN_LANE_$(1)).v \
+  SERIAL_CHAINS=$(HANDOFF_PATTERNS_$(1))/$(PATTERN_TOP_$(1)).chains \
+  SERIAL_DIR=$(BUILD)/handoff_patterns_work/$(1) 'SERIAL_ZERO_SELECT=$(HANDOFF_SERIAL_SELECT)'
+
+.PHONY: handoff-1.3 handoff-2.1
+handoff-1.3: handoff-patterns-release-1.3
+handoff-2.1: handoff-patterns-release-2.1
+handoff: handoff-1.3 handoff-2.1
+
+.PHONY: $(addprefix handoff-patterns-,$(PRODUCTS))
+$(addprefix handoff-patterns-,$(PRODUCTS)): handoff-patterns-%: $$(HANDOFF_VIEWS_TARGET_$$*) $(PATTERNS)/%/coverage.txt
+	rm -rf $(HANDOFF_PATTERNS_$*) $(BUILD)/handoff_patterns_work/$*
+	mkdir -p $(HANDOFF_PATTERNS_$*) $(BUILD)/handoff_patterns_work/$*
+	cp $(PATTERNS)/$*/patterns.stil $(HANDOFF_PATTERNS_$*)/$(PATTERN_TOP_$*)_stuck_at.stil
+	cp $(PATTERNS)/$*/patterns.txt $(HANDOFF_PATTERNS_$*)/$(PATTERN_TOP_$*)_stuck_at.txt
+	cp $(PATTERNS)/$*/faults.txt $(HANDOFF_PATTERNS_$*)/$(PATTERN_TOP_$*)_stuck_at_faults.txt
+	cp $(PATTERNS)/$*/coverage.txt $(HANDOFF_PATTERNS_$*)/$(PATTERN_TOP_$*)_stuck_at_coverage.txt
+	cp $(PATTERN_CHAINS_$*) $(HANDOFF_PATTERNS_$*)/$(PATTERN_TOP_$*).chains
+	cp patterns/$*.tester $(HANDOFF_PATTERNS_$*)/$(PATTERN_TOP_$*).tester
+	cmp $(HANDOFF_PATTERNS_$*)/$(PATTERN_TOP_$*).chains $(HANDOFF_VIEWS_$*)/$(PATTERN_TOP_$*).chains
+	cd $(HANDOFF_VIEWS_$*) && sha256sum $$(ls | LC_ALL=C sort) > $(abspath $(HANDOFF_PATTERNS_$*))/views.sha256
+	test $$(wc -l < $(HANDOFF_PATTERNS_$*)/views.sha256) -gt 30
+	$(STIL_TABLE_CHECK) --stil $(HANDOFF_PATTERNS_$*)/$(PATTERN_TOP_$*)_stuck_at.stil \
+	  --table $(HANDOFF_PATTERNS_$*)/$(PATTERN_TOP_$*)_stuck_at.txt --chains $(HANDOFF_PATTERNS_$*)/$(PATTERN_TOP_$*).chains \
+	  > $(BUILD)/handoff_patterns_work/$*/stil_table.log 2>&1 || { cat $(BUILD)/handoff_patterns_work/$*/stil_table.log; exit 1; }
+	cat $(BUILD)/handoff_patterns_work/$*/stil_table.log
+	$(PATTERN_SERIAL) $(call handoff_pattern_files,$*) serial-zero
+	@echo "handoff $*: patterns, fault list, coverage, chain file (equal to the release's) and tester model in $(HANDOFF_PATTERNS_$*)"
