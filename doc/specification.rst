@@ -1260,8 +1260,16 @@ The patterns are checked on the final netlists with the project's simulator:
 - Fault injection checks the credit (``make pattern-inject-release-1.3`` and ``-2.1``).
   Faults are injected on their own pin by an edited netlist, never by forcing a net, since a
   forced input branch becomes its stem. Each sampled DT fault is simulated up to its
-  detecting pattern and must make a compare fail. A TI, BL, UO, RE or AU fault that a
-  pattern catches is a generator error.
+  detecting pattern and must make a compare fail with the opposite value. A DT fault that
+  the chain test credits through the power-up rule above shows only unknown values in a
+  four-state run, since the scan cell that keeps its power-up value starts unknown; its chain
+  test is then run twice more, alone, with that one scan cell started at 0 and at 1 and
+  everything else unknown, and both runs must fail a compare. A TI, BL, UO, RE or AU fault
+  that a pattern catches with the opposite value is a generator error. TI, BL and RE faults
+  leave the denominator, so an unknown value at a compare fails the check for them too; an
+  UO or AU fault that leaves unknown values only is listed (the class PT would fit it and
+  counts the same). A sampled PT fault is listed when a pattern catches it, which only
+  understates the coverage.
 
 The injection sample is drawn with a fixed seed and stratified by class and by pin kind, so
 that the TI, BL, UO, RE and AU faults, which leave the denominator or stay undetected, are

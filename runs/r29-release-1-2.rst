@@ -1,8 +1,8 @@
 r29: release 1.2
 ================
 
-Release 1.2 is release 1.1 with ECO 2, commit ``111d349``. We pointed ``build/`` at a new,
-empty folder in the checkout of that commit and ran ``make -k signoff``, which rebuilt release
+Release 1.2 is release 1.1 with ECO 2, commit ``111d349``. In the checkout of that commit,
+with ``build/`` a link to a new, empty folder, ``make -k signoff`` ran; it rebuilt release
 1.1's levels from their RTL, applied ECO 1 and ECO 2, signed off release 1.2 and release 2.0
 with every own check of both and compared release 1.1's rebuilt layouts with run r15's. As
 soon as the sign-off run of ``ascella_rmi-eco2`` had passed, the sign-off command's release
@@ -12,7 +12,7 @@ during the run touch the documents alone.
 
 .. code-block:: text
 
-   === 12:48:38 release run at 111d349, build /var/cache/ascella/s4/rel/build
+   === 12:48:38 release run at 111d349, build/ a link to a new, empty folder
    SIGNOFF PASS rmi_lane-eco2: 30 passed; not applicable: rebuilt, levels, faults, record
    SIGNOFF PASS ascella_rmi-eco2: 31 passed; not applicable: rebuilt, faults, record
    control noise: PASS rmi_lane, every one of 971 nets at or under 0.35
