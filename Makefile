@@ -278,6 +278,20 @@ release-2.0-check:
 	sha256sum --check --quiet $(RELEASE_2_0_DIGESTS)
 	@echo "release 2.0: $$(wc -l < $(RELEASE_2_0_DIGESTS)) files as released"
 
+# Release 1.2's sources and scripts in the same way, at its release commit; releases 1.3 and
+# 2.1 add their patterns without changing them
+RELEASE_1_2 := 111d349
+RELEASE_1_2_DIGESTS := runs/release-1.2.sha256
+.PHONY: release-1.2-digests release-1.2-check
+release-1.2-digests:
+	git ls-tree -r --name-only $(RELEASE_1_2) -- rtl tb b2 eco constraints flow signoff designs model scripts tools \
+	  | grep -v -E '(\.mk|^flow/Makefile|^tools/README\.rst|^tools/check_tools\.sh|^signoff/pending)$$' \
+	  | while read -r path; do printf '%s  %s\n' "$$(git show $(RELEASE_1_2):$$path | sha256sum | cut -d' ' -f1)" "$$path"; done \
+	  > $(RELEASE_1_2_DIGESTS)
+release-1.2-check:
+	sha256sum --check --quiet $(RELEASE_1_2_DIGESTS)
+	@echo "release 1.2: $$(wc -l < $(RELEASE_1_2_DIGESTS)) files as released"
+
 # B2's lane through placement, with its checks, its early sign-off run and equivalence
 .PHONY: lane_b2-place lane_b2-ci-checks early-rmi_lane_b2 early-ascella_rmi_b2 ci-b2
 LANE_B2_PLACED := $(FLOW_WORK)/results/ihp-sg13g2/rmi_lane_b2/ring
@@ -291,7 +305,7 @@ early-rmi_lane_b2: lane_b2-place
 early-ascella_rmi_b2: build/ascella_rmi_b2/synth.v
 	signoff run signoff/ascella_rmi_b2.toml --early build/ascella_rmi_b2/synth.v --out $(CI_OUT)/ascella_rmi_b2-early
 
-ci-b2: release-1.1-check release-2.0-check b2-model-check b2-model-bad b2-cases-check function-rmi_lane_b2 function-ascella_rmi_b2 \
+ci-b2: release-1.1-check release-2.0-check release-1.2-check b2-model-check b2-model-bad b2-cases-check function-rmi_lane_b2 function-ascella_rmi_b2 \
   lane_b2-place lane_b2-ci-checks early-rmi_lane_b2 equiv-lane_b2-place early-ascella_rmi_b2
 ci: ci-b2
 
