@@ -364,7 +364,9 @@ serious.
        simulated up to its detecting pattern.
      - ``make pattern-inject-release-1.3`` and ``-2.1``, stratified by class and pin
        kind, sized from the margin, each fault injected on its own pin by an edited
-       netlist
+       netlist, the chain test's power-up credits confirmed with the scan cell started at
+       0 and at 1 (run r31: every sampled DT fault confirmed, none of the other classes
+       caught)
 
 Also noted, not faults: the chain figures (681 and 13,105 flops for release 1.3, 789 and
 15,597 for release 2.1) are right, and the test notes' shift text, which called chain 11 at

@@ -819,6 +819,68 @@ same way from ECO 2's final layouts and release 1.2's lane views, and one more o
 The views are checked against their layouts as for release 1.1, and the build stops unless the
 top's netlist holds the four ``rmi_lane`` instances.
 
+Releases 1.3 and 2.1
+--------------------
+
+Release 1.3 is release 1.2 and release 2.1 is release 2.0, each with single stuck-at scan
+patterns. No layout, netlist, view or chain file changes: the chip integrates the block
+exactly as for release 1.2 or 2.0, and the tester gets the patterns. The test notes, section
+"Stuck-at patterns of releases 1.3 and 2.1", tell how to apply them and what they cover.
+
+Pins in scan test
+~~~~~~~~~~~~~~~~~
+
+To apply the patterns, the chip must give the tester these block pins, each driven or
+observed cycle by cycle, with no retiming between the tester and the pin other than the
+chip's pads and buffers:
+
+=========================  =====================================================================
+block pin                  in scan test
+=========================  =====================================================================
+``clk``                    driven by the tester: 25 MHz pulses in shift, single 8.5 ns pulses
+                           in capture, stopped between them. The chip's clock source (PLL or
+                           divider) must be bypassed, so that every tester edge reaches the
+                           pin and no other does.
+``scan_in[19:0]``          driven by the tester, each changing once per 40 ns shift cycle
+``scan_out[19:0]``         observed by the tester, strobed 15 ns into each shift cycle
+``scan_en``                driven by the tester: 1 in shift, 0 in capture and around resets
+``rst_n``, ``cfg_rst_n``   driven by the tester: pulsed low by the setup and by reset patterns,
+                           1 otherwise
+=========================  =====================================================================
+
+and must hold these, for the whole test:
+
+=========================  ============  ==========================================================
+block pin                  held at       why
+=========================  ============  ==========================================================
+``test_mode``              1             scan mode: clock gates open, reset bypass, the register
+                                         port on clk
+``trst_n``                 0             the TAP and the MBIST stay in reset
+``tms``                    1             the TAP stays in Test-Logic-Reset
+``tck``, ``tdi``           0             no TAP clock
+``cfg_clk``                0             the register port's own clock is not used
+=========================  ============  ==========================================================
+
+The chip may drive the functional inputs (``smp_*``, ``res_ready``, ``bus_in``, ``cfg_req``,
+``cfg_we``, ``cfg_addr``, ``cfg_wdata``) with any value, and they may change during the test:
+the patterns take them as unknown. The functional outputs toggle in scan test and are not
+compared, so the chip's logic behind them must tolerate that or be held in its own test
+mode. ``tdo`` is not compared by the patterns. The timing windows at the block's pins in
+shift are those of "Port budgets" (18.0 ns for the scan ports against clk at 40 ns); the
+chip's pad and wire delays must fit inside them, and the tester's strobe must allow for the
+delay from the pin to the chip's pad.
+
+One layout, one pattern set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patterns place every bit by the chain file of one layout: the order of the scan cells in
+each chain, with the lockup latches. ``TOP.chains`` in the pattern folder is that file, and
+the hand-off build stops unless it equals the release's own. ``views.sha256`` lists the
+digests of the release's views that the patterns belong to. Any new layout, ECO or re-stitch
+of either level changes the chain file and needs new patterns, made again by ``make
+signoff`` from that layout; a pattern set must never be applied to a layout whose chain file
+differs from the one beside it.
+
 .. Layout figures of B2, each defined once. Every one changes with a new layout.
 
 .. Runs that the figures come from

@@ -124,9 +124,10 @@ time clk at 8.5 ns. The register port's pins are timed against clk in this mode,
 0.45 of the clk period (3.8 ns). ``rst_n`` and ``cfg_rst_n`` act directly, so a pattern
 can drive them, with the clocks stopped while they change.
 
-No ATPG patterns exist for this design, and no capture cycle has been simulated.
-Releases 1.3 and 2.1 add the patterns described under Stuck-at patterns of releases 1.3
-and 2.1.
+Releases 1.3 and 2.1 carry stuck-at scan patterns for this protocol, with their STIL
+files, fault lists and coverage in the hand-off; how to apply them and what they cover is
+under Stuck-at patterns of releases 1.3 and 2.1. Releases 1.0 to 1.2 and 2.0 were shipped
+without patterns, checked by shift and by the capture runs described below.
 
 Reset bypass
 ~~~~~~~~~~~~
@@ -815,7 +816,9 @@ These runs leave some timing out:
   outside make, with the functional clock's delay copied to the BIST clock, passed too.
 - The simulator could not satisfy 4 timing checks with negative limits in the top and 2
   in each lane at the slow corner, none at the fast corner. They were not looked into.
-- Two capture cycles of one pattern are no ATPG.
+- This run captures one pattern twice and is not a pattern set; the stuck-at patterns of
+  release 1.3 ran with routed timing as described under Stuck-at patterns of releases 1.3
+  and 2.1.
 
 RTL bench
 ~~~~~~~~~
@@ -985,7 +988,9 @@ SDF files and the run logs.
   their own. How the simulator then treats those checks was not looked into.
 - The simulator counts 148 wires to the top's output ports and 7 to the lane's as not
   applied. Each is 0.4 ps or less.
-- Two capture cycles of one pattern are no ATPG.
+- This run captures one pattern twice and is not a pattern set; the stuck-at patterns of
+  release 2.1 ran with routed timing as described under Stuck-at patterns of releases 1.3
+  and 2.1.
 
 B2 control-net crosstalk
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1017,9 +1022,11 @@ Every sign-off check has run on release 1.1's layouts, the top's DRC with the ki
 extra rules too (run r16, no marker), and on B2's layouts (run r25), the top B2's DRC
 with the extra rules on its own (run r26, passing). What has not run:
 
-- No ATPG patterns exist for either release, so there is no fault coverage figure. The
-  only capture cycles simulated are the two of each release's timed scan runs. Releases
-  1.3 and 2.1 add the patterns described under Stuck-at patterns of releases 1.3 and 2.1.
+- Releases 1.1, 1.2 and 2.0 were shipped without scan patterns, so they have no fault
+  coverage figure of their own; their only capture cycles simulated are the two of each
+  release's timed scan runs. Releases 1.3 and 2.1 are the same layouts with stuck-at
+  patterns (see Stuck-at patterns of releases 1.3 and 2.1). No transition-fault, path-delay
+  or IDDQ patterns exist for any release.
 - MBIST through the BIST port has not run with the SRAMs' real read timing, since the
   kit gives no arc from the BIST clock to the read data. Both releases passed with the
   functional clock's arcs in its place (see Runs with routed timing and B2's runs with
@@ -1073,9 +1080,54 @@ Stuck-at patterns of releases 1.3 and 2.1
 Release 1.3 is release 1.2 (``ascella_rmi-eco2`` with four ``rmi_lane-eco2``) and release
 2.1 is release 2.0 (``ascella_rmi_b2`` with four ``rmi_lane_b2``), each with single stuck-at
 scan patterns. The chains, the TAP and the MBIST are as described above. A tester program is
-built from the product's STIL file (``patterns.stil``) and the chain files of the release's
-hand-off. How the patterns are made and how each fault is classed is given in the
-specification, section "Releases 1.3 and 2.1: production scan patterns".
+built from the product's STIL file and the chain file in its hand-off folder (see Hand-off
+files of releases 1.3 and 2.1). How the patterns are made and how each fault is classed is
+given in the specification, section "Releases 1.3 and 2.1: production scan patterns". The
+figures in this chapter come from the release run, run r31.
+
+Hand-off files of releases 1.3 and 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes each product's patterns into a folder of its own beside the views of
+the release it tests, which stay as they are: ``build/handoff_1.3/`` beside release 1.2's
+``build/handoff_1.2/``, and ``build/handoff_2.1/`` beside release 2.0's ``build/handoff_b2/``.
+``TOP`` stands for ``ascella_rmi`` (release 1.3) or ``ascella_rmi_b2`` (release 2.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``TOP_stuck_at.stil``
+     - the patterns in STIL (IEEE 1450): signals, signal groups, the scan structures with
+       every chain's cells, the ``shift`` and ``capture`` waveform tables, the
+       ``test_setup``, ``load_unload``, ``capture`` and reset procedures, and the pattern
+       block, the chain test first
+   * - ``TOP_stuck_at.txt``
+     - the same patterns as a plain table: per pattern its kind, each chain's load and
+       expected string in chain-file order, and its capture and reset events
+   * - ``TOP_stuck_at_faults.txt``
+     - every uncollapsed fault with its class, pin kind, site and detail (the detecting
+       pattern, such as ``p12``, or the reason it is not detected)
+   * - ``TOP_stuck_at_coverage.txt``
+     - faults uncollapsed and collapsed, each class, test and fault coverage, the classes by
+       pin kind, UO by port group, every macro's pins by class, the reasons, the patterns by
+       kind, shift clocks, capture pulses, test time at 25 MHz and the generator's threads,
+       seed and backtrack limit
+   * - ``TOP.chains``
+     - the chain file that the patterns were built from; the build stops unless it equals
+       the release's own chain file in its views folder
+   * - ``TOP.tester``
+     - the tester model: the pins held constant, the clock, scan enable, resets, scan
+       inputs and outputs, the functional inputs left unknown and the port groups
+   * - ``views.sha256``
+     - the SHA-256 of every file of the release's views folder, so that the patterns stay
+       tied to that layout
+
+The build checks its own copy of the STIL file against its table (``check_stil_table.py``),
+and runs the chain test, the first 3 and the last 3 patterns serially from that copy,
+driven cycle by cycle, on the release's final netlists in its views folder, at zero delay.
+Every expected bit must match.
 
 Pins
 ~~~~
@@ -1254,3 +1306,163 @@ its value. Elsewhere it only raises the supply current.
 
 Faults classed UO lie between a functional port and the nearest scan flops. The coverage
 report lists them by port group, for the chip's interconnect test to take over.
+
+Applying the patterns
+~~~~~~~~~~~~~~~~~~~~~
+
+1. Set the held pins as under Pins and keep them for the whole test: ``test_mode`` and
+   ``tms`` at 1, ``trst_n``, ``tck``, ``tdi`` and ``cfg_clk`` at 0. The TAP stays in reset and
+   the MBIST stays off.
+2. Apply ``test_setup``: both resets low for one 40 ns cycle with the clock stopped, then
+   high.
+3. Apply the pattern block in order. Each pattern is one ``load_unload`` (``scan_en`` at 1,
+   one 40 ns shift cycle per flop of the longest chain, 25 MHz on ``clk``), which unloads the
+   previous pattern's responses while it loads this one, then its calls: none for the chain
+   test, one reset pulse for a reset pattern, one 8.5 ns capture pulse for a single-capture
+   pattern, three for a multi-capture pattern. The last ``load_unload`` only unloads.
+4. Compare ``scan_out[19:0]`` at the 15 ns strobe of every shift cycle where the STIL file
+   holds ``L`` or ``H``; ``X`` is not compared. Nothing else is compared.
+
+The functional inputs may carry any value during the test, and the outputs other than
+``scan_out`` may toggle. The waveforms assume that ``clk`` reaches the block's pin as the
+tester drives it (see the integration notes, section "Releases 1.3 and 2.1").
+
+================================  ==========================  ==========================
+figure                            release 1.3                 release 2.1
+================================  ==========================  ==========================
+scan cells, chains, longest       13,105, 20, 681             15,597, 20, 789
+patterns: chain test, reset,      1, 4, 1,797, 29 (1,831)     1, 4, 2,184, 44 (2,233)
+single, multi-capture (all)
+load_unloads                      1,832                       2,234
+shift clocks                      1,247,592                   1,762,626
+capture pulses                    1,884                       2,316
+test time at 25 MHz shift         50.07 ms                    70.70 ms
+================================  ==========================  ==========================
+
+Coverage
+~~~~~~~~
+
+Each fault is credited by fault simulation of a capture or of the chain test's shift; the
+test coverage is DT / (all - TI - BL - RE) over uncollapsed faults, against a target of 95%.
+
+=====================================  ======================  ======================
+class                                  release 1.3             release 2.1
+=====================================  ======================  ======================
+faults, uncollapsed / collapsed        682,866 / 599,801       910,804 / 799,479
+DT, detected                           642,705                 859,435
+PT, possibly detected                  17,755                  22,632
+TI, tied                               13,245                  17,227
+BL, blocked                            1,347                   1,533
+RE, redundant                          365                     515
+UO, functional ports only              4,121                   4,597
+AU, not credited                       2,824                   4,357
+ND, clock network                      504                     508
+test coverage                          96.226%                 96.400%
+fault coverage                         94.119%                 94.360%
+=====================================  ======================  ======================
+
+The classes that hold the test coverage under 100% are PT (faults whose effect reaches a
+scan cell only as an unknown value, for example through a macro's read data), UO and AU.
+
+The injection check of the release run (``make pattern-inject-*``) simulated a stratified
+sample of each product's faults, each fault on its own pin: all 264 sampled detected faults of
+release 1.3 and all 235 of release 2.1 failed a compare, which bounds the rate of miscredited
+faults under 1.14% and 1.28% at 95% confidence, inside the margins to 95% (1.27% and 1.45%),
+and no sampled TI, BL, UO, RE or AU fault was caught. Run r31 has the sample by class and pin
+kind.
+
+What the patterns leave to other tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coverage report gives every fault that the patterns do not detect with its reason. By
+group, with the test that covers it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - faults
+     - release 1.3
+     - release 2.1
+     - covered by
+   * - UO, between the functional ports and the nearest scan cells: samples, results, bus,
+       register port
+     - 510, 334, 2,895, 378
+     - 473, 323, 3,423, 374
+     - the chip's interconnect test of the block's functional ports
+   * - UO at ``tdo``
+     - 4
+     - 4
+     - the IDCODE read through the TAP
+   * - AU at the SRAMs' pins (reason ``sram``): pins that the multi-capture patterns do not
+       exercise, the BIST port among them
+     - 2,291
+     - 3,854
+     - the memory BIST through the TAP (the contents and the BIST port) and the chip's
+       functional test (the functional pins, see Faults that only functional operation
+       reaches)
+   * - TI and BL held by ``test_mode`` at 1 (reasons ``test_mode=1`` and
+       ``test-mode-constants``)
+     - 253
+     - 294
+     - the chip's functional test, by the groups under Faults that only functional operation
+       reaches
+   * - TI and BL held by the TAP's reset (reasons ``trst_n=0``, ``tms=1``, ``tck=0``,
+       ``tdi=0``)
+     - 664
+     - 714
+     - the IDCODE read and the MBIST run through the TAP
+   * - TI at ``cfg_clk`` at 0
+     - 8
+     - 10
+     - register writes and reads on ``cfg_clk`` with ``test_mode`` at 0
+   * - TI and BL at flops held in reset (reason ``reset-held-flop``)
+     - 627 and 660
+     - 668 and 797
+     - the group whose constant holds the reset: the TAP's runs or the functional test
+   * - ND, the clock network
+     - 504
+     - 508
+     - not credited: a stuck clock net stops the shift of the chains it drives, which the
+       chain test fails on, but no simulation credits it
+   * - AU by the search limit (``limit``) and in the shift logic (``shift``)
+     - 402 and 131
+     - 325 and 178
+     - no other test; listed as undetected
+   * - RE (redundant with the held inputs) and BL driving nothing (``unconnected``)
+     - 365 and 54
+     - 515 and 54
+     - no test needed: no value at a pin can show them
+
+Faults classed TI by a tie cell (reason ``tie``, 12,326 and 16,223) sit on a pin that a tie
+cell holds, and need no test.
+
+Checks of the patterns
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` builds both products' patterns after the sign-off of releases 1.2 and 2.0
+and runs these checks, each with its bad inputs (run r31):
+
+=========================================  =================================================
+check                                      what it runs
+=========================================  =================================================
+``patterns-rerun-*``                       the generator a second time at 8 threads and seed
+                                           1; the STIL, table, fault list and coverage must
+                                           be the same byte for byte
+``pattern-table-*``                        the STIL file against the table; a flipped bit,
+                                           a short string, an unknown waveform character
+                                           and an unknown statement must fail
+``pattern-serial-*``                       the chain test, the first 16 and the last 16
+                                           patterns from the STIL, cycle by cycle through
+                                           the chains at zero delay; a reversed scan-in
+                                           string and two swapped flops in the chain file
+                                           must fail
+``pattern-timed-*``                        the chain test and 8 patterns from the STIL with
+                                           routed timing (SDF) at the slow and the fast
+                                           corner, captures at 8.5 ns
+``pattern-parallel-*``                     every pattern with the scan cells loaded directly,
+                                           every capture, every expected bit; a flipped
+                                           expected bit and a netlist with a detected fault
+                                           injected must fail
+``pattern-inject-*``                       the injection check; a power-up run without its
+                                           opposite values must fail
+=========================================  =================================================

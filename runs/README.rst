@@ -287,3 +287,12 @@ Each run's record is the file of its name.
      - ..
      - ..
      - ..
+   * - r31
+     - releases 1.3 and 2.1, all four levels
+     - release run from a clean checkout: sign-off of releases 1.2 and 2.0, both products' patterns (equal to r30's) and every pattern check, the injection check confirming every sampled credit; hand-off with the pattern folders
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..

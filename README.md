@@ -10,20 +10,53 @@ register stages, and has its own production test: 20 scan chains, March C- memor
 BIST on every SRAM, and an IEEE 1149.1 TAP. It is built in IHP SG13G2 at 117.6 MHz
 (8.5 ns).
 
-Two products are signed off:
+Two products are signed off, each a layout with its stuck-at scan patterns:
 
-- **Release 2.0** is derivative B2 (`ascella_rmi_b2` with four `rmi_lane_b2`): two
-  butterflies per engine, 20 SRAMs, an interval in about 16,000 cycles.
-- **Release 1.2** (`ascella_rmi` with four `rmi_lane`, 12 SRAMs) replaces release 1.1. It is
-  release 1.1 with a metal-only ECO 2 on both levels that brings the reset and control nets
-  under the crosstalk bound of 0.35 of the supply, which release 1.1's are over. Its cells,
-  netlist, pins, outline and IDCODE are release 1.1's.
+- **Release 2.1** is derivative B2 (`ascella_rmi_b2` with four `rmi_lane_b2`): two
+  butterflies per engine, 20 SRAMs, an interval in about 16,000 cycles. It is release 2.0's
+  layouts, views and chain files, unchanged, with single stuck-at scan patterns (STIL and a
+  plain table), the fault list and the coverage report.
+- **Release 1.3** (`ascella_rmi` with four `rmi_lane`, 12 SRAMs) is release 1.2's layouts,
+  unchanged, with its stuck-at scan patterns. Release 1.2 is release 1.1 with a metal-only
+  ECO 2 on both levels that brings the reset and control nets under the crosstalk bound of
+  0.35 of the supply; its cells, netlist, pins, outline and IDCODE are release 1.1's.
 
 Release 1.1 (release 1.0 with one functional ECO on the routed top) stays buildable, and its
 own sign-off stays available as `make signoff-1.1`. The team's tools are listed in
 `tools/README.rst`.
 
 ![routed top of release 2.0](doc/b2_top_routed.png)
+
+## Releases 2.1 and 1.3: stuck-at scan patterns
+
+From a clean checkout of commit `ba6b6d9` with an empty `build/`, `make signoff` rebuilt
+releases 1.1, 1.2 and 2.0, gave SIGNOFF PASS on all four levels that it signs off
+(`rmi_lane-eco2`, `ascella_rmi-eco2`, `rmi_lane_b2`, `ascella_rmi_b2`) with every own check,
+built the patterns of both products and passed every pattern check, and release 1.1's
+rebuilt layouts equalled run r15's; `make handoff` then built every hand-off view and the
+pattern folders (run r31, `runs/r31-release-1-3-2-1.rst`, 4 h 5 min). Every figure below
+comes from run r31 at `ba6b6d9`; the pattern files equal those of run r30 byte for byte.
+
+| figure | release 2.1 | release 1.3 | run |
+|---|---|---|---|
+| stuck-at test coverage, uncollapsed (target at least 95%) | 96.400% | 96.226% | r31 |
+| fault coverage, uncollapsed | 94.360% | 94.119% | r31 |
+| faults, uncollapsed / collapsed | 910,804 / 799,479 | 682,866 / 599,801 | r31 |
+| classes that limit the test coverage | PT 22,632, UO 4,597, AU 4,357, ND 508 | PT 17,755, UO 4,121, AU 2,824, ND 504 | r31 |
+| patterns: chain test, reset, single, multi-capture | 1, 4, 2,184, 44 (2,233) | 1, 4, 1,797, 29 (1,831) | r31 |
+| test time at 25 MHz shift | 70.70 ms (1,762,626 shift clocks, 2,316 capture pulses) | 50.07 ms (1,247,592, 1,884) | r31 |
+| generator at 8 threads, seed 1, beside the other pattern jobs; a rerun byte-identical | 574 s; yes | 350 s; yes | r31 |
+| STIL against table; every pattern with the scan cells loaded directly | PASS; 0 mismatches | PASS; 0 mismatches | r31 |
+| serial from the STIL: zero delay (chain test, first 16, last 16), routed timing slow and fast (chain test and 8) | 0 mismatches, 0 timing-check violations | 0 mismatches, 0 timing-check violations | r31 |
+| fault injection: detected sample confirmed; TI, BL, UO, RE or AU caught | 235 of 235 (bound 1.28% against a margin of 1.45%); none | 264 of 264 (bound 1.14% against 1.27%); none | r31 |
+| bad inputs (flipped bit, reversed string, swapped flops, faulty netlist, the reader's three, the power-up run) | all fail | all fail | r31 |
+| hand-off: STIL, table, fault list, coverage, chain file (equal to the release's), tester model; serial check of its copy | built, PASS | built, PASS | r31 `make handoff` |
+
+The test notes (`doc/test.rst`, "Stuck-at patterns of releases 1.3 and 2.1") tell how to apply
+the patterns and what covers the faults they leave; the integration notes
+(`doc/integration.rst`, "Releases 1.3 and 2.1") give the pins the chip must hand to the tester
+and hold in scan test. The generator is the project's own (`atpg/`), and the specification's
+"Releases 1.3 and 2.1: production scan patterns" describes its model, classes and checks.
 
 ## Release 2.0 (B2): targets and measured results
 
@@ -164,47 +197,37 @@ release 1.1 with ECO 2 in the metal layers of both levels (`flow/eco2/`, run r28
   checksums, and a per-layer XOR of the GDS files, a wiring check against release 1.1's final
   DEF and `[frozen]` in both sign-off configurations hold the ECO to metal.
 
-## Releases 1.3 and 2.1: stuck-at scan patterns (in progress)
-
-Releases 1.3 and 2.1 will be releases 1.2 and 2.0 with single stuck-at scan patterns for the
-flat product, made by the project's own generator (`atpg/`, `patterns/`; the specification's
-"Releases 1.3 and 2.1: production scan patterns", the test notes' "Stuck-at patterns of
-releases 1.3 and 2.1"). No cell, wire, netlist, chain file or sign-off file of releases 1.2
-and 2.0 changes. Every figure below comes from run r30 (`runs/r30-stuck-at-patterns.rst`) on
-release run r29's build, with the generator of commit `de87309` and the STIL writer of
-`45958a5`.
-
-| figure | release 1.3 | release 2.1 | run |
-|---|---|---|---|
-| stuck-at test coverage (target at least 95%) | 96.23% | 96.40% | r30 |
-| fault coverage | 94.12% | 94.36% | r30 |
-| faults, uncollapsed / collapsed | 682,866 / 599,801 | 910,804 / 799,479 | r30 |
-| classes limiting the figure | PT 17,755, UO 4,121, AU 2,824 | PT 22,632, UO 4,597, AU 4,357 | r30 |
-| patterns: chain, reset, single, multi-capture | 1, 4, 1,797, 29 | 1, 4, 2,184, 44 | r30 |
-| test time at 25 MHz shift | 50.07 ms | 70.70 ms | r30 |
-| generator, 8 threads, seed 1; rerun identical | 383 s, yes | 556 s, yes | r30 |
-| STIL against table | PASS | PASS | r30 |
-| serial from the STIL at zero delay (chain test, first and last 16) | 0 mismatches | 0 mismatches | r30 |
-| serial from the STIL with routed timing, 9 patterns, slow / fast | 0 / 0 mismatches | 0 / 0 mismatches | r30 |
-| every pattern, scan cells loaded directly | 0 mismatches | 0 mismatches | r30 |
-| bad inputs (flipped bit, reversed string, swapped flops, faulty netlist, reader's three) | all fail | all fail | r30 |
-| fault injection: DT sample confirmed; TI, BL, UO, RE, AU caught | 261 of 264; none caught | 229 of 235; none caught | r30 |
-
-Open for releases 1.3 and 2.1:
-
-- The fault-injection check fails on the chain test's power-up credits: a fault that leaves
-  one scan flop without a functional reset holding its power-up value is credited when the
-  chain test detects it with that value at 0 and at 1, but the four-state simulator starts the
-  flop unknown and sees X (3 of release 1.3's 264 and 6 of release 2.1's 235 sampled DT
-  faults), so the check fails and `make signoff` with it. Every other sampled
-  credit was confirmed. The simulator can start one flop at a chosen value, and the check
-  is to run those chain tests that way. Without these credits neither product
-  would reach 95% (release 1.3 has 17,718 of them).
-- The patterns are not yet in the hand-off; the test and integration notes' sections on taking
-  them to a tester, the release run from a clean checkout and the README's product list
-  follow with the release.
-
 ## Closed and open
+
+Closed for releases 1.3 and 2.1: the tester model, protocol, fault model and classes in the
+specification and test notes, with P1 to P4 in the design review; the generator (`atpg/`)
+with its small circuits in CI; both products' patterns, STIL files, tables, fault lists and
+coverage reports, each over 95% test coverage; the byte-identical rerun, the STIL/table
+check, the serial runs at zero delay and with routed timing, the parallel-load run of every
+pattern and the fault-injection check, each with its bad inputs, in `make signoff`; the
+pattern folders of the hand-off with their own serial check; the release run r31. Nothing is
+in `signoff/pending`.
+
+Known limits of releases 1.3 and 2.1, each written down in runs r30 and r31 and the notes:
+
+- The injection sample draws about 25 faults each of TI, BL and RE and about 12 each of PT,
+  UO and AU per product, so each of those strata bounds an error rate only loosely; ND faults
+  are not sampled. The detected stratum alone is sized to the margin to 95%.
+- Which faults share one injection run, and which patterns a fault skips because its site
+  keeps the stuck value, is the check's own cone analysis, not the generator's.
+- Detected faults that the chain test credits because a scan cell without a reset keeps its
+  power-up value are confirmed by two runs with that cell started at 0 and at 1 (3 of release
+  1.3's sample, 6 of release 2.1's); the simulator's two-state part that does this is marked
+  as a trial in its release.
+- Some PT faults are caught in simulation (`test_mode` and `clk` stuck at 0, a scan cell's
+  `SCE`): the generator's three-valued model is pessimistic there, which only understates the
+  coverage; for `clk` the parallel-load run, which loads the scan cells without shifting,
+  overstates what a tester would see. Two AU faults (`trst_n` stuck at 1, the MBIST run bit's
+  reset stuck at 1) leave unknown values only, which the class PT would fit.
+- The generator leaves 402 (release 1.3) and 325 (release 2.1) faults at its backtrack limit
+  of 100 as AU, and does not credit faults in the clock network (ND) or in the shift logic
+  (AU `shift`).
+- No transition-fault, path-delay or IDDQ patterns exist.
 
 Closed for release 2.0: the B2 specification, interface, design review, integration and
 test notes (`doc/`); the traffic model and its fault vectors; the RTL of both B2 levels,
@@ -226,7 +249,8 @@ Known limits of release 2.0, each written down in the run records and notes:
 - The timed runs leave out the wires from the top into the lanes' input pins (up to
   0.150 ns), the SRAMs' BIST read delay, which the kit's Liberty lacks, and one timing check
   with negative limits in each SRAM that the simulator could not satisfy at the slow corner.
-- No ATPG patterns exist (scan is checked by shift and two capture cycles).
+- Release 2.0 itself carries no scan patterns (scan is checked by shift and two capture
+  cycles); release 2.1 adds them.
 - The top's IR-drop and power figures count the lanes from their own runs at their pins.
 - The turned lane macros reach VDD through half as many vias as the upright ones (current
   density within the limits).
@@ -256,7 +280,7 @@ Known limits of release 1.2:
   check.
 - Release 1.1's current-density check cannot read the kit's vias in a supply net, so release
   1.2's own checks use `scripts/check_current_density_vias.py`, which adds them.
-- As for release 1.1: no ATPG patterns, the top's IR counts the lanes at their pins from
+- As for release 1.1: no scan patterns (release 1.3 adds them), the top's IR counts the lanes at their pins from
   their own runs, and the timed runs leave out the wires into the lanes' input pins and the
   SRAMs' BIST read delay.
 
@@ -350,8 +374,8 @@ later against release 2.0's crosstalk bound of 0.35 of the supply (run r24): 7 n
 lane and 21 at the top are over it (20 under the rule for routed layouts, run r27), the
 router naming the top's four trunks from the west pins at 0.72 to 0.74. The layouts stay as
 released; release 1.2 mends them in metal. Known limits of what was run: the top's IR-drop and power figures count the lanes from
-their own runs at their pins; no ATPG patterns exist (scan is checked by shift and by two
-capture cycles); the timed runs leave out the wires from the top into the lanes' input
+their own runs at their pins; it carries no scan patterns (scan is checked by shift and by
+two capture cycles); the timed runs leave out the wires from the top into the lanes' input
 pins (up to 0.145 ns) and the SRAMs' BIST read delay, which the kit's Liberty lacks (see
 `doc/test.rst`).
 
@@ -371,7 +395,8 @@ check of the placed lane against its RTL, and the early sign-off checks. For B2 
 the checks that release 1.1's and release 2.0's files are as released, the memory traffic model with its
 bad mappings and fault vectors, the function checks of both B2 levels, the B2 lane through
 placement with its floorplan, supply, constraint and chain checks, its early sign-off
-and equivalence, and the top B2's early sign-off on its netlist.
+and equivalence, and the top B2's early sign-off on its netlist. It also builds the pattern generator and
+runs it on its own small circuits, with their bad inputs (`make atpg-cases`).
 
 `make signoff` rebuilds the releases from their RTL. For release 1.2 it builds release 1.1's
 levels to GDS, applies ECO 1 to the routed top and ECO 2 to the lane and the ECO'd top, runs
@@ -384,20 +409,25 @@ checks' bad inputs, and it checks release 1.1's rebuilt layouts against run r15'
 1.1's own sign-off is `make signoff-1.1` and its hand-off `make handoff-1.1`. For release 2.0 it builds both B2 levels, the top
 with its hold ECO, signs them off, and runs the same own checks with B2's names, the runs
 with routed timing at both corners, the crosstalk bound from the kit's cells and the check
-of every reset and control net against it, with their bad inputs. `make handoff` builds the
-hand-off views of release 1.2 and release 2.0 (listed in the integration notes).
+of every reset and control net against it, with their bad inputs. Then, for releases 1.3 and
+2.1, it builds both products' stuck-at patterns from release 1.2's and release 2.0's final
+netlists and chain files, runs the generator again for a byte-identical copy, and runs the
+pattern checks (STIL against table, serial at zero delay and with routed timing, every pattern
+loaded directly, fault injection), four side by side. `make handoff` builds the hand-off
+views of release 1.2 and release 2.0 (listed in the integration notes) and the pattern
+folders of releases 1.3 and 2.1 (listed in the test notes).
 
 The project needs the sign-off command (`signoff`), the team's synthesis, layout,
 simulation and equivalence tools (see `tools/README.rst`), OpenROAD-flow-scripts
-with its IHP SG13G2 platform, the IHP SG13G2 kit, Verilator, KLayout, ngspice and Python 3
-with NumPy.
+with its IHP SG13G2 platform, the IHP SG13G2 kit, Verilator, KLayout, ngspice, Python 3
+with NumPy, and a C++17 compiler for the pattern generator's engine.
 
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes, test notes |
 | `model/` | reference model, its check, the vector generator |
 | `rtl/` | Verilog of both levels |
-| `tb/` | testbenches, bench models of the SRAMs, shift and final-netlist benches |
+| `tb/` | testbenches, bench models of the SRAMs, shift and final-netlist benches, the pattern benches and STIL reader |
 | `constraints/` | SDC of both levels, every mode |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, routing, ECO 1 and ECO 2 and hand-off scripts and settings |
 | `eco/` | ECO 1's patches to the RTL, bench and model |
@@ -407,3 +437,5 @@ with NumPy.
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `runs/` | the run table and run records |
 | `tests/cases/` | generated vectors and the checks' bad inputs |
+| `atpg/` | the stuck-at pattern generator (netlist reader, model, engine, STIL writer) and its small test circuits |
+| `patterns/` | each product's tester model and the make rules of the patterns, their checks and hand-off |
