@@ -95,10 +95,11 @@ address    name          access  reset     contents
 =========  ============  ======  ========  =============================================
 0x00       ID            R       0x0A51    part number
 0x01       CTRL          RW      0x0000    bit 0 LOCK: intervals start without a table
-                                           copy
+                                           copy; bits 15 to 1 read 0, and writes to
+                                           them are ignored
 0x02       STATUS        R/W1C   0x0000    see below
 0x03       INTERVALS     R       0x0000    intervals whose result stream has finished,
-                                           wraps at 65,535
+                                           a 16-bit count, so 65,535 is followed by 0
 0x04       THRESHOLD     RW      0x0000    revision 2: smallest largest-magnitude that a
                                            cell needs to be sent
 0x05       DETECTIONS    R       0x0000    revision 2: cells sent in the last interval
@@ -116,7 +117,8 @@ bit  name         access  set when
 ===  ===========  ======  ===================================================================
 0    FRAME_ERR    W1C     an interval was discarded for its framing
 1    LANE_ERR     W1C     the four lanes' result strobes disagreed in some cycle
-2    BUSY         R       an interval is waiting, in processing, or streaming its results
+2    BUSY         R       an interval is waiting, in processing, or streaming its results;
+                          a partly received interval does not set it
 3    WAIT_UNLOCK  R       an interval waits for LOCK to clear, since no copy was made since
                           the core reset
 4    MBIST_RUN    R       a memory BIST run is in progress
@@ -205,7 +207,7 @@ MBIST started during a result stream           the stream stops; the rest of the
                                                results are lost
 MBIST started again while running              the new start restarts every engine
 result stream against the next interval        the next interval's pass 0 stage 10 waits
-                                               until the stream has drained
+                                               until the stream has ended and been counted
 ``u_max0``/``u_max1`` read and write           never on one address in one cycle: each cell is
                                                read and written once per pass, and the stream
                                                reads only while no pass writes
@@ -218,9 +220,11 @@ THRESHOLD write while a result stream runs     the stream keeps the value that T
                                                held when it started (when the interval's
                                                last pass ended, before its first cell is
                                                read); the write applies from the next
-                                               stream. A write acknowledged after an
+                                               stream. A write requested after an
                                                interval's ``res_valid`` first rises never
-                                               applies to that interval's stream
+                                               applies to that interval's stream; one
+                                               requested before it may apply even when its
+                                               ``cfg_ack`` comes later (order free)
 an interval in which no cell passes            no ``res_valid`` at all; once cell 1,023 is
                                                decided, INTERVALS counts the interval,
                                                DETECTIONS becomes 0 and BUSY falls unless
@@ -256,6 +260,10 @@ every engine), wait at least 20,000 core cycles, select MBIST_STATUS and shift o
 14 bits. To run again, shift 0 into MBIST_CTRL first. The fail bits are, from bit 2:
 ``u_buf0``, ``u_buf1``, ``u_max0``, ``u_max1``, then ``u_bank0`` and ``u_bank1`` of
 ``u_lane0`` to ``u_lane3``.
+
+Done, pass and the fail bits hold until the next start or core reset. Writing 0 to the
+run bit does not clear them. A run bit that is 1 when ``rst_n`` rises starts no run,
+whenever it was set.
 
 Derivative B2
 -------------

@@ -244,7 +244,7 @@ The sample input counts accepted samples from 0. An interval is complete when
 
 A discarded interval produces no results. After a core reset the count starts at 0,
 so a source that continues in mid-interval gives one framing error and then falls
-back into step.
+back into step. An MBIST start also restarts the count at 0, as a core reset does.
 
 Schedule
 --------
@@ -253,9 +253,12 @@ An interval starts when a buffer holds a complete interval, the lanes are idle, 
 the tables are ready (see Table copies). The top then broadcasts pass 0, waits for the
 lanes to go idle, broadcasts pass 1, and so on. The buffer is released for new
 samples as soon as pass 3 has been broadcast. Pass 0's stage 10 waits, through the
-lanes' ``mag_ready``, until the previous interval's result stream has drained, so a
-slow result consumer delays only that stage and never corrupts the max table. The
-result stream of an interval starts after pass 3's last max-table write.
+lanes' ``mag_ready``, until the previous interval's result stream has ended: every
+cell read from the max tables, every cell that it sends taken with ``res_ready``
+(nothing left in the result queue, the skid buffer or the output register), and the
+stream counted in INTERVALS. So a slow result consumer delays only that stage, never
+corrupts the max table, and each stream is counted on its own. The result stream of
+an interval starts after pass 3's last max-table write.
 
 Lanes never stall inside a stage. A stage starts only when everything that it needs
 is ready.
@@ -273,7 +276,10 @@ control between phases                             100
 total (limit 7,600)                                6,340
 =================================================  ======
 
-An interval is four passes, about 25,400 cycles against the limit of 30,400.
+An interval is four passes, about 25,400 cycles against the limit of 30,400. The
+limit holds both for an interval's latency, from the cycle that takes its last sample
+to its first ``res_valid`` with THRESHOLD at 0, and for the period of back-to-back
+intervals.
 
 The butterfly's read-to-write-back latency is at most 8 cycles: SRAM read (the macro
 registers the address), the read-data register beside the macro, two multiply stages,
@@ -350,7 +356,9 @@ trst_n      50 ns, with ``tms`` at 1 while it rises       none (direct)
 interval in flight or waiting is lost), the lanes are reset through their own
 ``rst_n``, which the top drives from its synchronizer, the result stream stops,
 ``smp_ready`` and ``res_valid`` go low at once, MBIST engines stop with ``done`` low,
-and the TAP's copies of the MBIST status are cleared. The max tables are not cleared:
+and the TAP's copies of the MBIST status are cleared. ``smp_ready`` rises at the third
+clk edge after ``rst_n`` rises (at the fourth when ``rst_n`` rises close to an edge).
+The max tables are not cleared:
 pass 0 of the next interval overwrites every cell before any is streamed. The bus
 pipe has no reset, and ``bus_out`` carries ``bus_in`` of two cycles earlier whatever
 the resets do.
@@ -369,8 +377,9 @@ erases it. An access requested after step 2 waits until the reset ends and then
 completes. The minimum length of ``rst_n`` covers these steps.
 
 ``cfg_rst_n`` alone resets the front end only. An access in flight may or may not
-complete (the order is free), and the core side finishes its handshake by itself.
-Register contents are kept.
+complete (the order is free). The core side finishes its handshake by itself within
+a few clk cycles, long before ``cfg_rst_n`` has been low for its minimum length, so the first access after the reset
+sees the register either with or without that write. Register contents are kept.
 
 ``trst_n`` alone resets the TAP controller directly, without a release synchronizer,
 so the controller leaves Test-Logic-Reset on the first rising edge of ``tck`` with
@@ -422,7 +431,8 @@ pass. The register file keeps its contents. Done and pass are reported only afte
 every march element has finished on every macro: the top's done is set when its own
 engine has finished both runs and all four lanes report ``mbist_done``. Pass is done
 with no fail bit set. Functional processing resumes, with empty buffers, when done is
-set.
+set, and ``smp_ready`` rises on the clk edge after done is set. The lanes keep their
+tables from the last copy through a run, so with LOCK set the next interval uses them.
 
 Test access port
 ----------------
@@ -710,7 +720,9 @@ total (limit 5,000)                                4,036
 =================================================  ======
 
 An interval is four passes, about 16,200 cycles against the limit of 20,000. The
-pass limit is release 1.1's 7,600 scaled by 20,000 over 30,400.
+limit holds both for an interval's latency, from the cycle that takes its last sample
+to its first ``res_valid`` with THRESHOLD at 0, and for the period of back-to-back
+intervals. The pass limit is release 1.1's 7,600 scaled by 20,000 over 30,400.
 
 B2 memory BIST
 ~~~~~~~~~~~~~~

@@ -439,8 +439,10 @@ Rules
 - Test-Logic-Reset, through ``trst_n`` or five tck cycles with ``tms`` at 1, clears the
   run bit but does not stop a run.
 - ``rst_n`` stops the engines and clears the TAP's copies of the status. A run bit
-  that stayed at 1 through a core reset does not start a run, so the bit is written to
-  0 and then 1.
+  that is 1 when ``rst_n`` rises starts no run, whenever it was set, so the bit is
+  written to 0 and then 1.
+- Done, pass and the fail bits hold until the next start or core reset. Writing 0 to
+  the run bit does not clear them.
 - A run destroys the macros' contents and any interval in flight. ``smp_ready`` and
   ``res_valid`` stay low until done, and ``STATUS.MBIST_RUN`` (register ``0x02``, bit
   4) is set while the run is in progress.
