@@ -45,3 +45,11 @@ build/eco1/ascella_rmi/synth.v: build/eco1/ascella_rmi.json $(SYNTH_SCRIPT) cons
 	gatesyn --run-record $(@D)/synth.run.json $(SYNTH_SCRIPT) ascella_rmi $(@D)/synth.f constraints/ascella_rmi.sdc $(@D) \
 		$(SYNTH_OPTIONS_ascella_rmi) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -h 'FLOW-040' $(@D)/synth.log
+
+# ECO 3: the tops of both products' patched copies, with the same script and options
+build/eco3/%/synth.v: build/eco3/%.json $(SYNTH_SCRIPT) constraints/%.sdc
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $(@D)/synth.f
+	gatesyn --run-record $(@D)/synth.run.json $(SYNTH_SCRIPT) $* $(@D)/synth.f constraints/$*.sdc $(@D) \
+		$(SYNTH_OPTIONS_$*) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(@D)/synth.log
