@@ -457,3 +457,10 @@ signoff-patterns:
 	  $(foreach product,release-2.1 release-1.3,pattern-serial-$(product) pattern-table-$(product)) \
 	  patterns-rerun-release-2.1 patterns-rerun-release-1.3
 signoff: signoff-patterns
+
+# Releases 1.4 and 2.2: ECO 3 on the routed tops of releases 1.2 and 2.0
+include eco/eco3.mk
+
+.PHONY: eco3
+eco3: eco2 layouts-b2 build/eco3/ascella_rmi/synth.v build/eco3/ascella_rmi_b2/synth.v
+	$(FLOW) eco3-top eco3-top-b2

@@ -312,3 +312,6 @@ include $(ROOT)/flow/b2_top.mk
 
 # Release 1.2: ECO 2 on release 1.1
 include $(ROOT)/flow/eco2.mk
+
+# ECO 3 on the routed tops of release 1.2 and release 2.0
+include $(ROOT)/flow/eco3.mk

@@ -1,0 +1,99 @@
+# ECO 3 on the routed tops of release 1.2 and release 2.0, as the flow variant eco3
+# The plan compares each released top's own netlist with the patched RTL's synthesis, and the
+# ECO stage applies it to the routed database. The lanes are not touched: release 1.x's top
+# reads release 1.2's lane views, B2's top those of release 2.0's lane.
+
+ECO3_FINAL = $(ROOT)/build/eco3
+ECO3_HOLD_MARGIN = 0.1
+ECO3_STAGE = flow/eco/eco.tcl
+ECO3_MATCH = python3 $(FLOW_DIR)/eco3/match_registers.py --prefix eco1
+
+# The stage starts from a copy of the released database and its constraints, and from a copy of
+# the patched netlist whose registers carry the layout's names: ECO 1's prefix, and the
+# TAP flops that now take the falling edge of tck under their old names, so that the plan
+# rewires them instead of replacing them.
+
+# Release 1.x
+ECO3_TOP = $(RESULTS)/ascella_rmi/eco3
+ECO3_NETLIST ?= $(ROOT)/build/eco3/ascella_rmi/synth.v
+ECO3_TOP_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco3 LANE_VIEWS=$(ECO2_LANE_VIEWS)
+ECO3_LIBS = --lib $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --lib $(SRAM_DIR)/lib/$(BANK_MACRO)_slow_1p08V_125C.lib --lib $(SRAM_DIR)/lib/$(MAX_MACRO)_slow_1p08V_125C.lib \
+  --lib $(ECO2_LANE_VIEWS)/rmi_lane_slow.lib
+
+.PHONY: eco3-top eco3-top-b2
+eco3-top: $(ECO3_FINAL)/ascella_rmi/final.def $(ECO3_FINAL)/ascella_rmi/final.gds
+
+$(ECO3_TOP)/start.odb: $(ECO2_TOP)/6_final.odb $(ECO2_TOP)/6_1_fill.sdc
+	mkdir -p $(@D)
+	cp $(ECO2_TOP)/6_1_fill.sdc $(ECO3_TOP)/start.sdc
+	cp $< $@
+
+$(ECO3_TOP)/synth_named.v: $(ECO3_NETLIST) $(ECO2_TOP)/6_final.v $(FLOW_DIR)/eco3/match_registers.py
+	mkdir -p $(@D)
+	$(ECO3_MATCH) --old $(ECO2_TOP)/6_final.v --new $< --out $@ > $@.log || { cat $@.log; exit 1; }
+	tail -1 $@.log
+
+$(ECO3_TOP)/eco_plan.tcl: $(ECO3_TOP)/start.odb $(ECO3_TOP)/synth_named.v $(FLOW_DIR)/eco/eco_plan.py
+	python3 $(FLOW_DIR)/eco/eco_plan.py --old $(ECO2_TOP)/6_final.v --new $(ECO3_TOP)/synth_named.v \
+	  --layout $(ECO2_TOP)/6_final.def $(ECO3_LIBS) $(ECO_SCAN) --prefix eco3 --out $@ > $(@D)/eco_plan.log
+	cat $(@D)/eco_plan.log
+
+$(ECO3_TOP)/6_1_fill.odb: $(ECO3_TOP)/eco_plan.tcl $(ECO2_LANE)/6_final.chains $(ROOT)/$(ECO3_STAGE)
+	rm -f $@
+	$(ECO3_TOP_FLOW) run RUN_SCRIPT=$(ROOT)/$(ECO3_STAGE) ECO_START=start ECO_PLAN=$< \
+	  ECO_PREFIX=eco3 ECO_HOLD_MARGIN=$(ECO3_HOLD_MARGIN) LANE_CHAIN_FILE=$(ECO2_LANE)/6_final.chains \
+	  RUN_LOG_NAME_STEM=eco3 > /dev/null
+	test -s $@
+
+$(ECO3_TOP)/6_final.odb $(ECO3_TOP)/6_final.gds &: $(ECO3_TOP)/6_1_fill.odb
+	$(ECO3_TOP_FLOW) do-6_report do-gds
+
+$(ECO3_FINAL)/ascella_rmi/final.def: $(ECO3_TOP)/6_final.odb
+	mkdir -p $(@D)
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(FLOW_DIR)/write_def.tcl > $@.log 2>&1
+$(ECO3_FINAL)/ascella_rmi/final.gds: $(ECO3_TOP)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# B2
+ECO3_TOP_B2 = $(RESULTS)/ascella_rmi_b2/eco3
+ECO3_NETLIST_B2 ?= $(ROOT)/build/eco3/ascella_rmi_b2/synth.v
+ECO3_TOP_B2_FLOW = $(TOP_B2_FLOW) FLOW_VARIANT=eco3
+ECO3_LIBS_B2 = --lib $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --lib $(SRAM_DIR)/lib/$(BANK_MACRO)_slow_1p08V_125C.lib --lib $(SRAM_DIR)/lib/$(MAX_MACRO)_slow_1p08V_125C.lib \
+  --lib $(LANE_B2_VIEWS)/rmi_lane_b2_slow.lib
+
+eco3-top-b2: $(ECO3_FINAL)/ascella_rmi_b2/final.def $(ECO3_FINAL)/ascella_rmi_b2/final.gds
+
+$(ECO3_TOP_B2)/start.odb: $(TOP_B2_ECO_RESULTS)/6_final.odb $(TOP_B2_ECO_RESULTS)/6_1_fill.sdc
+	mkdir -p $(@D)
+	cp $(TOP_B2_ECO_RESULTS)/6_1_fill.sdc $(ECO3_TOP_B2)/start.sdc
+	cp $< $@
+
+$(ECO3_TOP_B2)/synth_named.v: $(ECO3_NETLIST_B2) $(TOP_B2_ECO_RESULTS)/6_final.v $(FLOW_DIR)/eco3/match_registers.py
+	mkdir -p $(@D)
+	$(ECO3_MATCH) --old $(TOP_B2_ECO_RESULTS)/6_final.v --new $< --out $@ > $@.log || { cat $@.log; exit 1; }
+	tail -1 $@.log
+
+$(ECO3_TOP_B2)/eco_plan.tcl: $(ECO3_TOP_B2)/start.odb $(ECO3_TOP_B2)/synth_named.v $(FLOW_DIR)/eco/eco_plan.py
+	python3 $(FLOW_DIR)/eco/eco_plan.py --old $(TOP_B2_ECO_RESULTS)/6_final.v --new $(ECO3_TOP_B2)/synth_named.v \
+	  --layout $(TOP_B2_ECO_RESULTS)/6_final.def $(ECO3_LIBS_B2) $(ECO_SCAN) --prefix eco3 --out $@ > $(@D)/eco_plan.log
+	cat $(@D)/eco_plan.log
+
+$(ECO3_TOP_B2)/6_1_fill.odb: $(ECO3_TOP_B2)/eco_plan.tcl $(LANE_B2_CHAINS) $(ROOT)/$(ECO3_STAGE)
+	rm -f $@
+	$(ECO3_TOP_B2_FLOW) run RUN_SCRIPT=$(ROOT)/$(ECO3_STAGE) ECO_START=start ECO_PLAN=$< \
+	  ECO_PREFIX=eco3 ECO_HOLD_MARGIN=$(ECO3_HOLD_MARGIN) LANE_CHAIN_FILE=$(LANE_B2_CHAINS) \
+	  RUN_LOG_NAME_STEM=eco3 > /dev/null
+	test -s $@
+
+$(ECO3_TOP_B2)/6_final.odb $(ECO3_TOP_B2)/6_final.gds &: $(ECO3_TOP_B2)/6_1_fill.odb
+	$(ECO3_TOP_B2_FLOW) do-6_report do-gds
+
+$(ECO3_FINAL)/ascella_rmi_b2/final.def: $(ECO3_TOP_B2)/6_final.odb
+	mkdir -p $(@D)
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(FLOW_DIR)/write_def.tcl > $@.log 2>&1
+$(ECO3_FINAL)/ascella_rmi_b2/final.gds: $(ECO3_TOP_B2)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
