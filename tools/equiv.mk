@@ -193,3 +193,74 @@ $(EQUIV_LANE_B2_DIR)/equivalent: $(EQUIV_LANE_B2_ODB) $(EQUIV_LANE_B2_SYNTH)/syn
 	  echo "equivalence of the placed B2 lane: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	  test $$status -eq 0
 	touch $@
+
+# equiv-eco3 and equiv-eco3-b2 prove ECO 3's routed tops equal to the patched RTL of
+# build/eco3/ascella_rmi.json and build/eco3/ascella_rmi_b2.json, as equiv-eco1 does, and
+# equiv-eco3-bad must fail on a copy with one of ECO 3's gates changed. The ECO stage keeps
+# the layout's register names (ECO 1's prefix, and the TAP flops that changed edge), so the copy
+# of the netlist takes synthesis's names back from the stage's renaming log, and the register
+# that ECO 3 adds loses its eco3_ prefix.
+#   $(call EQUIV_ECO3_RULE,NAME,DESIGN,ODB,SYNTH,LANE,RENAMES,BAD_GATE,BAD_CELL)
+EQUIV_ECO3_RESULTS = $(abspath build/flow/results/ihp-sg13g2)
+define EQUIV_ECO3_RULE
+$(1)_DIR = build/$(1)
+$(1)_INPUTS = build/$(1)-inputs
+$(1)_LIBS = $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: $(1) $(1)-bad
+$(1): build/$(1)/equivalent
+$(1)-bad: build/$(1)-bad/refuted
+
+build/$(1)-inputs/ready: $(2) $(4)/synth.v $(3) $(6) tools/equiv.mk tools/equiv_netlist.tcl tools/equiv_top_job.yaml
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	cp -r $(4)/stages $$(@D)/stages
+	gatesyn ref --top $$(shell $$(equiv_design) $(2) top) $$(addprefix --lib ,$$($(1)_LIBS)) --blackbox $(5) \
+	  --remove-port scan_out --threads $$(EQUIV_THREADS) --findings $$(@D)/ref.found \
+	  -o $$(@D)/ref.v $$(shell $$(equiv_design) $(2) files) > $$(@D)/ref.log 2>&1 || { tail -20 $$(@D)/ref.log; exit 1; }
+	NETLIST_ODB=$(3) NETLIST_OUT=$$(@D)/netlist.v NETLIST_DROPPED=scan_out \
+	  laypnr -exit -no_init -threads $$(EQUIV_THREADS) tools/equiv_netlist.tcl > $$(@D)/netlist.log 2>&1 \
+	  || { tail -20 $$(@D)/netlist.log; exit 1; }
+	perl -0 -pi -e 's/\.scan_in\((\{[^}]*\}|[^()]*)\)/.scan_in(5'"'"'b00000)/g' $$(@D)/netlist.v
+	test $$$$(grep -c "\.scan_in(5'b00000)" $$(@D)/netlist.v) -eq 4
+	sed -n 's/^match_registers: \(.*\) takes the layout.s name \(.*\)$$$$/\2\t\1/p' $(6) > $$(@D)/renames.tsv
+	perl -pi -e 'BEGIN { open(M, "$$(@D)/renames.tsv"); while (<M>) { chomp; ($$$$a, $$$$b) = split /\t/; $$$$m{$$$$a} = $$$$b } } \
+	  s/\\(\S+)(\s)/exists $$$$m{$$$$1} ? "\\$$$$m{$$$$1}$$$$2" : "\\$$$$1$$$$2"/ge' $$(@D)/netlist.v
+	sed -i 's/\\eco3_u_/\\u_/g' $$(@D)/netlist.v
+	sed -e "s|@TOP@|$$(shell $$(equiv_design) $(2) top)|" -e "s|@LIBERTY@|$$(call equiv_yaml_list,$$($(1)_LIBS))|" \
+	  -e "s|@CLOCKS@|$$(call equiv_yaml_list,$$(shell $$(equiv_design) $(2) clocks port))|" -e "s|@THREADS@|$$(EQUIV_THREADS)|" \
+	  -e "s|@BUDGET@|$$(EQUIV_BUDGET_S)|" tools/equiv_top_job.yaml > $$(@D)/job.yaml
+	touch $$@
+
+build/$(1)/equivalent: build/$(1)-inputs/ready
+	rm -rf $$(@D)
+	mkdir -p $$(@D)/in
+	cp -r $$(<D)/stages $$(<D)/ref.v $$(<D)/ref.v.boxes $$(<D)/netlist.v $$(@D)/in/
+	cp $$(<D)/job.yaml $$(@D)/job.yaml
+	cd $$$$(realpath $$(@D)) || exit 1; start=$$$$(date +%s); \
+	  eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
+	  grep -h 'Verdict' eqcheck.out; \
+	  echo "equivalence of $(1): exit $$$$status after $$$$(( $$$$(date +%s) - start )) s"; \
+	  test $$$$status -eq 0
+	touch $$@
+
+build/$(1)-bad/refuted: build/$(1)-inputs/ready tests/cases/eco1_netlist_bad.py
+	rm -rf $$(@D)
+	mkdir -p $$(@D)/in
+	cp -r $$(<D)/stages $$(<D)/ref.v $$(<D)/ref.v.boxes $$(@D)/in/
+	python3 tests/cases/eco1_netlist_bad.py --instance $(7) --cell $(8) $$(<D)/netlist.v $$(@D)/in/netlist.v
+	cp $$(<D)/job.yaml $$(@D)/job.yaml
+	cd $$$$(realpath $$(@D)) || exit 1; start=$$$$(date +%s); \
+	  eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
+	  grep -h 'Verdict' eqcheck.out; \
+	  echo "equivalence of $(1) with $(7) changed: exit $$$$status after $$$$(( $$$$(date +%s) - start )) s"; \
+	  test $$$$status -eq 1
+	touch $$@
+endef
+
+EQUIV_ECO3_BAD_GATE ?= eco3__12610_
+EQUIV_ECO3_B2_BAD_GATE ?= eco3__12959_
+$(eval $(call EQUIV_ECO3_RULE,equiv-eco3,build/eco3/ascella_rmi.json,$(EQUIV_ECO3_RESULTS)/ascella_rmi/eco3/6_final.odb,build/eco3/ascella_rmi,rmi_lane,$(EQUIV_ECO3_RESULTS)/ascella_rmi/eco3/synth_named.v.log,$(EQUIV_ECO3_BAD_GATE),sg13g2_nor2_1))
+$(eval $(call EQUIV_ECO3_RULE,equiv-eco3-b2,build/eco3/ascella_rmi_b2.json,$(EQUIV_ECO3_RESULTS)/ascella_rmi_b2/eco3/6_final.odb,build/eco3/ascella_rmi_b2,rmi_lane_b2,$(EQUIV_ECO3_RESULTS)/ascella_rmi_b2/eco3/synth_named.v.log,$(EQUIV_ECO3_B2_BAD_GATE),sg13g2_nor2_1))

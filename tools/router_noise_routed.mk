@@ -23,7 +23,27 @@ NOISE_FAST_LIBS_ascella_rmi_eco2 ?= $(NOISE_FAST_STDCELL_LIB) \
   $(call NOISE_FAST_SRAM_LIB,RM_IHPSG13_1P_512x64_c2_bm_bist) \
   $(call NOISE_FAST_SRAM_LIB,RM_IHPSG13_2P_512x32_c2_bm_bist) $(NOISE_VIEWS)/rmi_lane_eco2/rmi_lane_fast.lib
 
-NOISE_ROUTED_LEVELS = $(NOISE_LEVELS) rmi_lane_eco2 ascella_rmi_eco2
+# Releases 1.4 and 2.2: ECO 3's tops, and each release's lane as a level of its own, since its
+# port nets are held through the new top
+NOISE_ODB_ascella_rmi_eco3 ?= $(NOISE_RESULTS)/ascella_rmi/eco3/6_final.odb
+NOISE_SDC_ascella_rmi_eco3 ?= $(NOISE_RESULTS)/ascella_rmi/eco3/6_1_fill.sdc
+NOISE_LIBS_ascella_rmi_eco3 ?= $(NOISE_LIBS_ascella_rmi_eco2)
+NOISE_FAST_LIBS_ascella_rmi_eco3 ?= $(NOISE_FAST_LIBS_ascella_rmi_eco2)
+NOISE_ODB_ascella_rmi_b2_eco3 ?= $(NOISE_RESULTS)/ascella_rmi_b2/eco3/6_final.odb
+NOISE_SDC_ascella_rmi_b2_eco3 ?= $(NOISE_RESULTS)/ascella_rmi_b2/eco3/6_1_fill.sdc
+NOISE_LIBS_ascella_rmi_b2_eco3 ?= $(NOISE_LIBS_ascella_rmi_b2)
+NOISE_FAST_LIBS_ascella_rmi_b2_eco3 ?= $(NOISE_FAST_LIBS_ascella_rmi_b2)
+NOISE_ODB_rmi_lane_eco3 ?= $(NOISE_ODB_rmi_lane_eco2)
+NOISE_SDC_rmi_lane_eco3 ?= $(NOISE_SDC_rmi_lane_eco2)
+NOISE_LIBS_rmi_lane_eco3 ?= $(NOISE_LIBS_rmi_lane_eco2)
+NOISE_FAST_LIBS_rmi_lane_eco3 ?= $(NOISE_FAST_LIBS_rmi_lane_eco2)
+NOISE_ODB_rmi_lane_b2_eco3 ?= $(NOISE_ODB_rmi_lane_b2)
+NOISE_SDC_rmi_lane_b2_eco3 ?= $(NOISE_SDC_rmi_lane_b2)
+NOISE_LIBS_rmi_lane_b2_eco3 ?= $(NOISE_LIBS_rmi_lane_b2)
+NOISE_FAST_LIBS_rmi_lane_b2_eco3 ?= $(NOISE_FAST_LIBS_rmi_lane_b2)
+
+NOISE_ROUTED_LEVELS = $(NOISE_LEVELS) rmi_lane_eco2 ascella_rmi_eco2 rmi_lane_eco3 ascella_rmi_eco3 \
+  rmi_lane_b2_eco3 ascella_rmi_b2_eco3
 
 # Both estimates come from one session, each with the list of nets that its repair changed
 # $(call NOISE_ROUTED_SESSION,LEVEL,FOLDER,EXTRACTION_OPTIONS)
