@@ -461,6 +461,52 @@ signoff: signoff-patterns
 # Releases 1.4 and 2.2: ECO 3 on the routed tops of releases 1.2 and 2.0
 include eco/eco3.mk
 
-.PHONY: eco3
+.PHONY: eco3 signoff-ascella_rmi-eco3 signoff-ascella_rmi_b2-eco3 final-1.4 final-2.2 signoff-1.4 signoff-2.2
 eco3: eco2 layouts-b2 build/eco3/ascella_rmi/synth.v build/eco3/ascella_rmi_b2/synth.v
 	$(FLOW) eco3-top eco3-top-b2
+
+signoff-ascella_rmi-eco3:
+	signoff run signoff/ascella_rmi_eco3.toml --record
+signoff-ascella_rmi_b2-eco3:
+	signoff run signoff/ascella_rmi_b2_eco3.toml --record
+
+# Our own checks of release 1.4, as of release 1.2 with ECO 3's top
+ECO3_CHECK_VARS = FINAL_DIR=$(BUILD)/final-eco3 FINAL_LANE_SIGNOFF=$(BUILD)/signoff/rmi_lane-eco2 \
+  FINAL_TOP_SIGNOFF=$(BUILD)/signoff/ascella_rmi-eco3 FINAL_LANE_CONFIG=signoff/rmi_lane_eco2.toml \
+  FINAL_TOP_CONFIG=signoff/ascella_rmi_eco3.toml FINAL_LANE_DEF=$(BUILD)/eco2/rmi_lane/final.def \
+  FINAL_TOP_DEF=$(BUILD)/eco3/ascella_rmi/final.def FINAL_LANE_LEF=$(BUILD)/eco2/rmi_lane/rmi_lane.lef \
+  FINAL_TOP_GDS=$(BUILD)/eco3/ascella_rmi/final.gds FINAL_IDCODE=20A51001 FINAL_RTL_DESIGN=$(BUILD)/eco3/ascella_rmi.json \
+  TIMED_DIR=$(BUILD)/timed-eco3 TIMED_IDCODE=20A51001 TIMED_CHAINS=$(ECO2_RESULTS)/ascella_rmi/eco3/6_final.chains \
+  TIMED_LANE_LIB_slow=$(BUILD)/eco2/rmi_lane/rmi_lane_slow.lib TIMED_LANE_LIB_fast=$(BUILD)/eco2/rmi_lane/rmi_lane_fast.lib \
+  'FINAL_DENSITY=python3 scripts/check_current_density_vias.py --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef'
+
+final-1.4: eco3
+	status=0; \
+	$(FLOW) -k eco3-scan-check eco3-shift || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO3_CHECK_VARS) final-checks final-sims final-mbist-kit-sim bench-mbist-kit-sim \
+	  timed-sims final-bad-inputs || status=1; \
+	$(MAKE) --no-print-directory -k equiv-eco3 equiv-eco3-bad routed-noise-1.4 eco3-bench-before || status=1; \
+	exit $$status
+
+signoff-1.4: eco3
+	$(MAKE) --no-print-directory signoff-rmi_lane-eco2
+	$(MAKE) --no-print-directory signoff-ascella_rmi-eco3
+	$(MAKE) --no-print-directory -k final-1.4
+
+# Release 2.2's own checks, as release 2.0's with ECO 3's top
+ECO3_B2_VARS = B2_FINAL_DIR=$(BUILD)/eco3/final_b2 B2_FINAL_TOP_SIGNOFF=$(BUILD)/signoff/ascella_rmi_b2-eco3 \
+  B2_FINAL_TOP_CONFIG=signoff/ascella_rmi_b2_eco3.toml B2_FINAL_TOP_DEF=$(BUILD)/eco3/ascella_rmi_b2/final.def \
+  B2_FINAL_TOP_GDS=$(BUILD)/eco3/ascella_rmi_b2/final.gds B2_FINAL_TOP_VARIANT=eco3 \
+  B2_RTL_DESIGN=$(BUILD)/eco3/ascella_rmi_b2.json B2_TIMED_DIR=$(BUILD)/eco3/timed_b2
+
+final-2.2: eco3
+	status=0; \
+	$(MAKE) --no-print-directory $(ECO3_B2_VARS) final-b2 || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO3_B2_VARS) timed-sims-b2 timed-left-out-b2 timed-sim-bad-inputs-b2 || status=1; \
+	$(MAKE) --no-print-directory -k equiv-eco3-b2 routed-noise-2.2 eco3-bench-before-b2 || status=1; \
+	exit $$status
+
+signoff-2.2: eco3
+	$(MAKE) --no-print-directory signoff-rmi_lane_b2
+	$(MAKE) --no-print-directory signoff-ascella_rmi_b2-eco3
+	$(MAKE) --no-print-directory -k final-2.2

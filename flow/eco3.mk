@@ -5,7 +5,7 @@
 
 ECO3_FINAL = $(ROOT)/build/eco3
 ECO3_HOLD_MARGIN = 0.1
-ECO3_STAGE = flow/eco/eco.tcl
+ECO3_STAGE = flow/eco3/eco.tcl
 ECO3_MATCH = python3 $(FLOW_DIR)/eco3/match_registers.py --prefix eco1
 
 # The stage starts from a copy of the released database and its constraints, and from a copy of
@@ -15,6 +15,7 @@ ECO3_MATCH = python3 $(FLOW_DIR)/eco3/match_registers.py --prefix eco1
 
 # Release 1.x
 ECO3_TOP = $(RESULTS)/ascella_rmi/eco3
+ECO3_REPORTS = $(WORK)/reports/ihp-sg13g2/ascella_rmi/eco3
 ECO3_NETLIST ?= $(ROOT)/build/eco3/ascella_rmi/synth.v
 ECO3_TOP_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco3 LANE_VIEWS=$(ECO2_LANE_VIEWS)
 ECO3_LIBS = --lib $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -49,8 +50,16 @@ $(ECO3_TOP)/6_1_fill.odb: $(ECO3_TOP)/eco_plan.tcl $(ECO2_LANE)/6_final.chains $
 $(ECO3_TOP)/6_final.odb $(ECO3_TOP)/6_final.gds &: $(ECO3_TOP)/6_1_fill.odb
 	$(ECO3_TOP_FLOW) do-6_report do-gds
 
-$(ECO3_FINAL)/ascella_rmi/final.def: $(ECO3_TOP)/6_final.odb
+# Each sign-off configuration's [frozen] except list must name exactly what the ECO stage reports
+# (flow/eco3/frozen_except.py without --check rewrites it), and the check must fail on a copy of
+# the list without the registers that changed clock edge.
+ECO3_EXCEPT = python3 $(FLOW_DIR)/eco3/frozen_except.py --check --prefix eco3
+ECO3_EXCEPT_BAD = sed '/other clock edge/,+1d' $(1) > $(2) && ! $(ECO3_EXCEPT) --cells $(3) --config $(2)
+
+$(ECO3_FINAL)/ascella_rmi/final.def: $(ECO3_TOP)/6_final.odb $(FLOW_DIR)/eco3/frozen_except.py
+	$(ECO3_EXCEPT) --cells $(ECO3_REPORTS)/eco_cells.txt --config $(ROOT)/signoff/ascella_rmi_eco3.toml
 	mkdir -p $(@D)
+	$(call ECO3_EXCEPT_BAD,$(ROOT)/signoff/ascella_rmi_eco3.toml,$(@D)/except_bad.toml,$(ECO3_REPORTS)/eco_cells.txt)
 	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(FLOW_DIR)/write_def.tcl > $@.log 2>&1
 $(ECO3_FINAL)/ascella_rmi/final.gds: $(ECO3_TOP)/6_final.gds
 	mkdir -p $(@D)
@@ -58,6 +67,7 @@ $(ECO3_FINAL)/ascella_rmi/final.gds: $(ECO3_TOP)/6_final.gds
 
 # B2
 ECO3_TOP_B2 = $(RESULTS)/ascella_rmi_b2/eco3
+ECO3_REPORTS_B2 = $(WORK)/reports/ihp-sg13g2/ascella_rmi_b2/eco3
 ECO3_NETLIST_B2 ?= $(ROOT)/build/eco3/ascella_rmi_b2/synth.v
 ECO3_TOP_B2_FLOW = $(TOP_B2_FLOW) FLOW_VARIANT=eco3
 ECO3_LIBS_B2 = --lib $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -91,9 +101,32 @@ $(ECO3_TOP_B2)/6_1_fill.odb: $(ECO3_TOP_B2)/eco_plan.tcl $(LANE_B2_CHAINS) $(ROO
 $(ECO3_TOP_B2)/6_final.odb $(ECO3_TOP_B2)/6_final.gds &: $(ECO3_TOP_B2)/6_1_fill.odb
 	$(ECO3_TOP_B2_FLOW) do-6_report do-gds
 
-$(ECO3_FINAL)/ascella_rmi_b2/final.def: $(ECO3_TOP_B2)/6_final.odb
+$(ECO3_FINAL)/ascella_rmi_b2/final.def: $(ECO3_TOP_B2)/6_final.odb $(FLOW_DIR)/eco3/frozen_except.py
+	$(ECO3_EXCEPT) --cells $(ECO3_REPORTS_B2)/eco_cells.txt --config $(ROOT)/signoff/ascella_rmi_b2_eco3.toml
 	mkdir -p $(@D)
+	$(call ECO3_EXCEPT_BAD,$(ROOT)/signoff/ascella_rmi_b2_eco3.toml,$(@D)/except_bad.toml,$(ECO3_REPORTS_B2)/eco_cells.txt)
 	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(FLOW_DIR)/write_def.tcl > $@.log 2>&1
 $(ECO3_FINAL)/ascella_rmi_b2/final.gds: $(ECO3_TOP_B2)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
+
+# Scan chains of release 1.4's top: chain checks and the shift simulation, with release 1.2's lane
+ECO3_SHIFT_DIR = $(WORK)/scan_sim_eco3
+.PHONY: eco3-scan-check eco3-shift
+
+$(ECO3_TOP)/6_final.chains: $(ECO3_TOP)/6_final.odb $(ECO2_LANE)/6_final.chains $(FLOW_DIR)/scan/write_chains.tcl $(SCAN_SCRIPTS)
+	ODB_FILE=$< CHAIN_FILE=$@ LANE_CHAIN_FILE=$(ECO2_LANE)/6_final.chains $(OPENROAD_EXE) -exit -no_init \
+	  $(FLOW_DIR)/scan/write_chains.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+$(ECO3_TOP)/6_final.netlist.v: $(ECO3_TOP)/6_final.odb
+	ODB_FILE=$< VERILOG_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(FLOW_DIR)/scan/write_netlist.tcl > $@.log 2>&1
+
+eco3-scan-check: $(ECO3_TOP)/6_final.chains
+	python3 $(ROOT)/scripts/check_chains.py --def $(ECO3_TOP)/6_final.def --lane-def $(ECO2_LANE)/6_final.def \
+	  $(CHECK_LEFS) --lef $(ECO2_LANE_VIEWS)/rmi_lane.lef --chains 20 --chain-file $(ECO3_TOP)/6_final.chains
+
+eco3-shift: $(ECO2_LANE)/6_final.netlist.v $(ECO3_TOP)/6_final.netlist.v $(ECO3_TOP)/6_final.chains
+	mkdir -p $(ECO3_SHIFT_DIR)
+	cd $(ECO3_SHIFT_DIR) && $(SCAN_SIM) $(ECO2_LANE)/6_final.netlist.v $(ECO3_TOP)/6_final.netlist.v \
+	  $(SCAN_TB)/scan_shift_tb.sv --top scan_shift_tb +chains=$(ECO3_TOP)/6_final.chains > top_shift.log 2>&1 \
+	  || { tail -20 top_shift.log; exit 1; }
+	grep "^scan shift" $(ECO3_SHIFT_DIR)/top_shift.log

@@ -13,6 +13,18 @@ NOISE_DEF_ascella_rmi_eco2 ?= $(BUILD)/eco2/ascella_rmi/final.def
 NOISE_SPEF_ascella_rmi_eco2 ?= $(BUILD)/signoff/ascella_rmi-eco2/parasitics/slow_1p08V_125C.spef \
   $(NOISE_RESULTS)/ascella_rmi/eco2/6_final.spef
 
+# Releases 1.4 and 2.2: ECO 3's tops, with release 1.2's and 2.0's lanes
+NOISE_DEF_ascella_rmi_eco3 ?= $(BUILD)/eco3/ascella_rmi/final.def
+NOISE_SPEF_ascella_rmi_eco3 ?= $(BUILD)/signoff/ascella_rmi-eco3/parasitics/slow_1p08V_125C.spef \
+  $(NOISE_RESULTS)/ascella_rmi/eco3/6_final.spef
+NOISE_DEF_ascella_rmi_b2_eco3 ?= $(BUILD)/eco3/ascella_rmi_b2/final.def
+NOISE_SPEF_ascella_rmi_b2_eco3 ?= $(BUILD)/signoff/ascella_rmi_b2-eco3/parasitics/slow_1p08V_125C.spef \
+  $(NOISE_RESULTS)/ascella_rmi_b2/eco3/6_final.spef
+NOISE_DEF_rmi_lane_eco3 ?= $(NOISE_DEF_rmi_lane_eco2)
+NOISE_SPEF_rmi_lane_eco3 ?= $(NOISE_SPEF_rmi_lane_eco2)
+NOISE_DEF_rmi_lane_b2_eco3 ?= $(NOISE_DEF_rmi_lane_b2)
+NOISE_SPEF_rmi_lane_b2_eco3 ?= $(NOISE_SPEF_rmi_lane_b2)
+
 # Lane input ports held through the top
 # A lane's input port net is held by the top's driver through the top's wire to the lane's pin,
 # worst over the four lanes, so each lane level names its top and each top the lane's cell.
@@ -22,6 +34,10 @@ NOISE_HOLD_TOP_rmi_lane_eco2 = ascella_rmi_eco2
 NOISE_LANE_CELL_ascella_rmi_b2 = rmi_lane_b2
 NOISE_LANE_CELL_ascella_rmi_eco1 = rmi_lane
 NOISE_LANE_CELL_ascella_rmi_eco2 = rmi_lane
+NOISE_HOLD_TOP_rmi_lane_eco3 = ascella_rmi_eco3
+NOISE_HOLD_TOP_rmi_lane_b2_eco3 = ascella_rmi_b2_eco3
+NOISE_LANE_CELL_ascella_rmi_eco3 = rmi_lane
+NOISE_LANE_CELL_ascella_rmi_b2_eco3 = rmi_lane_b2
 NOISE_HOLD = $(if $(NOISE_HOLD_TOP_$(1)),$(NOISE_DIR)/$(NOISE_HOLD_TOP_$(1))/port_hold.tsv)
 
 define NOISE_HOLD_RULE
@@ -32,7 +48,7 @@ $(NOISE_DIR)/$(1)/port_hold.tsv: scripts/lane_port_hold.py $(NOISE_DEF_$(1)) $(N
 	  --lane $(NOISE_LANE_CELL_$(1)) --out $$@ > $$@.log || { cat $$@.log; exit 1; }
 	cat $$@.log
 endef
-$(foreach top,ascella_rmi_b2 ascella_rmi_eco1 ascella_rmi_eco2,$(eval $(call NOISE_HOLD_RULE,$(top))))
+$(foreach top,ascella_rmi_b2 ascella_rmi_eco1 ascella_rmi_eco2 ascella_rmi_eco3 ascella_rmi_b2_eco3,$(eval $(call NOISE_HOLD_RULE,$(top))))
 
 # $(call ROUTED_NOISE_RUN,LEVEL,SPEF,ROUTER_TSV,PLACED_TSV,PORT_HOLD) and $(call ROUTED_NOISE_CHECK,LEVEL,OPTIONS)
 ROUTED_NOISE_RUN = python3 scripts/check_routed_noise.py --def $(NOISE_DEF_$(1)) $(addprefix --spef ,$(2)) \
@@ -52,8 +68,11 @@ ROUTED_NOISE_CHECK = $(call ROUTED_NOISE_RUN,$(1),$(NOISE_SPEF_$(1)),$(NOISE_DIR
 ROUTED_NOISE_2.0 = rmi_lane_b2 ascella_rmi_b2
 ROUTED_NOISE_1.1 = rmi_lane ascella_rmi_eco1
 ROUTED_NOISE_1.2 = rmi_lane_eco2 ascella_rmi_eco2
+ROUTED_NOISE_1.4 = rmi_lane_eco3 ascella_rmi_eco3
+ROUTED_NOISE_2.2 = rmi_lane_b2_eco3 ascella_rmi_b2_eco3
 
-.PHONY: routed-noise routed-noise-1.1 routed-noise-1.2 routed-noise-bad noise-bound-all noise-bound-all-bad
+.PHONY: routed-noise routed-noise-1.1 routed-noise-1.2 routed-noise-1.4 routed-noise-2.2 routed-noise-bad noise-bound-all \
+  noise-bound-all-bad
 
 routed-noise: $(foreach level,$(ROUTED_NOISE_2.0),$(call ROUTED_NOISE_INPUTS,$(level)))
 	status=0; $(foreach level,$(ROUTED_NOISE_2.0),$(call ROUTED_NOISE_CHECK,$(level))) exit $$status
@@ -63,6 +82,12 @@ routed-noise-1.1: $(foreach level,$(ROUTED_NOISE_1.1),$(call ROUTED_NOISE_INPUTS
 
 routed-noise-1.2: $(foreach level,$(ROUTED_NOISE_1.2),$(call ROUTED_NOISE_INPUTS,$(level)))
 	status=0; $(foreach level,$(ROUTED_NOISE_1.2),$(call ROUTED_NOISE_CHECK,$(level))) exit $$status
+
+routed-noise-1.4: $(foreach level,$(ROUTED_NOISE_1.4),$(call ROUTED_NOISE_INPUTS,$(level)))
+	status=0; $(foreach level,$(ROUTED_NOISE_1.4),$(call ROUTED_NOISE_CHECK,$(level))) exit $$status
+
+routed-noise-2.2: $(foreach level,$(ROUTED_NOISE_2.2),$(call ROUTED_NOISE_INPUTS,$(level)))
+	status=0; $(foreach level,$(ROUTED_NOISE_2.2),$(call ROUTED_NOISE_CHECK,$(level))) exit $$status
 
 # The bound over the receiving cells of every release
 # The immunity sweep takes one top and its lanes at a time, so each release gets its own run,

@@ -22,7 +22,9 @@ start = "build/ascella_rmi_b2/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "eco3_*",
-  # removed by the ECO stage's sweep (flow/eco/frozen_except.py writes this list)
+  # moved to the other clock edge, so onto another leaf of the tree
+  "u_tap.instruction*", "u_tap.mbist_run*",
+  # removed by the ECO stage's sweep (flow/eco3/frozen_except.py writes this list)
   "_12958_", "_12962_", "_12966_", "_12967_", "_12973_", "_12974_", "_12975_", "_12977_",
   "_12978_", "_12980_", "_12982_", "_12983_", "_12984_", "_12985_", "_12986_", "_12987_",
   "_12988_", "_12989_", "_12990_", "_12991_", "_12992_", "_12993_", "_12994_", "_12995_",
@@ -30,13 +32,16 @@ except = [
 ]
 reason = "ECO 3 mends the register port's request record and held data, the result stream's counts and the TAP's update edge on release 2.0's routed top"
 
+# Bounds on the change, from the ECO stage: 151 cells added (the plan's gates and flop, the
+# clock drivers and the repair's buffers), 32 gates swept and 270 nets routed again. Old cells
+# are neither moved nor resized.
 [[goal]]
 figure = "cells_added"
-max = 800
+max = 300
 
 [[goal]]
 figure = "cells_removed"
-max = 300
+max = 60
 
 [[goal]]
 figure = "cells_resized"
@@ -48,7 +53,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2500
+max = 500
 
 # Power and IR drop while the lanes run butterflies and the next interval fills its buffer
 [power]

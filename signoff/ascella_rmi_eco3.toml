@@ -23,20 +23,25 @@ start = "build/eco2/ascella_rmi/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "eco3_*",
-  # removed by the ECO stage's sweep (flow/eco/frozen_except.py writes this list)
+  # moved to the other clock edge, so onto another leaf of the tree
+  "u_tap.instruction*", "u_tap.mbist_run*",
+  # removed by the ECO stage's sweep (flow/eco3/frozen_except.py writes this list)
   "_13149_", "_13173_", "_13174_", "_13175_", "_13176_", "eco1__12943_", "eco1__12946_", "eco1__12947_",
   "eco1__12955_", "eco1__12958_", "eco1__12965_", "eco1__12966_", "eco1__12967_", "eco1__12968_", "eco1__12969_", "eco1__12970_",
   "eco1__12971_", "eco1__12972_", "eco1__12973_", "eco1__12974_", "eco1__12975_",
 ]
 reason = "ECO 3 mends the register port's request record and held data, the result stream's counts and the TAP's update edge on release 1.2's routed top"
 
+# Bounds on the change, from the ECO stage: 190 cells added (the plan's gates and flop, the
+# clock drivers and the repair's buffers), 21 gates swept and 312 nets routed again. Old cells
+# are neither moved nor resized.
 [[goal]]
 figure = "cells_added"
-max = 800
+max = 300
 
 [[goal]]
 figure = "cells_removed"
-max = 300
+max = 60
 
 [[goal]]
 figure = "cells_resized"
@@ -48,7 +53,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2500
+max = 500
 
 
 # Power and IR drop while the lanes run butterflies and the next interval fills its buffer
