@@ -485,7 +485,7 @@ final-1.4: eco3
 	$(FLOW) -k eco3-scan-check eco3-shift || status=1; \
 	$(MAKE) --no-print-directory -k $(ECO3_CHECK_VARS) final-checks final-sims final-mbist-kit-sim bench-mbist-kit-sim \
 	  timed-sims final-bad-inputs || status=1; \
-	$(MAKE) --no-print-directory -k equiv-eco3 equiv-eco3-bad routed-noise-1.4 eco3-bench-before || status=1; \
+	$(MAKE) --no-print-directory -k equiv-eco3 equiv-eco3-bad routed-noise-1.4 || status=1; \
 	exit $$status
 
 signoff-1.4: eco3
@@ -503,7 +503,7 @@ final-2.2: eco3
 	status=0; \
 	$(MAKE) --no-print-directory $(ECO3_B2_VARS) final-b2 || status=1; \
 	$(MAKE) --no-print-directory -k $(ECO3_B2_VARS) timed-sims-b2 timed-left-out-b2 timed-sim-bad-inputs-b2 || status=1; \
-	$(MAKE) --no-print-directory -k equiv-eco3-b2 routed-noise-2.2 eco3-bench-before-b2 || status=1; \
+	$(MAKE) --no-print-directory -k equiv-eco3-b2 equiv-eco3-b2-bad routed-noise-2.2 || status=1; \
 	exit $$status
 
 signoff-2.2: eco3

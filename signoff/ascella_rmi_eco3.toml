@@ -56,6 +56,32 @@ figure = "nets_rerouted"
 max = 500
 
 
+# Each of ECO 3's mends, taken back out of the patched copy, must make the bench fail
+[[fault]]
+name = "held_request"
+build = "patch -p1 -s -d build/eco3/src < tests/faults/eco3_held_request.patch"
+fails = "bench"
+
+[[fault]]
+name = "port_data"
+build = "patch -p1 -s -d build/eco3/src < tests/faults/eco3_port_data.patch"
+fails = "bench"
+
+[[fault]]
+name = "halt_count"
+build = "patch -p1 -s -d build/eco3/src < tests/faults/eco3_halt_count.patch"
+fails = "bench"
+
+[[fault]]
+name = "stream_drain"
+build = "patch -p1 -s -d build/eco3/src < tests/faults/eco3_stream_drain.patch"
+fails = "bench"
+
+[[fault]]
+name = "tap_edge"
+build = "patch -p1 -s -d build/eco3/src < tests/faults/eco3_tap_edge.patch"
+fails = "bench"
+
 # Power and IR drop while the lanes run butterflies and the next interval fills its buffer
 [power]
 workload = "test=workload"
