@@ -62,9 +62,9 @@ Revision 1 (release 1.0) sends all 1,024 cells. Revision 2 (release 1.1) sends o
 the cells whose largest magnitude is at least THRESHOLD, so with THRESHOLD at 0 (its
 reset value) it sends all 1,024, exactly as revision 1 does. A cell that is not sent
 leaves no gap in time: the next cell that passes follows as soon as it is read.
-``res_ready`` may be held low for any time. While the stream has not drained, the next
-interval's samples are still taken and its passes 0 to 3 run up to pass 0's last stage,
-which waits; processing then continues. ``res_valid`` is low while the core is in
+``res_ready`` may be held low for any time. While the stream has not ended, the next
+interval's samples are still taken and its pass 0 runs up to its last stage, which
+waits; processing then continues, so each stream ends and is counted on its own. ``res_valid`` is low while the core is in
 reset and while MBIST runs.
 
 Register port
@@ -76,7 +76,9 @@ and raises ``cfg_ack``; the master lowers ``cfg_req``; the block lowers ``cfg_ac
 The master holds ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable from raising
 ``cfg_req`` until ``cfg_ack`` is high, and may start the next access once ``cfg_ack``
 is low. ``cfg_rdata`` is valid and stable while ``cfg_ack`` is high. An access takes
-about six cfg_clk cycles.
+about six cfg_clk cycles. One request is one access: a ``cfg_req`` that stays high after
+its ``cfg_ack``, even through a core reset, starts no second access until it has
+fallen.
 
 Bus pipe
 ~~~~~~~~
@@ -204,7 +206,9 @@ W1C write in the cycle a status bit is set     the bit stays set
 MBIST started during processing                the interval in flight and any waiting
                                                interval are lost; buffers are empty after done
 MBIST started during a result stream           the stream stops; the rest of the interval's
-                                               results are lost
+                                               results are lost, and the stream is not
+                                               counted unless its cell 1,023 was taken (or
+                                               decided) in the cycle that it stopped
 MBIST started again while running              the new start restarts every engine
 result stream against the next interval        the next interval's pass 0 stage 10 waits
                                                until the stream has ended and been counted
@@ -244,7 +248,8 @@ standard            IEEE 1149.1 state machine, no boundary-scan register
 instruction length  4 bits, captures ``0001``
 IDCODE              ``0x20A51001`` in revision 2 (release 1.1), ``0x10A51001`` in
                     revision 1 (instruction ``0001``, selected after reset)
-MBIST_CTRL          instruction ``1000``, 1-bit register; a rising run bit starts MBIST
+MBIST_CTRL          instruction ``1000``, 1-bit register, updated on the falling edge
+                    of ``tck`` in Update-DR; a rising run bit starts MBIST
 MBIST_STATUS        instruction ``1001``, 14 bits: done, pass, fail[11:0] from bit 0
 BYPASS              instruction ``1111`` and every unlisted code
 bit order           least significant bit first

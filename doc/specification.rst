@@ -222,7 +222,10 @@ DETECTIONS in the same cycle in which INTERVALS counts the interval.
 
 The stream ends with the handshake of cell 1,023, as before. Where cell 1,023 is dropped,
 a flag marks the stream's last cell as decided, and the stream ends once the output
-register and the skid buffer are both empty. The flag keeps the result clock gate open
+register and the skid buffer are both empty. An MBIST start stops a stream uncounted,
+except where the stream ends in the stop's first cycle, which still holds the output
+register: a handshake of cell 1,023 there, or of the last cell sent after cell 1,023
+was dropped, counts the stream. The flag keeps the result clock gate open
 and BUSY high until then. With THRESHOLD at 0 no cell is dropped, and the stream is
 cycle for cycle that of release 1.0.
 
@@ -322,7 +325,10 @@ synchronizer on a control signal, with the data that goes with it held stable wh
 it is sampled:
 
 - register port: ``cfg_req`` into clk, the core's acknowledge into cfg_clk; address,
-  write data and read data are held stable by the four-phase handshake;
+  write data and read data are held stable by the four-phase handshake. The front end
+  loads address and write data only when it starts an access, and keeps them until
+  the next one, which waits for the acknowledge to fall, so they never change while
+  the core may use them, also after ``cfg_rst_n``;
 - MBIST: the run bit from tck into clk, and done, pass and the fail bits from clk
   into tck (the fail bits are stable while done is high);
 - resets: ``rst_n`` into cfg_clk (see Resets), and each reset's release in its own
@@ -373,8 +379,9 @@ order, so that ``cfg_ack`` only ever changes on a cfg_clk edge:
    file and the core side of the port reset.
 
 An access acknowledged before step 2 completed before the reset, and the reset then
-erases it. An access requested after step 2 waits until the reset ends and then
-completes. The minimum length of ``rst_n`` covers these steps.
+erases it. Its request, if still high, is not carried out again: the front end keeps a
+record that it has been served, which only its fall or ``cfg_rst_n`` clears. An access
+requested after step 2 waits until the reset ends and then completes. The minimum length of ``rst_n`` covers these steps.
 
 ``cfg_rst_n`` alone resets the front end only. An access in flight may or may not
 complete (the order is free). The core side finishes its handshake by itself within
@@ -439,6 +446,9 @@ Test access port
 
 The TAP follows IEEE 1149.1 without a boundary-scan register. The instruction
 register is 4 bits and captures ``0001``. After Test-Logic-Reset it holds IDCODE.
+The instruction and the MBIST run bit are updated on the falling edge of ``tck`` in
+Update-IR and Update-DR, so a run starts a fixed number of clk cycles after that edge
+whatever the period of ``tck``, and a ``tck`` stopped after it does not lose the bit.
 
 =====  ============  ===========================================================
 code   instruction   data register
