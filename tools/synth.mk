@@ -46,8 +46,12 @@ build/eco1/ascella_rmi/synth.v: build/eco1/ascella_rmi.json $(SYNTH_SCRIPT) cons
 		$(SYNTH_OPTIONS_ascella_rmi) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -h 'FLOW-040' $(@D)/synth.log
 
-# ECO 3: the tops of both products' patched copies, with the same script and options
-build/eco3/%/synth.v: build/eco3/%.json $(SYNTH_SCRIPT) constraints/%.sdc
+# ECO 3: the tops of both products' patched copies, with the same script and options. The copy
+# is made again when the bench changes, so synthesis follows the content of the RTL and its
+# patches alone.
+STAMP_INPUTS_synth-eco3-ascella_rmi = eco/eco1/rtl.patch eco/eco3/rtl.patch $(SYNTH_SCRIPT) constraints/ascella_rmi.sdc $(SYNTH_RTL)
+STAMP_INPUTS_synth-eco3-ascella_rmi_b2 = eco/eco3/rtl_b2.patch $(SYNTH_SCRIPT) constraints/ascella_rmi_b2.sdc $(SYNTH_RTL)
+build/eco3/%/synth.v: build/stamps/synth-eco3-%.sha | build/eco3/%.json
 	mkdir -p $(@D)
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $(@D)/synth.f
 	gatesyn --run-record $(@D)/synth.run.json $(SYNTH_SCRIPT) $* $(@D)/synth.f constraints/$*.sdc $(@D) \
