@@ -20,6 +20,12 @@ PARALLEL_LANE_release-2.1 = rmi_lane_b2
 PARALLEL_MACROS_release-1.3 = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 PARALLEL_MACROS_release-2.1 = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
   RM_IHPSG13_1P_256x64_c2_bm_bist
+PARALLEL_TOP_release-1.4 = ascella_rmi
+PARALLEL_TOP_release-2.2 = ascella_rmi_b2
+PARALLEL_LANE_release-1.4 = rmi_lane
+PARALLEL_LANE_release-2.2 = rmi_lane_b2
+PARALLEL_MACROS_release-1.4 = $(PARALLEL_MACROS_release-1.3)
+PARALLEL_MACROS_release-2.2 = $(PARALLEL_MACROS_release-2.1)
 
 PARALLEL_HANDOFF ?= $(PARALLEL_HANDOFF_$(PRODUCT))
 PARALLEL_TOP ?= $(PARALLEL_TOP_$(PRODUCT))

@@ -16,6 +16,12 @@ SERIAL_TOP_release-2.1 = ascella_rmi_b2
 SERIAL_LANE_release-2.1 = rmi_lane_b2
 SERIAL_HANDOFF_release-2.1 = $(BUILD)/handoff_b2
 SERIAL_SDF_DIR_release-2.1 = $(BUILD)/b2/timed
+SERIAL_TOP_release-1.4 = ascella_rmi
+SERIAL_LANE_release-1.4 = rmi_lane
+SERIAL_SDF_DIR_release-1.4 = $(BUILD)/timed-eco3
+SERIAL_TOP_release-2.2 = ascella_rmi_b2
+SERIAL_LANE_release-2.2 = rmi_lane_b2
+SERIAL_SDF_DIR_release-2.2 = $(BUILD)/eco3/timed_b2
 
 SERIAL_TOP = $(SERIAL_TOP_$(PRODUCT))
 SERIAL_LANE = $(SERIAL_LANE_$(PRODUCT))
