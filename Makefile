@@ -1,9 +1,10 @@
 # ascella-rmi: model, synthesis, layout, checks and sign-off
 #
 #   make ci         what continuous integration runs (about 17 minutes; it aims at 20)
-#   make signoff    every level from a clean checkout to GDS, then the sign-off command and our
-#                   own checks on release 1.2 (ECO 2 on release 1.1) and release 2.0 (B2)
-#   make handoff    the hand-off views of release 1.2 and release 2.0
+#   make signoff    every level from a clean checkout to GDS, then the sign-off command, our own
+#                   checks and the scan patterns of releases 1.4 and 2.2 (ECO 3 on the tops of
+#                   release 1.2 and release 2.0)
+#   make handoff    the hand-off views of releases 1.2 and 2.0 with the patterns of 1.3 and 2.1
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -332,7 +333,10 @@ signoff-b2: layouts-b2 b2-src
 	$(MAKE) --no-print-directory final-b2
 	$(MAKE) --no-print-directory -k timed-sims-b2 timed-left-out-b2 timed-sim-bad-inputs-b2 noise-bound final-noise-b2 \
 	  final-noise-bad-b2 routed-noise routed-noise-bad noise-bound-all-bad
-signoff: signoff-1.2 signoff-b2
+# make signoff signs off the current products, releases 1.4 and 2.2, from their RTL; releases
+# 1.2 and 2.0, with the patterns of releases 1.3 and 2.1, stay available as signoff-1.2,
+# signoff-b2 and signoff-patterns-1.3-2.1
+signoff: signoff-1.4 signoff-2.2
 
 # Release 1.1's rebuilt layouts against those of its release run r15: the lane's DEF and
 # LEF, release 1.0's routed top and the ECO'd top. The GDS files differ in their dates
@@ -446,16 +450,20 @@ picture-eco2:
 	klayout -zz -r flow/eco2/picture.py -rd before=$(BUILD)/eco1/final.gds -rd after=$(BUILD)/eco2/ascella_rmi/final.gds \
 	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd box=100,1202,150,1222 -rd png=doc/eco2_west_channel.png
 
-# Releases 1.3 and 2.1: the stuck-at patterns of both products and their checks, after the
-# sign-off of releases 1.2 and 2.0, whose files they read and leave as they are. PATTERN_JOBS
-# checks run side by side (the generator keeps its own pinned thread count); the longest go first.
+# Stuck-at patterns of both products and their checks, after the sign-off of the layouts whose
+# files they read and leave as they are: releases 1.4 and 2.2 in make signoff, and releases 1.3
+# and 2.1 from releases 1.2 and 2.0. PATTERN_JOBS checks run side by side (the generator keeps
+# its own pinned thread count); the longest go first.
 PATTERN_JOBS ?= 4
-.PHONY: signoff-patterns
+PATTERN_SIGNOFF = $(MAKE) --no-print-directory -k -j $(PATTERN_JOBS) \
+  $(foreach product,$(1),pattern-inject-$(product) pattern-timed-$(product)) \
+  $(foreach product,$(1),pattern-serial-$(product) pattern-table-$(product)) \
+  $(foreach product,$(1),patterns-rerun-$(product))
+.PHONY: signoff-patterns signoff-patterns-1.3-2.1
 signoff-patterns:
-	$(MAKE) --no-print-directory -k -j $(PATTERN_JOBS) \
-	  $(foreach product,release-2.1 release-1.3,pattern-inject-$(product) pattern-timed-$(product)) \
-	  $(foreach product,release-2.1 release-1.3,pattern-serial-$(product) pattern-table-$(product)) \
-	  patterns-rerun-release-2.1 patterns-rerun-release-1.3
+	$(call PATTERN_SIGNOFF,release-2.2 release-1.4)
+signoff-patterns-1.3-2.1:
+	$(call PATTERN_SIGNOFF,release-2.1 release-1.3)
 signoff: signoff-patterns
 
 # Releases 1.4 and 2.2: ECO 3 on the routed tops of releases 1.2 and 2.0

@@ -30,6 +30,17 @@ PATTERN_NETLISTS_release-2.1 = $(B2_FINAL_SCAN)/ascella_rmi_b2.v $(B2_FINAL_SCAN
 PATTERN_CHAINS_release-2.1 = $(B2_FINAL_SCAN)/ascella_rmi_b2.chains
 PATTERN_SRAMS_release-2.1 = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
+# Releases 1.4 and 2.2: ECO 3's tops with release 1.2's and release 2.0's lanes
+PRODUCTS += release-1.4 release-2.2
+PATTERN_TOP_release-1.4 = ascella_rmi
+PATTERN_NETLISTS_release-1.4 = $(ECO2_RESULTS)/ascella_rmi/eco3/6_final.netlist.v $(ECO2_RESULTS)/rmi_lane/eco2/6_final.netlist.v
+PATTERN_CHAINS_release-1.4 = $(ECO2_RESULTS)/ascella_rmi/eco3/6_final.chains
+PATTERN_SRAMS_release-1.4 = $(PATTERN_SRAMS_release-1.3)
+PATTERN_TOP_release-2.2 = ascella_rmi_b2
+PATTERN_NETLISTS_release-2.2 = $(BUILD)/eco3/final_b2/scan/ascella_rmi_b2.v $(BUILD)/eco3/final_b2/scan/rmi_lane_b2.v
+PATTERN_CHAINS_release-2.2 = $(BUILD)/eco3/final_b2/scan/ascella_rmi_b2.chains
+PATTERN_SRAMS_release-2.2 = $(PATTERN_SRAMS_release-2.1)
+
 pattern_generate = python3 atpg/generate.py --engine $(ATPG_ENGINE) \
   $(foreach netlist,$(PATTERN_NETLISTS_$(1)),--netlist $(netlist)) --top $(PATTERN_TOP_$(1)) \
   --liberty $(ATPG_CELL_LIB) $(call atpg_sram_libs,$(PATTERN_SRAMS_$(1))) \
@@ -62,6 +73,8 @@ $(addprefix patterns-rerun-,$(PRODUCTS)): patterns-rerun-%: $(PATTERNS)/%/covera
 # Checks of each product's patterns on its final netlist, through the simulator's rules in tools/
 PATTERN_SDF_DIR_release-1.3 = $(BUILD)/timed-eco2
 PATTERN_SDF_DIR_release-2.1 = $(B2_TIMED_DIR)
+PATTERN_SDF_DIR_release-1.4 = $(BUILD)/timed-eco3
+PATTERN_SDF_DIR_release-2.2 = $(BUILD)/eco3/timed_b2
 pattern_files = PRODUCT=$(1) ROOT=. BUILD=$(BUILD) PATTERN_DIR=$(PATTERNS)/$(1) \
   SERIAL_TOP_NETLIST=$(word 1,$(PATTERN_NETLISTS_$(1))) SERIAL_LANE_NETLIST=$(word 2,$(PATTERN_NETLISTS_$(1))) \
   SERIAL_CHAINS=$(PATTERN_CHAINS_$(1)) SERIAL_SDF_DIR_$(1)=$(PATTERN_SDF_DIR_$(1))

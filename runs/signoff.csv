@@ -50,6 +50,23 @@ ascella_rmi-eco2,setup_slack_ns,0.492713
 ascella_rmi-eco2,synth_cells,9463
 ascella_rmi-eco2,timed_endpoints,40751
 ascella_rmi-eco2,wire_length_um,1.97834e+06
+ascella_rmi-eco3,bench_heavy_from_ns,41489
+ascella_rmi-eco3,bench_heavy_to_ns,50184
+ascella_rmi-eco3,bench_interval_cycles,24951
+ascella_rmi-eco3,bench_mbist_cycles,10362
+ascella_rmi-eco3,cell_area_um2,271975
+ascella_rmi-eco3,core_area_um2,7.06944e+06
+ascella_rmi-eco3,die_area_um2,7.09614e+06
+ascella_rmi-eco3,excepted_endpoints,10146
+ascella_rmi-eco3,exceptions,16
+ascella_rmi-eco3,hold_slack_ns,0.038005
+ascella_rmi-eco3,max_delays_ns,98.5
+ascella_rmi-eco3,period_ns,8.5
+ascella_rmi-eco3,power_mw,158.417
+ascella_rmi-eco3,setup_slack_ns,0.023132
+ascella_rmi-eco3,synth_cells,9228
+ascella_rmi-eco3,timed_endpoints,40767
+ascella_rmi-eco3,wire_length_um,1.99452e+06
 ascella_rmi_b2,bench_heavy_from_ns,41489
 ascella_rmi_b2,bench_heavy_to_ns,50184
 ascella_rmi_b2,bench_interval_cycles,15735
@@ -67,6 +84,23 @@ ascella_rmi_b2,setup_slack_ns,0.601228
 ascella_rmi_b2,synth_cells,9491
 ascella_rmi_b2,timed_endpoints,40831
 ascella_rmi_b2,wire_length_um,2.03484e+06
+ascella_rmi_b2-eco3,bench_heavy_from_ns,41489
+ascella_rmi_b2-eco3,bench_heavy_to_ns,50184
+ascella_rmi_b2-eco3,bench_interval_cycles,15735
+ascella_rmi_b2-eco3,bench_mbist_cycles,10403
+ascella_rmi_b2-eco3,cell_area_um2,276995
+ascella_rmi_b2-eco3,core_area_um2,8.62778e+06
+ascella_rmi_b2-eco3,die_area_um2,8.65722e+06
+ascella_rmi_b2-eco3,excepted_endpoints,10258
+ascella_rmi_b2-eco3,exceptions,16
+ascella_rmi_b2-eco3,hold_slack_ns,0.029276
+ascella_rmi_b2-eco3,max_delays_ns,98.5
+ascella_rmi_b2-eco3,period_ns,8.5
+ascella_rmi_b2-eco3,power_mw,206.167
+ascella_rmi_b2-eco3,setup_slack_ns,0.531095
+ascella_rmi_b2-eco3,synth_cells,9502
+ascella_rmi_b2-eco3,timed_endpoints,40847
+ascella_rmi_b2-eco3,wire_length_um,2.04661e+06
 rmi_lane,bench_heavy_from_ns,9474
 rmi_lane,bench_heavy_to_ns,53494
 rmi_lane,bench_hypothesis_cycles,6220
