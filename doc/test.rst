@@ -854,6 +854,39 @@ resets clear both registers and that an MBIST start leaves DETECTIONS as it was.
 release 1.0's RTL the patched bench fails 11 of its 12 runs (``register 0x04 reads
 0x0000, expected 0xf0fd`` in ``config``).
 
+Releases 1.4 and 2.2 add ECO 3's checks to the same runs (``eco/eco3/bench.patch`` and
+``bench_b2.patch``), all at the ports:
+
+==================  ======================================================================
+run                 check
+==================  ======================================================================
+``reset_core``      a write to HYP7 whose ``cfg_req`` stays high after ``cfg_ack``, with
+                    ``rst_n`` 1, 2 or 3 cfg_clk cycles after the acknowledge, and again with
+                    the address and data moved to HYP8 once ``cfg_ack`` is high: one
+                    ``cfg_ack`` rise, and both registers read 0x0000 after the reset
+``reset_cfg``       a write of 0x1234 to HYP3 (holding 0xAAAA) held by a table copy, with
+                    ``cfg_rst_n`` 1 to 22 ns before the copy ends and the end at three
+                    phases of cfg_clk (24 cases), the master driving a write of 0 to HYP3
+                    with ``cfg_req`` low from the reset on: HYP3 reads 0x1234 or 0xAAAA
+``mbist``           the MBIST stop placed one cycle before, at and one cycle after the
+                    handshake of cell 1,023, from the latency that the run measures
+                    first: where the cell was taken, INTERVALS +1 and DETECTIONS 1,024
+``backpressure``    interval A sends one cell and drops cell 1,023, B follows behind it
+                    and sends 0, 4 or 1,024 cells while ``res_ready`` is held low past
+                    B's processing: INTERVALS +2 with DETECTIONS 0, 4 and 1,024
+``tap``             ``smp_ready`` falls the same number of clk cycles (within one) after
+                    the falling ``tck`` edge in Update-DR at ``tck`` 150, 100 and 50 ns,
+                    and also with ``tck`` stopped after that edge, ``trst_n`` 20 ns after
+                    it, or both
+==================  ======================================================================
+
+Each check fails on the released tops' logic: the sign-off configurations of both
+products list each mend, taken back out of the patched copy, as a fault that the bench
+must catch (``tests/faults/``). The ``reset_cfg`` sweep is placed by the copy's end, 34
+clk edges after the edge that takes the interval's last sample; a change of that timing
+would move the sweep off the copy's end, and the check would then pass without testing
+the case. The twelve runs take about 11 s in all (7 s before).
+
 Mutants of release 1.1's RTL (run r15): 28 of 30 drawn over all modules caught (93%, and
 90% by the design's own bench alone, which is what binds at a release) and 20 of 20 in
 control logic, against bars of 26 of 30 and 14 of 20.

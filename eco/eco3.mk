@@ -35,3 +35,12 @@ function-ascella_rmi-eco3: eco3-src
 	signoff run signoff/ascella_rmi_eco3.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/ascella_rmi-eco3-function
 function-ascella_rmi_b2-eco3: eco3-src
 	signoff run signoff/ascella_rmi_b2_eco3.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/ascella_rmi_b2-eco3-function
+
+# In CI, the top bench of both patched copies, with every new check; coverage and mutants
+# follow in each sign-off run
+.PHONY: bench-ascella_rmi-eco3 bench-ascella_rmi_b2-eco3
+bench-ascella_rmi-eco3: eco3-src
+	signoff run signoff/ascella_rmi_eco3.toml --only lock,design,bench --out $(CI_OUT)/ascella_rmi-eco3-bench
+bench-ascella_rmi_b2-eco3: eco3-src
+	signoff run signoff/ascella_rmi_b2_eco3.toml --only lock,design,bench --out $(CI_OUT)/ascella_rmi_b2-eco3-bench
+ci: bench-ascella_rmi-eco3 bench-ascella_rmi_b2-eco3

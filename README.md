@@ -10,7 +10,7 @@ register stages, and has its own production test: 20 scan chains, March C- memor
 BIST on every SRAM, and an IEEE 1149.1 TAP. It is built in IHP SG13G2 at 117.6 MHz
 (8.5 ns).
 
-Two products are signed off, each a layout with its stuck-at scan patterns:
+Two products are released, each a layout with its stuck-at scan patterns:
 
 - **Release 2.1** is derivative B2 (`ascella_rmi_b2` with four `rmi_lane_b2`): two
   butterflies per engine, 20 SRAMs, an interval in about 16,000 cycles. It is release 2.0's
@@ -21,13 +21,93 @@ Two products are signed off, each a layout with its stuck-at scan patterns:
   ECO 2 on both levels that brings the reset and control nets under the crosstalk bound of
   0.35 of the supply; its cells, netlist, pins, outline and IDCODE are release 1.1's.
 
+Both carry five faults of the top level, as do releases 1.1, 1.2 and 2.0 (release 1.0 carries
+faults 1, 2, 3 and 5):
+
+1. A register request whose `cfg_req` stays high after its `cfg_ack`, through a core reset,
+   is carried out a second time once the core runs again, from whatever the pins then carry.
+2. `cfg_rst_n` during a write that a table copy holds lets the register port reload address
+   and write data while the core may still carry out the write, so with skew on those wires
+   a value that nobody wrote can land in the register.
+3. An MBIST start whose stop comes in the cycle of cell 1,023's handshake delivers the cell
+   but leaves the stream uncounted in INTERVALS and DETECTIONS.
+4. Two streams behind a held cell, the first with its cell 1,023 dropped, are counted as one.
+5. The TAP loads the MBIST run bit and the instruction on the rising edge of `tck` that leaves
+   Update-DR or Update-IR, not on the falling edge in it, so a run starts a time after the
+   update that depends on `tck`'s period, waits for `tck` if it stops after that edge, and is
+   lost if `trst_n` comes before the next rising edge.
+
+**Releases 2.2 and 1.4** mend all five by ECO 3 on the routed tops of releases 2.0 and 1.2,
+with their lanes unchanged. In run r32 (the working build at commit `4395f32`) both tops pass
+the sign-off command, and both products' stuck-at patterns reach over 95% test coverage, but
+three of our own checks fail: flat timing across the hierarchy on both (setup -0.262 ns on the
+new halt term of release 1.4's stream count, hold -0.007 ns and -0.038 ns at the fast corner),
+the crosstalk bound on one scan-enable net of release 1.4's top (0.370 of the supply), and the
+runs with routed timing on four of release 2.2's TAP flops. So neither is signed off: their
+fixes, release run and hand-off are still to come, and releases 2.1 and 1.3 stay the released
+products.
+
 Release 1.1 (release 1.0 with one functional ECO on the routed top) stays buildable, and its
 own sign-off stays available as `make signoff-1.1`. The team's tools are listed in
 `tools/README.rst`.
 
 ![routed top of release 2.0](doc/b2_top_routed.png)
 
+## Releases 2.2 and 1.4: ECO 3 on the tops
+
+ECO 3 is one patch of the RTL of each product's top (`eco/eco3/`), applied to the routed tops
+of releases 2.0 and 1.2 by the stage in `flow/eco3/` as the flow variant `eco3`. The plan
+compares each layout's own netlist with synthesis of the patched RTL, so only the mends go in:
+a flop that records a served request, the register port's address and data loaded only when
+an access starts, the MBIST stop's count of a stream that ends in its first cycle, pass 0's
+stage 10 waiting for the previous stream to end, and five TAP flops moved to the falling edge
+of `tck` on a leaf of their own. The lanes, pins, outline, every old cell's place and the rest
+of the clock tree stay as released (`[frozen]` in both sign-off configurations). The top bench
+of each product has a check for each fault, and each mend taken back out is a sign-off fault
+that the bench must catch.
+
+Every figure below comes from run r32 (`runs/r32-eco3.rst`) in the working build at commit
+`4395f32`; the table names the target where a figure comes from our own checks.
+
+| figure | release 2.2 | release 1.4 |
+|---|---|---|
+| sign-off command, top (lane) | PASS, 32 checks (`rmi_lane_b2` PASS, 30) | PASS, 32 checks (`rmi_lane-eco2` PASS, 31) |
+| ECO against the released top (`frozen`, goals) | as for release 1.4; 151 cells added, 32 removed, 0 moved or resized, 804 nets with changed wires | pins, pin order, outline, placement and clock tree kept (the five TAP flops excepted); 190 cells added, 21 removed, 0 moved or resized, 894 nets with changed wires |
+| top timing, every mode and corner | setup +0.531 ns, hold +0.029 ns (fast, a scan path into `u_max_tracker`) (release 2.0: +0.601, +0.057) | setup +0.023 ns (slow, `u_result_out.read_ptr[0]` to the stream's count, the new halt term), hold +0.038 ns (release 1.2: +0.493, +0.038) |
+| one interval, MBIST through the TAP | 15,735 cycles (limit 20,000), 10,403 cycles (limit 20,000), as release 2.0 | 24,951 cycles (limit 30,400), 10,362 cycles (limit 20,000), as release 1.2 |
+| coverage, lines and branches; mutants | 99.9% and 99.3%; 27 of 30 and 20 of 20 | 99.9% and 99.1%; 28 of 30 and 20 of 20 |
+| faults planted (each mend taken out) | 5 of 5 caught by the bench | 5 of 5 caught by the bench |
+| equivalence of the routed top with the patched RTL (bad input refuted) | EQUIVALENT (NOT-EQUIVALENT with one of ECO 3's gates changed), `equiv-eco3-b2` | EQUIVALENT (NOT-EQUIVALENT with one of ECO 3's gates changed), `equiv-eco3` |
+| scan chains, links, shift | 20, +1.2% (789 against 779.9), 185.8 um; 20 of 20 shift | 20, +3.9% (681 against 655.3), 187.0 um; 20 of 20 shift |
+| own checks of the final layouts | flat timing **FAIL** (hold -0.038 ns, fast, a scan path into `u_max_tracker`); runs with routed timing **FAIL** (4 timing-check violations on the TAP flops moved to the falling edge, in the first 2 ns of the TAP run at slow and the scan run at fast); IR 0.418%/0.460% (limit 2%), current density, TopMetal2, off-grid, figures, reset and MBIST runs (0x000003 after 10,403 cycles) PASS | flat timing **FAIL** (setup -0.262 ns, slow, the halt term; hold -0.007 ns, fast, `u_sample_in.wr_data[3]`); runs with routed timing PASS (0 timing-check violations); IR 0.479%/0.492% (limit 2%), current density, TopMetal2, off-grid, figures, reset and MBIST runs PASS |
+| crosstalk on reset and control nets (rule for routed layouts) | PASS: top 1,177 nets, lane 1,237 nets, none over 0.35 | **FAIL**: `net6438` (scan enable) at 0.370 (release 1.2: 0.340), the other 1,140 top nets and the lane's 971 under 0.35 |
+| stuck-at test coverage, uncollapsed (fault coverage) | 96.378% (94.322%) | 96.177% (94.044%) |
+| patterns: chain test, reset, single, multi-capture; test time at 25 MHz | 1, 4, 2,155, 44 (2,204); 69.79 ms | 1, 4, 1,816, 28 (1,849); 50.56 ms |
+| pattern checks | STIL against table PASS; every pattern loaded directly, 0 of 31,062,250 compares differ; serial at zero delay, 0 of 436,943; fault injection @@INJ22R@@; with timing and the rerun not run | STIL against table PASS; every pattern loaded directly, 0 of 22,445,496 compares differ; serial at zero delay, 0 of 386,299; fault injection 274 of 274 detected confirmed (bound 1.10% against a margin of 1.22%), 0 disagreements in 416; with timing and the rerun not run |
+
+Closed for releases 2.2 and 1.4: the five mends in the RTL of both tops, stated in the
+specification and interface; a check for each in the top bench of both products, each seen
+to fail on the released logic as a sign-off fault; the ECO 3 stage on both routed tops with
+its register matching, clock rewiring and `[frozen]` lists; SIGNOFF PASS on both tops and
+both lanes; equivalence with the patched RTL; chains and shift; IR, current density, TopMetal2
+spacing, off-grid shapes, layout figures, and the reset and MBIST runs of the final netlists;
+both products' patterns with the STIL, parallel-load and serial checks, and release 1.4's
+injection check. Nothing is in `signoff/pending`.
+
+Open for releases 2.2 and 1.4: the flat timing misses (release 1.4's setup path, by a
+timing ECO or a shorter halt term, and a hold ECO from the flat run on both tops, as release
+2.0's top has), `net6438` in release 1.4's top, the timed runs' TAP violations in release 2.2,
+then new patterns from the fixed layouts with their runs with routed timing and rerun, the
+release run from a clean checkout, the hand-off (views and pattern folders) and the
+integration notes' section on them. Known limits beside those of releases 2.1 and 1.3: the
+IDCODE does not tell release 1.4 from 1.2 or 2.2 from 2.0,
+since ECO 3 changes no IDCODE bit; the `reset_cfg` check places its sweep by the measured end
+of the table copy, so a change of that timing would let it pass without reaching the case
+(the sign-off fault `port_data` shows that it reaches it now).
+
 ## Releases 2.1 and 1.3: stuck-at scan patterns
+
+Releases 2.1 and 1.3 carry the five faults listed above.
 
 From a clean checkout of commit `ba6b6d9` with an empty `build/`, `make signoff` rebuilt
 releases 1.1, 1.2 and 2.0, gave SIGNOFF PASS on all four levels that it signs off
@@ -152,7 +232,8 @@ and r27 (crosstalk under the rule for routed layouts).
 ## Release 2.0
 
 Release 2.0 is commit `44ed047`, recorded as run r25 (`runs/r25-release-2-0.rst`);
-`runs/signoff.csv` holds its figures under `rmi_lane_b2` and `ascella_rmi_b2`. What changed
+`runs/signoff.csv` holds its figures under `rmi_lane_b2` and `ascella_rmi_b2`. It carries the
+five faults of the top listed at the head of this file. What changed
 from release 1.1:
 
 - Each FFT engine runs two butterflies per cycle, so each lane bank is two
@@ -177,7 +258,8 @@ run r15's.
 ## Release 1.2
 
 Release 1.2 is commit `111d349`, recorded as run r29 (`runs/r29-release-1-2.rst`);
-`runs/signoff.csv` holds its figures under `rmi_lane-eco2` and `ascella_rmi-eco2`. It is
+`runs/signoff.csv` holds its figures under `rmi_lane-eco2` and `ascella_rmi-eco2`. It carries
+the five faults of the top listed at the head of this file. It is
 release 1.1 with ECO 2 in the metal layers of both levels (`flow/eco2/`, run r28):
 
 - Every reset and control net over 0.30 of the supply at release 1.1 (14 in the lane, 30 at
@@ -297,7 +379,8 @@ The lanes are release 1.0's, untouched. Every figure below comes from run r15 at
 `e7226a9` unless the table names another run.
 
 Release 1.1 is commit `e7226a9`, recorded as run r15 (`runs/r15-release-1-1.rst`);
-`runs/signoff.csv` holds its figures. What changed from 1.0:
+`runs/signoff.csv` holds its figures. It carries the five faults of the top listed at the
+head of this file. What changed from 1.0:
 
 - THRESHOLD (0x04) and DETECTIONS (0x05), and the result stream's filter; with THRESHOLD
   at 0 the block behaves exactly as release 1.0 (see `doc/interface.rst`).
@@ -381,7 +464,8 @@ pins (up to 0.145 ns) and the SRAMs' BIST read delay, which the kit's Liberty la
 
 ## Release 1.0
 
-Release 1.0 is commit `852a144`. Its sign-off and release runs, our own checks and the
+Release 1.0 is commit `852a144`. It carries faults 1, 2, 3 and 5 of those listed at the head
+of this file; fault 4 came with ECO 1's count of a stream whose last cell is dropped. Its sign-off and release runs, our own checks and the
 hand-off build are run r12 (`runs/r12-release.rst`), and the figures of its top stay in
 `runs/signoff.csv` under `ascella_rmi`.
 
@@ -396,26 +480,34 @@ the checks that release 1.1's and release 2.0's files are as released, the memor
 bad mappings and fault vectors, the function checks of both B2 levels, the B2 lane through
 placement with its floorplan, supply, constraint and chain checks, its early sign-off
 and equivalence, and the top B2's early sign-off on its netlist. It also builds the pattern generator and
-runs it on its own small circuits, with their bad inputs (`make atpg-cases`).
+runs it on its own small circuits, with their bad inputs (`make atpg-cases`), and the top bench
+of both ECO 3 copies with their new checks (`make bench-ascella_rmi-eco3`,
+`make bench-ascella_rmi_b2-eco3`).
 
-`make signoff` rebuilds the releases from their RTL. For release 1.2 it builds release 1.1's
-levels to GDS, applies ECO 1 to the routed top and ECO 2 to the lane and the ECO'd top, runs
-the sign-off command on the lane and then the top, our own checks (scan chains and shift
-simulation, flat timing and the worst paths, IR drop per rail against the chip budget,
-current density, TopMetal2 spacing, off-grid shapes, layout figures, reset and MBIST runs of
-the final netlists with our SRAM models and with the kit's, the runs with routed timing),
-the netlists, wiring and mask layers against release 1.1 and the crosstalk check, with the
-checks' bad inputs, and it checks release 1.1's rebuilt layouts against run r15's. Release
-1.1's own sign-off is `make signoff-1.1` and its hand-off `make handoff-1.1`. For release 2.0 it builds both B2 levels, the top
-with its hold ECO, signs them off, and runs the same own checks with B2's names, the runs
-with routed timing at both corners, the crosstalk bound from the kit's cells and the check
-of every reset and control net against it, with their bad inputs. Then, for releases 1.3 and
-2.1, it builds both products' stuck-at patterns from release 1.2's and release 2.0's final
-netlists and chain files, runs the generator again for a byte-identical copy, and runs the
-pattern checks (STIL against table, serial at zero delay and with routed timing, every pattern
-loaded directly, fault injection), four side by side. `make handoff` builds the hand-off
-views of release 1.2 and release 2.0 (listed in the integration notes) and the pattern
-folders of releases 1.3 and 2.1 (listed in the test notes).
+`make signoff` rebuilds the releases from their RTL and signs off releases 1.4 and 2.2:
+release 1.2's and release 2.0's layouts, ECO 3 on both routed tops, the sign-off command on
+both lanes and both ECO 3 tops, the own checks below on the ECO 3 layouts with the equivalence
+of each ECO 3 top with its patched RTL, and both products' patterns with every pattern check;
+it also checks release 1.1's rebuilt layouts against run r15's.
+
+`make signoff-1.2` signs off release 1.2: it builds release 1.1's levels to GDS, applies ECO 1
+to the routed top and ECO 2 to the lane and the ECO'd top, runs the sign-off command on the
+lane and then the top, our own checks (scan chains and shift simulation, flat timing and the
+worst paths, IR drop per rail against the chip budget, current density, TopMetal2 spacing,
+off-grid shapes, layout figures, reset and MBIST runs of the final netlists with our SRAM
+models and with the kit's, the runs with routed timing), the netlists, wiring and mask layers
+against release 1.1 and the crosstalk check, with the checks' bad inputs. Release 1.1's own
+sign-off is `make signoff-1.1` and its hand-off `make handoff-1.1`. `make signoff-b2` builds
+both B2 levels, the top with its hold ECO, signs them off, and runs the same own checks with
+B2's names, the runs with routed timing at both corners, the crosstalk bound from the kit's
+cells and the check of every reset and control net against it, with their bad inputs.
+`make signoff-patterns-1.3-2.1` builds the stuck-at patterns of releases 1.3 and 2.1 from
+release 1.2's and release 2.0's final netlists and chain files, runs the generator again for
+a byte-identical copy, and runs the pattern checks (STIL against table, serial at zero delay
+and with routed timing, every pattern loaded directly, fault injection), four side by side;
+`make signoff-patterns` does the same for releases 1.4 and 2.2. `make handoff` builds the
+hand-off views of release 1.2 and release 2.0 (listed in the integration notes) and the
+pattern folders of releases 1.3 and 2.1 (listed in the test notes).
 
 The project needs the sign-off command (`signoff`), the team's synthesis, layout,
 simulation and equivalence tools (see `tools/README.rst`), OpenROAD-flow-scripts
@@ -429,13 +521,14 @@ with NumPy, and a C++17 compiler for the pattern generator's engine.
 | `rtl/` | Verilog of both levels |
 | `tb/` | testbenches, bench models of the SRAMs, shift and final-netlist benches, the pattern benches and STIL reader |
 | `constraints/` | SDC of both levels, every mode |
-| `flow/` | floorplan, pins, power grid, scan, clock tree, routing, ECO 1 and ECO 2 and hand-off scripts and settings |
-| `eco/` | ECO 1's patches to the RTL, bench and model |
+| `flow/` | floorplan, pins, power grid, scan, clock tree, routing, ECO 1, ECO 2 and ECO 3 and hand-off scripts and settings |
+| `eco/` | ECO 1's patches to the RTL, bench and model, and ECO 3's to both products' RTL and benches |
 | `b2/` | B2's patches to the benches, own checks and timed runs, its bench and hand-off make rules |
 | `tools/` | everything specific to the team's tools |
 | `scripts/` | our own checks, the crosstalk checks and their bound, ECO 2's wiring and mask-layer checks |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `runs/` | the run table and run records |
 | `tests/cases/` | generated vectors and the checks' bad inputs |
+| `tests/faults/` | ECO 3's mends taken back out, the faults that sign-off plants |
 | `atpg/` | the stuck-at pattern generator (netlist reader, model, engine, STIL writer) and its small test circuits |
 | `patterns/` | each product's tester model and the make rules of the patterns, their checks and hand-off |
