@@ -64,8 +64,8 @@ reset value) it sends all 1,024, exactly as revision 1 does. A cell that is not 
 leaves no gap in time: the next cell that passes follows as soon as it is read.
 ``res_ready`` may be held low for any time. While the stream has not ended, the next
 interval's samples are still taken and its pass 0 runs up to its last stage, which
-waits; processing then continues, so each stream ends and is counted on its own. ``res_valid`` is low while the core is in
-reset and while MBIST runs.
+waits; processing then continues, so each stream ends and is counted on its own.
+``res_valid`` is low while the core is in reset and while MBIST runs.
 
 Register port
 ~~~~~~~~~~~~~

@@ -222,12 +222,13 @@ DETECTIONS in the same cycle in which INTERVALS counts the interval.
 
 The stream ends with the handshake of cell 1,023, as before. Where cell 1,023 is dropped,
 a flag marks the stream's last cell as decided, and the stream ends once the output
-register and the skid buffer are both empty. An MBIST start stops a stream uncounted,
-except where the stream ends in the stop's first cycle, which still holds the output
-register: a handshake of cell 1,023 there, or of the last cell sent after cell 1,023
-was dropped, counts the stream. The flag keeps the result clock gate open
+register and the skid buffer are both empty. The flag keeps the result clock gate open
 and BUSY high until then. With THRESHOLD at 0 no cell is dropped, and the stream is
 cycle for cycle that of release 1.0.
+
+An MBIST start stops a stream uncounted, except where the stream ends in the stop's first
+cycle, which still holds the output register: a handshake of cell 1,023 there, or of the
+last cell sent after cell 1,023 was dropped, counts the stream.
 
 The change was made as an ECO on release 1.0's routed top (ECO 1): 55 registers were
 added (THRESHOLD and its per-stream copy, 16 each, DETECTIONS and the stream's count, 11
@@ -381,12 +382,14 @@ order, so that ``cfg_ack`` only ever changes on a cfg_clk edge:
 An access acknowledged before step 2 completed before the reset, and the reset then
 erases it. Its request, if still high, is not carried out again: the front end keeps a
 record that it has been served, which only its fall or ``cfg_rst_n`` clears. An access
-requested after step 2 waits until the reset ends and then completes. The minimum length of ``rst_n`` covers these steps.
+requested after step 2 waits until the reset ends and then completes. The minimum
+length of ``rst_n`` covers these steps.
 
 ``cfg_rst_n`` alone resets the front end only. An access in flight may or may not
 complete (the order is free). The core side finishes its handshake by itself within
-a few clk cycles, long before ``cfg_rst_n`` has been low for its minimum length, so the first access after the reset
-sees the register either with or without that write. Register contents are kept.
+a few clk cycles, long before ``cfg_rst_n`` has been low for its minimum length, so the
+first access after the reset sees the register either with or without that write.
+Register contents are kept.
 
 ``trst_n`` alone resets the TAP controller directly, without a release synchronizer,
 so the controller leaves Test-Logic-Reset on the first rising edge of ``tck`` with
