@@ -178,9 +178,14 @@ crosstalk, reset and control nets (routed)     **FAIL**: ``net6438``         PAS
 The flat timing and the crosstalk check see what sign-off does not: the top's own timing
 with the lanes as Liberty gives +0.023 ns on release 1.4's path, the flat run with the lanes'
 netlists and extraction -0.262 ns; the hold misses and ``net6438`` come from wires that the
-ECO's routing moved. The timed runs' violations lie in the first 2 ns of each run and on
-four of the five TAP flops that ECO 3 moved to the falling edge, whose clock pin now sees an
-edge at the start where the others saw none; they were not analysed further.
+ECO's routing moved. The timed runs' violations lie at 0.9 and 1.8 ns, on four of the five TAP flops that ECO 3
+moved to the falling edge, while the netlist leaves its unknown start values: the bench holds
+``trst_n`` at 1 and ``tck`` at 0 from time 0, and the clock of the reclocked flops, the
+inverse of ``tck``, rises out of its unknown value then, which starts their setup and
+recovery checks against data and reset that settle at the same time. The flops on the rising
+edge see their clock fall there, which starts no check. Release 1.4's runs, with other
+delays, reported none. A verdict that leaves out this start, with a bad input that keeps a
+later violation failing, is still to be written; the release's verdict script stays as it is.
 
 Stuck-at patterns of both ECO 3 tops, with the generator at 8 threads and seed 1:
 
