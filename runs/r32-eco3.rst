@@ -197,18 +197,21 @@ faults, uncollapsed                         683,822               911,492
 patterns (chain, reset, single, multi)      1, 4, 1,816, 28       1, 4, 2,155, 44
 test time at 25 MHz                         50.56 ms              69.79 ms
 STIL against table, with bad inputs         PASS                  PASS
-every pattern loaded directly               0 of 22,445,496       0 of 31,062,250
-                                            compares differ       compares differ
-serial at zero delay, with bad inputs       33 patterns, 0 of       33 patterns, 0 of
-                                            386,299 differ        436,943 differ
-fault injection                             274 of 274 detected    @@INJ22@@
-                                            confirmed (bound
-                                            1.095% < margin
-                                            1.224%), 4 by the
-                                            power-up runs; 416
-                                            faults, 0 that
-                                            disagree
+loaded directly, compares that differ       0 of 22,445,496       0 of 31,062,250
+serial at zero delay, compares that differ  0 of 386,299          0 of 436,943
+fault injection, detected sample confirmed  274 of 274            not finished
 ==========================================  ====================  ====================
+
+The serial runs took the chain test and the first and last 16 patterns, and their bad inputs
+failed. Release 1.4's injection check drew 416 faults, none of them disagreeing with its
+class; the detected sample bounds the miscredit rate under 1.095% at 95% confidence, within
+the margin of 1.224% to 95% test coverage, and 4 of its credits were confirmed by the
+power-up runs. Release 2.2's injection check started again behind the second generation of
+its patterns and had not finished when this record was written.
+
+Release 2.2's generator ran a second time, after ``make final-2.2`` had written its netlist
+again from the same layout, and gave the same patterns, table, fault list and coverage report
+byte for byte; ``patterns-rerun-*`` itself was not run.
 
 
 What was not run
@@ -218,10 +221,12 @@ What was not run
   integration notes' section on them: the layouts above are not closed.
 - The fixes of the four findings above: release 1.4's setup path (a timing ECO on the
   routed top, or a shorter halt term), a hold ECO from the flat run on both tops as release
-  2.0 has, ``net6438``'s spacing or shield, and the timed runs' TAP violations.
-- The pattern runs with routed timing (``pattern-timed-*``) and the byte-identical rerun of
-  the generator, which wait for the fixed layouts; the patterns above will be made again from
-  them.
+  2.0 has, ``net6438``'s spacing or shield, and the timed runs' TAP violations. A trial of
+  release 2.0's hold list (``flow/top_b2/hold_list.tcl``, margin 25 ps) on release 2.2's top
+  named 15 register inputs, worst -0.036 ns; the script is B2's own and stopped on release
+  1.4's top, which needs a list of its own.
+- The pattern runs with routed timing (``pattern-timed-*``) and ``patterns-rerun-*``, which
+  wait for the fixed layouts; the patterns above will be made again from them.
 - The crosstalk bound from the kit's cells was not run again for the ECO 3 tops; their
   receiving cells are of the kinds that the bound of releases 1.1 and 2.0 covers.
 

@@ -79,11 +79,11 @@ Every figure below comes from run r32 (`runs/r32-eco3.rst`) in the working build
 | faults planted (each mend taken out) | 5 of 5 caught by the bench | 5 of 5 caught by the bench |
 | equivalence of the routed top with the patched RTL (bad input refuted) | EQUIVALENT (NOT-EQUIVALENT with one of ECO 3's gates changed), `equiv-eco3-b2` | EQUIVALENT (NOT-EQUIVALENT with one of ECO 3's gates changed), `equiv-eco3` |
 | scan chains, links, shift | 20, +1.2% (789 against 779.9), 185.8 um; 20 of 20 shift | 20, +3.9% (681 against 655.3), 187.0 um; 20 of 20 shift |
-| own checks of the final layouts | flat timing **FAIL** (hold -0.038 ns, fast, a scan path into `u_max_tracker`); runs with routed timing **FAIL** (4 timing-check violations on the TAP flops moved to the falling edge, in the first 2 ns of the TAP run at slow and the scan run at fast); IR 0.418%/0.460% (limit 2%), current density, TopMetal2, off-grid, figures, reset and MBIST runs (0x000003 after 10,403 cycles) PASS | flat timing **FAIL** (setup -0.262 ns, slow, the halt term; hold -0.007 ns, fast, `u_sample_in.wr_data[3]`); runs with routed timing PASS (0 timing-check violations); IR 0.479%/0.492% (limit 2%), current density, TopMetal2, off-grid, figures, reset and MBIST runs PASS |
+| own checks of the final layouts | flat timing **FAIL** (hold -0.038 ns, fast, a scan path into `u_max_tracker`); runs with routed timing **FAIL** (5 timing-check violations on four of the TAP flops moved to the falling edge, within 2 ns of the start of the TAP runs at slow, with and without the BIST read arcs, and of the scan run at fast; see r32); IR 0.418%/0.460% (limit 2%), current density, TopMetal2, off-grid, figures, reset and MBIST runs (0x000003 after 10,403 cycles) PASS | flat timing **FAIL** (setup -0.262 ns, slow, the halt term; hold -0.007 ns, fast, `u_sample_in.wr_data[3]`); runs with routed timing PASS (0 timing-check violations); IR 0.479%/0.492% (limit 2%), current density, TopMetal2, off-grid, figures, reset and MBIST runs PASS |
 | crosstalk on reset and control nets (rule for routed layouts) | PASS: top 1,177 nets, lane 1,237 nets, none over 0.35 | **FAIL**: `net6438` (scan enable) at 0.370 (release 1.2: 0.340), the other 1,140 top nets and the lane's 971 under 0.35 |
 | stuck-at test coverage, uncollapsed (fault coverage) | 96.378% (94.322%) | 96.177% (94.044%) |
 | patterns: chain test, reset, single, multi-capture; test time at 25 MHz | 1, 4, 2,155, 44 (2,204); 69.79 ms | 1, 4, 1,816, 28 (1,849); 50.56 ms |
-| pattern checks | STIL against table PASS; every pattern loaded directly, 0 of 31,062,250 compares differ; serial at zero delay, 0 of 436,943; fault injection @@INJ22R@@; with timing and the rerun not run | STIL against table PASS; every pattern loaded directly, 0 of 22,445,496 compares differ; serial at zero delay, 0 of 386,299; fault injection 274 of 274 detected confirmed (bound 1.10% against a margin of 1.22%), 0 disagreements in 416; with timing and the rerun not run |
+| pattern checks | STIL against table PASS; every pattern loaded directly, 0 of 31,062,250 compares differ; serial at zero delay, 0 of 436,943; fault injection not finished in r32; a second generation gave the same files; with timing not run | STIL against table PASS; every pattern loaded directly, 0 of 22,445,496 compares differ; serial at zero delay, 0 of 386,299; fault injection 274 of 274 detected confirmed (bound 1.10% against a margin of 1.22%), 0 disagreements in 416; with timing and the rerun not run |
 
 Closed for releases 2.2 and 1.4: the five mends in the RTL of both tops, stated in the
 specification and interface; a check for each in the top bench of both products, each seen
