@@ -224,7 +224,10 @@ What was not run
   2.0 has, ``net6438``'s spacing or shield, and the timed runs' TAP violations. A trial of
   release 2.0's hold list (``flow/top_b2/hold_list.tcl``, margin 25 ps) on release 2.2's top
   named 15 register inputs, worst -0.036 ns; the script is B2's own and stopped on release
-  1.4's top, which needs a list of its own.
+  1.4's top, which needs a list of its own. Release 2.0's hold ECO stage
+  (``flow/top_b2/eco_hold.tcl``) on that list stopped at its first input (ODB-0440): the
+  released top already holds its cells and nets ``eco_hold_N``, so a second hold ECO needs
+  names of its own.
 - The pattern runs with routed timing (``pattern-timed-*``) and ``patterns-rerun-*``, which
   wait for the fixed layouts; the patterns above will be made again from them.
 - The crosstalk bound from the kit's cells was not run again for the ECO 3 tops; their
