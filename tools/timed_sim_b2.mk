@@ -180,3 +180,21 @@ timed-sim-bad-inputs-b2: $(B2_TIMED_LANE_SDF_slow) $(B2_TIMED_TOP_SDF_slow) $(B2
 	  || true
 	grep -m 3 "tdo changed .* after the falling edge of tck" $(B2_TIMED_BAD)/tap_late.log
 	! $(TIMED_VERDICT) $(B2_TIMED_BAD)/tap_late.log $(B2_TIMED_BAD)/tap_late.violations 5 "final MBIST run: PASS"
+
+# The verdict with the settling window (tools/timed_verdict_settle.sh) against a copy of a run's
+# report with one row just after the window, which must fail, and one just before it, which
+# must not count
+.PHONY: timed-verdict-settle-bad-b2
+timed-verdict-settle-bad-b2: $(B2_TIMED_DIR)/tap_slow.violations
+	mkdir -p $(B2_TIMED_BAD)/settle
+	cp $< $(B2_TIMED_BAD)/settle/before.violations
+	printf '199999\tfinal_mbist_tb.dut.u_tap.mbist_run\tsg13g2_dfrbpq_1\t$$recovery\t199800\t199999\t208\t9\n' \
+	  >> $(B2_TIMED_BAD)/settle/before.violations
+	bash tools/timed_verdict_settle.sh $(B2_TIMED_DIR)/tap_slow.log $(B2_TIMED_BAD)/settle/before.violations 5 \
+	  "final MBIST run: PASS"
+	cp $< $(B2_TIMED_BAD)/settle/after.violations
+	printf '200000\tfinal_mbist_tb.dut.u_tap.mbist_run\tsg13g2_dfrbpq_1\t$$recovery\t199800\t200000\t208\t8\n' \
+	  >> $(B2_TIMED_BAD)/settle/after.violations
+	! bash tools/timed_verdict_settle.sh $(B2_TIMED_DIR)/tap_slow.log $(B2_TIMED_BAD)/settle/after.violations 5 \
+	  "final MBIST run: PASS" > $(B2_TIMED_BAD)/settle/after.log
+	grep "^timed run: FAIL, 1 timing-check violations" $(B2_TIMED_BAD)/settle/after.log
