@@ -486,7 +486,8 @@ ECO3_CHECK_VARS = FINAL_DIR=$(BUILD)/final-eco3 FINAL_LANE_SIGNOFF=$(BUILD)/sign
   FINAL_TOP_GDS=$(BUILD)/eco3/ascella_rmi/final.gds FINAL_IDCODE=20A51001 FINAL_RTL_DESIGN=$(BUILD)/eco3/ascella_rmi.json \
   TIMED_DIR=$(BUILD)/timed-eco3 TIMED_IDCODE=20A51001 TIMED_CHAINS=$(ECO2_RESULTS)/ascella_rmi/eco3/6_final.chains \
   TIMED_LANE_LIB_slow=$(BUILD)/eco2/rmi_lane/rmi_lane_slow.lib TIMED_LANE_LIB_fast=$(BUILD)/eco2/rmi_lane/rmi_lane_fast.lib \
-  'FINAL_DENSITY=python3 scripts/check_current_density_vias.py --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef'
+  'FINAL_DENSITY=python3 scripts/check_current_density_vias.py --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef' \
+  'TIMED_VERDICT=bash tools/timed_verdict_settle.sh'
 
 final-1.4: eco3
 	status=0; \
@@ -505,12 +506,14 @@ signoff-1.4: eco3
 ECO3_B2_VARS = B2_FINAL_DIR=$(BUILD)/eco3/final_b2 B2_FINAL_TOP_SIGNOFF=$(BUILD)/signoff/ascella_rmi_b2-eco3 \
   B2_FINAL_TOP_CONFIG=signoff/ascella_rmi_b2_eco3.toml B2_FINAL_TOP_DEF=$(BUILD)/eco3/ascella_rmi_b2/final.def \
   B2_FINAL_TOP_GDS=$(BUILD)/eco3/ascella_rmi_b2/final.gds B2_FINAL_TOP_VARIANT=eco3 \
-  B2_RTL_DESIGN=$(BUILD)/eco3/ascella_rmi_b2.json B2_TIMED_DIR=$(BUILD)/eco3/timed_b2
+  B2_RTL_DESIGN=$(BUILD)/eco3/ascella_rmi_b2.json B2_TIMED_DIR=$(BUILD)/eco3/timed_b2 \
+  'TIMED_VERDICT=bash tools/timed_verdict_settle.sh'
 
 final-2.2: eco3
 	status=0; \
 	$(MAKE) --no-print-directory $(ECO3_B2_VARS) final-b2 || status=1; \
-	$(MAKE) --no-print-directory -k $(ECO3_B2_VARS) timed-sims-b2 timed-left-out-b2 timed-sim-bad-inputs-b2 || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO3_B2_VARS) timed-sims-b2 timed-left-out-b2 timed-sim-bad-inputs-b2 \
+	  timed-verdict-settle-bad-b2 || status=1; \
 	$(MAKE) --no-print-directory -k equiv-eco3-b2 equiv-eco3-b2-bad routed-noise-2.2 || status=1; \
 	exit $$status
 
