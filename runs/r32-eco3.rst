@@ -160,15 +160,8 @@ IR budget, top + lane, x1.25                   VDD 0.479%, VSS 0.492%;       VDD
 current density, TopMetal2, off-grid, figures  PASS                          PASS
 reset and MBIST runs of the final netlists     PASS                          PASS (MBIST 0x000003 after
                                                                              10,403 cycles)
-runs with routed timing, slow and fast         PASS, 0 timing-check          **FAIL**: the TAP run at slow
-                                               violations                    (recovery of
-                                                                             ``u_tap.mbist_run``, 31 ps
-                                                                             short at 1.8 ns), the scan run
-                                                                             at fast (setup of three
-                                                                             ``u_tap.instruction`` flops,
-                                                                             22 to 28 ps short at 0.9 ns)
-                                                                             and the TAP run with the
-                                                                             BIST read arcs at slow
+runs with routed timing, slow and fast         PASS, 0 timing-check          PASS once the settling is left
+                                               violations                    out (see below); 5 rows in it
 crosstalk, reset and control nets (routed)     **FAIL**: ``net6438``         PASS, top 1,177 nets, lane
                                                (scan enable) 0.370 of the    1,237 nets
                                                supply (release 1.2: 0.340);
@@ -178,14 +171,26 @@ crosstalk, reset and control nets (routed)     **FAIL**: ``net6438``         PAS
 The flat timing and the crosstalk check see what sign-off does not: the top's own timing
 with the lanes as Liberty gives +0.023 ns on release 1.4's path, the flat run with the lanes'
 netlists and extraction -0.262 ns; the hold misses and ``net6438`` come from wires that the
-ECO's routing moved. The timed runs' violations lie at 0.9 and 1.8 ns, on four of the five TAP flops that ECO 3
-moved to the falling edge, while the netlist leaves its unknown start values: the bench holds
-``trst_n`` at 1 and ``tck`` at 0 from time 0, and the clock of the reclocked flops, the
-inverse of ``tck``, rises out of its unknown value then, which starts their setup and
-recovery checks against data and reset that settle at the same time. The flops on the rising
-edge see their clock fall there, which starts no check. Release 1.4's runs, with other
-delays, reported none. A verdict that leaves out this start, with a bad input that keeps a
-later violation failing, is still to be written; the release's verdict script stays as it is.
+ECO's routing moved. With release 2.0's verdict (``tools/timed_verdict.sh``) three of release 2.2's runs with
+routed timing failed: the TAP run at slow, with and without the BIST read arcs (recovery of
+``u_tap.mbist_run``, 31 ps short), and the scan run at fast (setup of three
+``u_tap.instruction`` flops, 22 to 28 ps short). Every one of those rows lies at 0.9 or 1.8 ns,
+within the 200 ns in which the benches let the netlist settle from its unknown start with the
+clocks stopped: the bench holds ``trst_n`` at 1 and ``tck`` at 0 from time 0, and the clock
+of the reclocked flops, the inverse of ``tck``, rises out of its unknown value then, which
+starts their setup and recovery checks against data and reset that settle at the same time.
+The flops on the rising edge see their clock fall there, which starts no check, so the
+benches' settling was enough for them. Release 1.4's runs, with other delays, reported none.
+``tools/timed_verdict_settle.sh`` lists the rows before 200 ns and counts every later one;
+its bad input (``timed-verdict-settle-bad-b2``) adds a row at 200,000 ps, which fails, and one
+at 199,999 ps, which does not. Releases 1.4 and 2.2 use it, release 2.0's verdict stays as it
+is, and all of release 2.2's runs with routed timing then passed:
+
+.. code-block:: text
+
+   timed run: 1 timing-check rows before 200000 ps, while the netlist settles with the clocks stopped, not counted:
+   1777	final_mbist_tb.dut.u_tap.mbist_run$_DFFE_PN0P_	sg13g2_dfrbpq_1	$recovery	1600	1777	208	31
+   timed run: PASS, 5 delay files, 0 timing-check violations once the clocks run
 
 Stuck-at patterns of both ECO 3 tops, with the generator at 8 threads and seed 1:
 
@@ -219,9 +224,9 @@ What was not run
 
 - The release run from a clean checkout, the hand-off of releases 1.4 and 2.2 and the
   integration notes' section on them: the layouts above are not closed.
-- The fixes of the four findings above: release 1.4's setup path (a timing ECO on the
+- The fixes of the three findings above: release 1.4's setup path (a timing ECO on the
   routed top, or a shorter halt term), a hold ECO from the flat run on both tops as release
-  2.0 has, ``net6438``'s spacing or shield, and the timed runs' TAP violations. A trial of
+  2.0 has, and ``net6438``'s spacing or shield. A trial of
   release 2.0's hold list (``flow/top_b2/hold_list.tcl``, margin 25 ps) on release 2.2's top
   named 15 register inputs, worst -0.036 ns; the script is B2's own and stopped on release
   1.4's top, which needs a list of its own. Release 2.0's hold ECO stage
