@@ -204,15 +204,16 @@ test time at 25 MHz                         50.56 ms              69.79 ms
 STIL against table, with bad inputs         PASS                  PASS
 loaded directly, compares that differ       0 of 22,445,496       0 of 31,062,250
 serial at zero delay, compares that differ  0 of 386,299          0 of 436,943
-fault injection, detected sample confirmed  274 of 274            not finished
+fault injection, detected sample confirmed  274 of 274            238 of 238
 ==========================================  ====================  ====================
 
 The serial runs took the chain test and the first and last 16 patterns, and their bad inputs
 failed. Release 1.4's injection check drew 416 faults, none of them disagreeing with its
 class; the detected sample bounds the miscredit rate under 1.095% at 95% confidence, within
 the margin of 1.224% to 95% test coverage, and 4 of its credits were confirmed by the
-power-up runs. Release 2.2's injection check started again behind the second generation of
-its patterns and had not finished when this record was written.
+power-up runs. Release 2.2's drew 379 faults, none disagreeing; its detected sample bounds
+the rate under 1.261%, within the margin of 1.430%, and 6 credits were confirmed by the
+power-up runs. The power-up runs' bad input failed at both.
 
 Release 2.2's generator ran a second time, after ``make final-2.2`` had written its netlist
 again from the same layout, and gave the same patterns, table, fault list and coverage report

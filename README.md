@@ -82,7 +82,7 @@ Every figure below comes from run r32 (`runs/r32-eco3.rst`) in the working build
 | crosstalk on reset and control nets (rule for routed layouts) | PASS: top 1,177 nets, lane 1,237 nets, none over 0.35 | **FAIL**: `net6438` (scan enable) at 0.370 (release 1.2: 0.340), the other 1,140 top nets and the lane's 971 under 0.35 |
 | stuck-at test coverage, uncollapsed (fault coverage) | 96.378% (94.322%) | 96.177% (94.044%) |
 | patterns: chain test, reset, single, multi-capture; test time at 25 MHz | 1, 4, 2,155, 44 (2,204); 69.79 ms | 1, 4, 1,816, 28 (1,849); 50.56 ms |
-| pattern checks | STIL against table PASS; every pattern loaded directly, 0 of 31,062,250 compares differ; serial at zero delay, 0 of 436,943; fault injection not finished in r32; a second generation gave the same files; with timing not run | STIL against table PASS; every pattern loaded directly, 0 of 22,445,496 compares differ; serial at zero delay, 0 of 386,299; fault injection 274 of 274 detected confirmed (bound 1.10% against a margin of 1.22%), 0 disagreements in 416; with timing and the rerun not run |
+| pattern checks | STIL against table PASS; every pattern loaded directly, 0 of 31,062,250 compares differ; serial at zero delay, 0 of 436,943; fault injection 238 of 238 detected confirmed (bound 1.26% against a margin of 1.43%), 0 disagreements in 379; a second generation gave the same files; with timing not run | STIL against table PASS; every pattern loaded directly, 0 of 22,445,496 compares differ; serial at zero delay, 0 of 386,299; fault injection 274 of 274 detected confirmed (bound 1.10% against a margin of 1.22%), 0 disagreements in 416; with timing and the rerun not run |
 
 Closed for releases 2.2 and 1.4: the five mends in the RTL of both tops, stated in the
 specification and interface; a check for each in the top bench of both products, each seen
@@ -91,8 +91,7 @@ its register matching, clock rewiring and `[frozen]` lists; SIGNOFF PASS on both
 both lanes; equivalence with the patched RTL; chains and shift; IR, current density, TopMetal2
 spacing, off-grid shapes, layout figures, the reset and MBIST runs of the final netlists, and
 the runs with routed timing, judged with the benches' settling window left out;
-both products' patterns with the STIL, parallel-load and serial checks, and release 1.4's
-injection check. Nothing is in `signoff/pending`.
+both products' patterns with the STIL, parallel-load, serial and fault-injection checks. Nothing is in `signoff/pending`.
 
 Open for releases 2.2 and 1.4: the flat timing misses (release 1.4's setup path, by a
 timing ECO or a shorter halt term, and a hold ECO from the flat run on both tops, as release
