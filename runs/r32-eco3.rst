@@ -7,7 +7,7 @@ are not involved. Release 1.0's top has faults 1, 2, 3 and 5 as well, since faul
 ECO 1's count of a stream whose last cell is dropped. ECO 3 mends all five on the routed tops
 of release 1.2 (``ascella_rmi-eco3``, release 1.4) and release 2.0 (``ascella_rmi_b2-eco3``,
 release 2.2), with the lanes of those releases unchanged. This run built the stage and its
-checks (commits ``e0813f7`` to ``4395f32``) in the working build, with ``build/`` a link to a
+checks (commits ``e0813f7`` to ``4395f32``, and ``6659cfd`` for the timed runs' verdict) in the working build, with ``build/`` a link to a
 new, empty folder at the start: release 1.0 to 1.2 and release 2.0 were rebuilt from their
 sources first, then ECO 3 was applied to both tops and signed off.
 

@@ -66,7 +66,8 @@ of each product has a check for each fault, and each mend taken back out is a si
 that the bench must catch.
 
 Every figure below comes from run r32 (`runs/r32-eco3.rst`) in the working build at commit
-`4395f32`; the table names the target where a figure comes from our own checks.
+`4395f32`, but for release 2.2's runs with routed timing, run again at `6659cfd` with the
+verdict that leaves out the benches' settling.
 
 | figure | release 2.2 | release 1.4 |
 |---|---|---|
