@@ -790,7 +790,11 @@ Slow runs take the SDF's maximum delays and fast runs its minimum.
 
 A timing-check violation or an unknown bit on ``scan_out`` or ``tdo`` fails a run. The
 simulator reports a violation only as a warning, so the rule reads its violation report
-and fails on any row.
+and fails on any row. In releases 1.4 and 2.2 the TAP's instruction and run bit take the
+falling edge of tck, so their clock rests high and rises out of its unknown start while the
+netlist settles; their runs list the rows of the first 200 ns, before any clock runs, and fail
+on every later one (``tools/timed_verdict_settle.sh``, with a bad input one row on each side of
+the window).
 
 ==================  ============================================  =========================
 run                 slow                                          fast
