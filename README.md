@@ -89,20 +89,21 @@ Closed for releases 2.2 and 1.4: the five mends in the RTL of both tops, stated 
 specification and interface; a check for each in the top bench of both products, each seen
 to fail on the released logic as a sign-off fault; the ECO 3 stage on both routed tops with
 its register matching, clock rewiring and `[frozen]` lists; SIGNOFF PASS on both tops and
-both lanes; equivalence with the patched RTL; chains and shift; IR, current density, TopMetal2
-spacing, off-grid shapes, layout figures, the reset and MBIST runs of the final netlists, and
-the runs with routed timing, judged with the benches' settling window left out;
-both products' patterns with the STIL, parallel-load, serial and fault-injection checks. Nothing is in `signoff/pending`.
+both lanes; equivalence with the patched RTL; chains and shift; IR, current density,
+TopMetal2 spacing, off-grid shapes, layout figures, the reset and MBIST runs of the final
+netlists, and the runs with routed timing, judged with the benches' settling window left
+out; both products' patterns with the STIL, parallel-load, serial and fault-injection
+checks. Nothing is in `signoff/pending`.
 
-Open for releases 2.2 and 1.4: the flat timing misses (release 1.4's setup path, by a
-timing ECO or a shorter halt term, and a hold ECO from the flat run on both tops, as release
-2.0's top has), `net6438` in release 1.4's top, then new patterns from the fixed layouts with their runs with routed timing and rerun, the
-release run from a clean checkout, the hand-off (views and pattern folders) and the
-integration notes' section on them. Known limits beside those of releases 2.1 and 1.3: the
-IDCODE does not tell release 1.4 from 1.2 or 2.2 from 2.0,
-since ECO 3 changes no IDCODE bit; the `reset_cfg` check places its sweep by the measured end
-of the table copy, so a change of that timing would let it pass without reaching the case
-(the sign-off fault `port_data` shows that it reaches it now).
+Open for releases 2.2 and 1.4: the flat timing misses (release 1.4's setup path, by a timing
+ECO or a shorter halt term, and a hold ECO from the flat run on both tops, as release 2.0's
+top has), `net6438` in release 1.4's top, then new patterns from the fixed layouts with
+their runs with routed timing and rerun, the release run from a clean checkout, the hand-off
+(views and pattern folders) and the integration notes' section on them. Known limits beside
+those of releases 2.1 and 1.3: the IDCODE does not tell release 1.4 from 1.2 or 2.2 from
+2.0, since ECO 3 changes no IDCODE bit; the `reset_cfg` check places its sweep by the
+measured end of the table copy, so a change of that timing would let it pass without
+reaching the case (the sign-off fault `port_data` shows that it reaches it now).
 
 ## Releases 2.1 and 1.3: stuck-at scan patterns
 
