@@ -491,7 +491,7 @@ ECO3_CHECK_VARS = FINAL_DIR=$(BUILD)/final-eco3 FINAL_LANE_SIGNOFF=$(BUILD)/sign
 
 final-1.4: eco3
 	status=0; \
-	$(FLOW) -k eco3-scan-check eco3-shift || status=1; \
+	$(FLOW) -k eco3-scan-check eco3-shift eco3-timing-bad || status=1; \
 	$(MAKE) --no-print-directory -k $(ECO3_CHECK_VARS) final-checks final-sims final-mbist-kit-sim bench-mbist-kit-sim \
 	  timed-sims final-bad-inputs || status=1; \
 	$(MAKE) --no-print-directory -k equiv-eco3 equiv-eco3-bad routed-noise-1.4 || status=1; \

@@ -32,10 +32,11 @@ except = [
 ]
 reason = "ECO 3 mends the register port's request record and held data, the result stream's counts and the TAP's update edge on release 2.0's routed top"
 
-# Bounds on the change, from the ECO stage: 151 cells added (the plan's gates and flop, the
-# clock drivers and the repair's buffers) and 32 gates swept. The stage routed 270 nets again,
-# and sign-off counts 804 whose wires changed, with the neighbours that the router moved.
-# Old cells are neither moved nor resized.
+# Bounds on the change, from the ECO's two stages: the mend adds 151 cells (the plan's gates and
+# flop, the clock drivers and the repair's buffers) and sweeps 32 gates, and its timing stage adds
+# 25 delay cells for flat hold. The stages routed 270 and 50 nets again; sign-off's count of nets
+# whose wires changed also holds the neighbours that the router moved. Old cells are neither
+# moved nor resized.
 [[goal]]
 figure = "cells_added"
 max = 300

@@ -32,10 +32,11 @@ except = [
 ]
 reason = "ECO 3 mends the register port's request record and held data, the result stream's counts and the TAP's update edge on release 1.2's routed top"
 
-# Bounds on the change, from the ECO stage: 190 cells added (the plan's gates and flop, the
-# clock drivers and the repair's buffers) and 21 gates swept. The stage routed 312 nets again,
-# and sign-off counts 894 whose wires changed, with the neighbours that the router moved.
-# Old cells are neither moved nor resized.
+# Bounds on the change, from the ECO's two stages: the mend adds 190 cells (the plan's gates and
+# flop, the clock drivers and the repair's buffers) and sweeps 21 gates, and its timing stage adds
+# 22 (four buffers after weak drivers and 18 delay cells for flat hold). The stages routed 312
+# and 44 nets again; sign-off's count of nets whose wires changed also holds the neighbours that
+# the router moved. Old cells are neither moved nor resized.
 [[goal]]
 figure = "cells_added"
 max = 300
