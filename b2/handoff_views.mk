@@ -13,10 +13,12 @@ HANDOFF_B2_REPORTS = $(foreach level,rmi_lane_b2 ascella_rmi_b2,$(foreach corner
   $(HANDOFF_REPORT_MODES:%=$(HANDOFF_B2_WORK)/$(level)_$(corner)_%.ports)))
 
 # Sessions log into the work folder, so that the flow's own logs and reports stay as the
-# layout run left them. The top is the hold ECO's variant and reads the lane's hand-off views.
+# layout run left them. The top is the hold ECO's variant (release 2.0), or ECO 3's (release 2.2)
+# with HANDOFF_B2_VARIANT=eco3, and reads the lane's hand-off views.
+HANDOFF_B2_VARIANT ?= hold
 LANE_B2_HANDOFF_FLOW = $(LANE_B2_FLOW) LOG_DIR=$(HANDOFF_B2_WORK)/logs/rmi_lane_b2 \
   REPORTS_DIR=$(HANDOFF_B2_WORK)/reports/rmi_lane_b2 OBJECTS_DIR=$(HANDOFF_B2_WORK)/objects/rmi_lane_b2
-TOP_B2_HANDOFF_FLOW = $(TOP_B2_FLOW) FLOW_VARIANT=hold LANE_B2_VIEWS=$(HANDOFF_B2_DIR) \
+TOP_B2_HANDOFF_FLOW = $(TOP_B2_FLOW) FLOW_VARIANT=$(HANDOFF_B2_VARIANT) LANE_B2_VIEWS=$(HANDOFF_B2_DIR) \
   LOG_DIR=$(HANDOFF_B2_WORK)/logs/ascella_rmi_b2 REPORTS_DIR=$(HANDOFF_B2_WORK)/reports/ascella_rmi_b2 \
   OBJECTS_DIR=$(HANDOFF_B2_WORK)/objects/ascella_rmi_b2
 
@@ -37,7 +39,7 @@ $(HANDOFF_B2_LANE_VIEWS) $(HANDOFF_B2_WORK)/rmi_lane_b2_typ.spef &:
 # Top netlist and parasitics
 $(HANDOFF_B2_WORK)/ascella_rmi_b2_typ.spef: $(FLOW_DIR)/handoff_layout.tcl
 	mkdir -p $(@D) $(HANDOFF_B2_DIR)
-	ODB_FILE=$(TOP_B2_ECO_RESULTS)/6_final.odb VERILOG_FILE=$(HANDOFF_B2_DIR)/ascella_rmi_b2.v \
+	ODB_FILE=$(RESULTS)/ascella_rmi_b2/$(HANDOFF_B2_VARIANT)/6_final.odb VERILOG_FILE=$(HANDOFF_B2_DIR)/ascella_rmi_b2.v \
 	  SPEF_STEM=$(HANDOFF_B2_WORK)/ascella_rmi_b2 $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) \
 	  $(FLOW_DIR)/handoff_layout.tcl > $(HANDOFF_B2_WORK)/ascella_rmi_b2_layout.log 2>&1 \
 	  || { tail -5 $(HANDOFF_B2_WORK)/ascella_rmi_b2_layout.log; exit 1; }

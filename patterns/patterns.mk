@@ -144,6 +144,15 @@ HANDOFF_VIEWS_TARGET_release-1.3 = handoff-1.2
 HANDOFF_VIEWS_TARGET_release-2.1 = handoff-b2
 PATTERN_LANE_release-1.3 = rmi_lane
 PATTERN_LANE_release-2.1 = rmi_lane_b2
+# Releases 1.4 and 2.2 as releases 1.3 and 2.1, beside the views of ECO 3's tops (eco/eco3.mk)
+HANDOFF_PATTERNS_release-1.4 = $(BUILD)/handoff_1.4_patterns
+HANDOFF_PATTERNS_release-2.2 = $(BUILD)/handoff_2.2_patterns
+HANDOFF_VIEWS_release-1.4 = $(BUILD)/handoff_1.4
+HANDOFF_VIEWS_release-2.2 = $(BUILD)/handoff_2.2
+HANDOFF_VIEWS_TARGET_release-1.4 = handoff-views-1.4
+HANDOFF_VIEWS_TARGET_release-2.2 = handoff-views-2.2
+PATTERN_LANE_release-1.4 = rmi_lane
+PATTERN_LANE_release-2.2 = rmi_lane_b2
 HANDOFF_SERIAL_SELECT = --chain-test --first 3 --last 3
 
 handoff_pattern_files = PRODUCT=$(1) ROOT=. BUILD=$(BUILD) PATTERN_DIR=$(HANDOFF_PATTERNS_$(1)) \
@@ -158,6 +167,10 @@ handoff_pattern_files = PRODUCT=$(1) ROOT=. BUILD=$(BUILD) PATTERN_DIR=$(HANDOFF
 handoff-1.3: handoff-patterns-release-1.3
 handoff-2.1: handoff-patterns-release-2.1
 handoff: handoff-1.3 handoff-2.1
+.PHONY: handoff-1.4 handoff-2.2
+handoff-1.4: handoff-patterns-release-1.4
+handoff-2.2: handoff-patterns-release-2.2
+handoff: handoff-1.4 handoff-2.2
 
 .PHONY: $(addprefix handoff-patterns-,$(PRODUCTS))
 $(addprefix handoff-patterns-,$(PRODUCTS)): handoff-patterns-%: $$(HANDOFF_VIEWS_TARGET_$$*) $(PATTERNS)/%/coverage.txt
