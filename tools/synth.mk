@@ -53,7 +53,7 @@ STAMP_INPUTS_synth-eco3-ascella_rmi = eco/eco1/rtl.patch eco/eco3/rtl.patch $(SY
 STAMP_INPUTS_synth-eco3-ascella_rmi_b2 = eco/eco3/rtl_b2.patch $(SYNTH_SCRIPT) constraints/ascella_rmi_b2.sdc $(SYNTH_RTL)
 build/eco3/%/synth.v: build/stamps/synth-eco3-%.sha | build/eco3/%.json
 	mkdir -p $(@D)
-	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $(@D)/synth.f
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' build/eco3/$*.json > $(@D)/synth.f
 	gatesyn --run-record $(@D)/synth.run.json $(SYNTH_SCRIPT) $* $(@D)/synth.f constraints/$*.sdc $(@D) \
 		$(SYNTH_OPTIONS_$*) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -h 'FLOW-040' $(@D)/synth.log
