@@ -4,7 +4,8 @@
 #   make signoff    every level from a clean checkout to GDS, then the sign-off command, our own
 #                   checks and the scan patterns of releases 1.4 and 2.2 (ECO 3 on the tops of
 #                   release 1.2 and release 2.0)
-#   make handoff    the hand-off views of releases 1.2 and 2.0 with the patterns of 1.3 and 2.1
+#   make handoff    the hand-off views of releases 1.2, 2.0, 1.4 and 2.2, with the patterns of
+#                   releases 1.3, 2.1, 1.4 and 2.2
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:

@@ -881,6 +881,85 @@ of either level changes the chain file and needs new patterns, made again by ``m
 signoff`` from that layout; a pattern set must never be applied to a layout whose chain file
 differs from the one beside it.
 
+Releases 1.4 and 2.2
+--------------------
+
+Release 1.4 of ``ascella_rmi`` takes the place of releases 1.2 and 1.3, and release 2.2 of
+``ascella_rmi_b2`` that of releases 2.0 and 2.1. Each keeps its earlier release's lane as it
+is and has a top with ECO 3, which mends five faults of the top level (the README lists
+them), and a timing stage after it. The figures in this section come from run r33.
+
+What stays
+~~~~~~~~~~
+
+The outline, the 443 signal pins with their positions, layers and order, the TopMetal2
+supply straps and the ten taps are those of release 1.2 (release 1.4) and release 2.0
+(release 2.2); so are the lanes, whose GDS, LEF, netlist and timing views the hand-off checks
+equal to the earlier release's. The clocks, modes and port budgets are those given above and
+in "Derivative B2". The chip floorplanned and connected for release 1.2 or 2.0 takes the new
+release in the same place, with the same pins and supply.
+
+What changes
+~~~~~~~~~~~~
+
+- The top's cells and netlist. ECO 3 adds cells at the top (212 at release 1.4's, 176 at
+  release 2.2's, among them one flop each, ``served``, stitched into a scan chain), removes 21
+  and 32 gates, and moves or resizes no old cell. New cells mean new shapes on every layer,
+  the front-end layers too, so the chip must take the top's whole GDS, with its lanes, of the
+  new release.
+- The behaviour at the pins, as the interface now states it: a register request whose
+  ``cfg_req`` stays high after its ``cfg_ack`` is not carried out again after a core reset;
+  the register port keeps address and write data from the access's start, so ``cfg_rst_n``
+  during a held write can only let the write complete or not; a stream that an MBIST stop
+  ends in its last handshake, and each of two streams behind a held cell, is counted; the
+  TAP updates its instruction and the MBIST run bit on the falling edge of ``tck`` in
+  Update-IR and Update-DR, as IEEE 1149.1 has it. A chip whose register master already
+  follows the interface needs no change.
+- Timing views, parasitics and constraints by mode are written again from the new layouts.
+- The scan chains hold one more flop each product (13,106 at release 1.4, 15,598 at release
+  2.2), so the patterns of releases 1.3 and 2.1 do not apply: each new release has its own
+  pattern set, with its chain file (see "One layout, one pattern set").
+
+Timing and drop
+~~~~~~~~~~~~~~~
+
+=========================================  ============  ============  ============  ============
+figure                                     release 1.2   release 1.4   release 2.0   release 2.2
+=========================================  ============  ============  ============  ============
+top setup, sign-off (ns)                   +0.493        +0.286        +0.601        +0.531
+top hold, sign-off (ns)                    +0.038        +0.038        +0.057        +0.057
+flat setup (ns)                            +0.339        +0.097        +0.409        +0.334
+flat hold (ns)                             +0.023        +0.023        +0.024        +0.031
+block drop, VDD, 1.25 times workload (%)   0.479         0.479         0.418         0.418
+block drop, VSS, 1.25 times workload (%)   0.491         0.492         0.460         0.460
+block drop, VDD, shift (%)                 0.106         0.107         0.105         0.105
+block drop, VSS, shift (%)                 0.112         0.112         0.115         0.115
+=========================================  ============  ============  ============  ============
+
+Release 1.4's flat setup path runs from the result queue's read pointer to ECO 3's count of
+a stream that an MBIST stop ends; its flat hold, and release 2.2's, is at an SRAM data input
+inside a lane. The chip's share of the drop stays as given for releases 1.2 and 2.0.
+
+Telling the releases apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 3 changes no IDCODE bit: release 1.4 reads ``0x20A51001`` as releases 1.1 to 1.3 do, and
+release 2.2 reads ``0x10A52001`` as releases 2.0 and 2.1 do. The hand-off's files and their
+digests tell them apart, as for release 1.2; a tester tells them apart only by the patterns'
+chain files, which differ.
+
+Hand-off files of releases 1.4 and 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` builds release 1.4's views through ``make handoff-1.4`` in
+``build/handoff_1.4/`` and release 2.2's in ``build/handoff_2.2/``, each with its work files
+beside it, starting afresh on every run, and the pattern folders ``build/handoff_1.4_patterns/``
+and ``build/handoff_2.2_patterns/`` as for releases 1.3 and 2.1. The views are the files of
+the table in "Hand-off files" (B2's names for release 2.2), made from ECO 3's final layouts and
+the earlier release's lane views, and checked against the layouts in the same way. The build
+stops unless the top's netlist holds the four lane instances, and, for release 1.4, unless the
+lane's LEF and netlist equal release 1.2's.
+
 .. Layout figures of B2, each defined once. Every one changes with a new layout.
 
 .. Runs that the figures come from

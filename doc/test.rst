@@ -1505,3 +1505,54 @@ check                                      what it runs
 ``pattern-inject-*``                       the injection check; a power-up run without its
                                            opposite values must fail
 =========================================  =================================================
+
+Stuck-at patterns of releases 1.4 and 2.2
+-----------------------------------------
+
+Release 1.4 is release 1.2's lane with ECO 3's top (``ascella_rmi-eco3`` with four
+``rmi_lane-eco2``), and release 2.2 is release 2.0's lane with ECO 3's top
+(``ascella_rmi_b2-eco3`` with four ``rmi_lane_b2``). Their patterns are made, applied and
+checked as those of releases 1.3 and 2.1 in the chapter before, from these layouts' own
+netlists and chain files. ECO 3 adds one scan flop to each top, so the chain files, and with
+them the patterns, differ from releases 1.3 and 2.1; a pattern set of one release must not be
+applied to the other. ``make handoff`` writes them to ``build/handoff_1.4_patterns/`` beside
+release 1.4's views in ``build/handoff_1.4/``, and to ``build/handoff_2.2_patterns/`` beside
+``build/handoff_2.2/``, with the files of Hand-off files of releases 1.3 and 2.1. The figures
+in this chapter come from run r33.
+
+================================  ==========================  ==========================
+figure                            release 1.4                 release 2.2
+================================  ==========================  ==========================
+scan cells, chains, longest       13,106, 20, 681             15,598, 20, 789
+patterns: chain test, reset,      1, 4, 1,821, 29 (1,855)     1, 4, 2,158, 46 (2,209)
+single, multi-capture (all)
+load_unloads                      1,856                       2,210
+shift clocks                      1,263,936                   1,743,690
+capture pulses                    1,908                       2,296
+test time at 25 MHz shift         50.72 ms                    69.94 ms
+================================  ==========================  ==========================
+
+=====================================  ======================  ======================
+class                                  release 1.4             release 2.2
+=====================================  ======================  ======================
+faults, uncollapsed / collapsed        683,910 / 600,564       911,592 / 800,066
+DT, detected                           643,113                 859,792
+PT, possibly detected                  17,779                  22,581
+TI, tied                               13,247                  17,229
+BL, blocked                            1,355                   1,541
+RE, redundant                          562                     676
+UO, functional ports only              4,544                   4,926
+AU, not credited                       2,808                   4,345
+ND, clock network                      502                     502
+test coverage                          96.167%                 96.373%
+fault coverage                         94.035%                 94.318%
+=====================================  ======================  ======================
+
+The groups of faults that the patterns leave, and the tests that cover them, are those of
+releases 1.3 and 2.1; the coverage reports give each fault with its reason. The injection
+check confirmed all 276 sampled detected faults of release 1.4, which bounds the rate of
+miscredited faults under 1.087% at 95% confidence, inside the margin to 95% (1.214%), with no
+sampled fault disagreeing with its class. Every other check of Checks of the patterns passed
+on both, with its bad inputs; the runs with routed timing took the SDF of each release's
+final layouts. Release 2.2's injection check had not finished when these figures were
+written.

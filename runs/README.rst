@@ -305,3 +305,12 @@ Each run's record is the file of its name.
      - ..
      - 0
      - ..
+   * - r33
+     - ECO 3 tops of releases 1.4 and 2.2
+     - timing stage on the mended tops (flat hold list, buffers after weak drivers) in the working build: SIGNOFF PASS on both tops; every own check passes, flat timing and crosstalk among them; new patterns of both products pass every pattern check
+     - +0.286 (1.4), +0.531 (2.2), sign-off; +0.097 (1.4), +0.334 (2.2) flat
+     - ..
+     - +0.038 (1.4), +0.057 (2.2), sign-off; +0.023, +0.031 flat
+     - ..
+     - 0
+     - ..

@@ -54,7 +54,7 @@ ascella_rmi-eco3,bench_heavy_from_ns,41489
 ascella_rmi-eco3,bench_heavy_to_ns,50184
 ascella_rmi-eco3,bench_interval_cycles,24951
 ascella_rmi-eco3,bench_mbist_cycles,10362
-ascella_rmi-eco3,cell_area_um2,271975
+ascella_rmi-eco3,cell_area_um2,272303
 ascella_rmi-eco3,core_area_um2,7.06944e+06
 ascella_rmi-eco3,die_area_um2,7.09614e+06
 ascella_rmi-eco3,excepted_endpoints,10146
@@ -62,11 +62,11 @@ ascella_rmi-eco3,exceptions,16
 ascella_rmi-eco3,hold_slack_ns,0.038005
 ascella_rmi-eco3,max_delays_ns,98.5
 ascella_rmi-eco3,period_ns,8.5
-ascella_rmi-eco3,power_mw,158.417
-ascella_rmi-eco3,setup_slack_ns,0.023132
+ascella_rmi-eco3,power_mw,158.434
+ascella_rmi-eco3,setup_slack_ns,0.285609
 ascella_rmi-eco3,synth_cells,9228
 ascella_rmi-eco3,timed_endpoints,40767
-ascella_rmi-eco3,wire_length_um,1.99452e+06
+ascella_rmi-eco3,wire_length_um,1.99475e+06
 ascella_rmi_b2,bench_heavy_from_ns,41489
 ascella_rmi_b2,bench_heavy_to_ns,50184
 ascella_rmi_b2,bench_interval_cycles,15735
@@ -88,19 +88,19 @@ ascella_rmi_b2-eco3,bench_heavy_from_ns,41489
 ascella_rmi_b2-eco3,bench_heavy_to_ns,50184
 ascella_rmi_b2-eco3,bench_interval_cycles,15735
 ascella_rmi_b2-eco3,bench_mbist_cycles,10403
-ascella_rmi_b2-eco3,cell_area_um2,276995
+ascella_rmi_b2-eco3,cell_area_um2,277358
 ascella_rmi_b2-eco3,core_area_um2,8.62778e+06
 ascella_rmi_b2-eco3,die_area_um2,8.65722e+06
 ascella_rmi_b2-eco3,excepted_endpoints,10258
 ascella_rmi_b2-eco3,exceptions,16
-ascella_rmi_b2-eco3,hold_slack_ns,0.029276
+ascella_rmi_b2-eco3,hold_slack_ns,0.057248
 ascella_rmi_b2-eco3,max_delays_ns,98.5
 ascella_rmi_b2-eco3,period_ns,8.5
-ascella_rmi_b2-eco3,power_mw,206.167
+ascella_rmi_b2-eco3,power_mw,206.176
 ascella_rmi_b2-eco3,setup_slack_ns,0.531095
 ascella_rmi_b2-eco3,synth_cells,9502
 ascella_rmi_b2-eco3,timed_endpoints,40847
-ascella_rmi_b2-eco3,wire_length_um,2.04661e+06
+ascella_rmi_b2-eco3,wire_length_um,2.04699e+06
 rmi_lane,bench_heavy_from_ns,9474
 rmi_lane,bench_heavy_to_ns,53494
 rmi_lane,bench_hypothesis_cycles,6220
