@@ -825,7 +825,8 @@ Releases 1.3 and 2.1
 Release 1.3 is release 1.2 and release 2.1 is release 2.0, each with single stuck-at scan
 patterns. No layout, netlist, view or chain file changes: the chip integrates the block
 exactly as for release 1.2 or 2.0, and the tester gets the patterns. The test notes, section
-"Stuck-at patterns of releases 1.3 and 2.1", tell how to apply them and what they cover.
+"Stuck-at patterns of releases 1.3 and 2.1", tell how to apply them and what they cover. The
+pins in scan test below hold for releases 1.4 and 2.2 as well.
 
 Pins in scan test
 ~~~~~~~~~~~~~~~~~

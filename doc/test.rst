@@ -124,10 +124,11 @@ time clk at 8.5 ns. The register port's pins are timed against clk in this mode,
 0.45 of the clk period (3.8 ns). ``rst_n`` and ``cfg_rst_n`` act directly, so a pattern
 can drive them, with the clocks stopped while they change.
 
-Releases 1.3 and 2.1 carry stuck-at scan patterns for this protocol, with their STIL
-files, fault lists and coverage in the hand-off; how to apply them and what they cover is
-under Stuck-at patterns of releases 1.3 and 2.1. Releases 1.0 to 1.2 and 2.0 were shipped
-without patterns, checked by shift and by the capture runs described below.
+Releases 1.3, 2.1, 1.4 and 2.2 carry stuck-at scan patterns for this protocol, with their
+STIL files, fault lists and coverage in the hand-off; how to apply them and what they cover is
+under Stuck-at patterns of releases 1.3 and 2.1, and of releases 1.4 and 2.2. Releases 1.0 to
+1.2 and 2.0 were shipped without patterns, checked by shift and by the capture runs described
+below.
 
 Reset bypass
 ~~~~~~~~~~~~
@@ -1064,7 +1065,8 @@ with the extra rules on its own (run r26, passing). What has not run:
 - Releases 1.1, 1.2 and 2.0 were shipped without scan patterns, so they have no fault
   coverage figure of their own; their only capture cycles simulated are the two of each
   release's timed scan runs. Releases 1.3 and 2.1 are the same layouts with stuck-at
-  patterns (see Stuck-at patterns of releases 1.3 and 2.1). No transition-fault, path-delay
+  patterns (see Stuck-at patterns of releases 1.3 and 2.1), and releases 1.4 and 2.2 carry
+  their own (see Stuck-at patterns of releases 1.4 and 2.2). No transition-fault, path-delay
   or IDDQ patterns exist for any release.
 - MBIST through the BIST port has not run with the SRAMs' real read timing, since the
   kit gives no arc from the BIST clock to the read data. Both releases passed with the
