@@ -1552,9 +1552,8 @@ fault coverage                         94.035%                 94.318%
 
 The groups of faults that the patterns leave, and the tests that cover them, are those of
 releases 1.3 and 2.1; the coverage reports give each fault with its reason. The injection
-check confirmed all 276 sampled detected faults of release 1.4, which bounds the rate of
-miscredited faults under 1.087% at 95% confidence, inside the margin to 95% (1.214%), with no
-sampled fault disagreeing with its class. Every other check of Checks of the patterns passed
-on both, with its bad inputs; the runs with routed timing took the SDF of each release's
-final layouts. Release 2.2's injection check had not finished when these figures were
-written.
+check confirmed all 276 sampled detected faults of release 1.4 and all 239 of release 2.2,
+which bounds the rate of miscredited faults under 1.087% and 1.255% at 95% confidence, inside
+the margins to 95% (1.214% and 1.425%), with no sampled fault disagreeing with its class.
+Every other check of Checks of the patterns passed on both, with its bad inputs; the runs
+with routed timing took the SDF of each release's final layouts.

@@ -132,9 +132,9 @@ patterns (chain, reset, single, multi)      1, 4, 1,821, 29 (1,855)   1, 4, 2,15
 test time at 25 MHz                         50.72 ms                  69.94 ms
 loaded directly, compares that differ       0 of 22,517,687           0 of 31,127,916
 serial at zero delay, compares that differ  0 of 385,449              0 of 436,609
-fault injection, detected sample confirmed  276 of 276 (bound         not finished at this commit
-                                            1.087%, margin 1.214%),
-                                            0 disagreements in 418
+fault injection, detected sample confirmed  276 of 276 (bound         239 of 239 (bound
+                                            1.087%, margin 1.214%),   1.255%, margin 1.425%),
+                                            0 disagreements in 418    0 disagreements in 380
 second generation                           the same four files       the same four files
 with routed timing, slow and fast           0 of 111,481 each, 0 timing-check violations                0 of 129,505 each, 0 timing-check violations
 ==========================================  ========================  ========================
@@ -144,7 +144,6 @@ Every check's bad inputs failed as they must.
 What was not run
 ----------------
 
-- Release 2.2's fault-injection check had not finished when this record was written.
 - The release run from a clean checkout. Both products' views were built in the working build
   (``make handoff-views-1.4``, 33 files, and ``handoff-views-2.2``), every view check passing;
   the pattern folders were not built.

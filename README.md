@@ -86,7 +86,7 @@ run r32, at commits `e98d71a` to `8d7383e`; the lanes and the bench figures are 
 | crosstalk on reset and control nets (rule for routed layouts) | PASS: top 1,177 nets (worst 0.174), lane 1,237 (0.283), none over 0.35 | PASS: top 1,142 nets (worst 0.338; `net6438` now 0.146, its six loads behind a new buffer at 0.315), lane 971 (0.322) |
 | stuck-at test coverage, uncollapsed (fault coverage) | 96.373% (94.318%) | 96.167% (94.035%) |
 | patterns: chain test, reset, single, multi-capture; test time at 25 MHz | 1, 4, 2,158, 46 (2,209); 69.94 ms | 1, 4, 1,821, 29 (1,855); 50.72 ms |
-| pattern checks | STIL against table PASS; every pattern loaded directly, 0 of 31,127,916 compares differ; serial at zero delay, 0 of 436,609; with routed timing at slow and fast (chain test and 8), 0 of 129,505 each and 0 timing-check violations; a second generation gave the same files; the fault-injection check had not finished at this commit | STIL against table PASS; every pattern loaded directly, 0 of 22,517,687 compares differ; serial at zero delay, 0 of 385,449; with routed timing at slow and fast, 0 of 111,481 each and 0 timing-check violations; fault injection 276 of 276 detected confirmed (bound 1.09% against a margin of 1.21%), 0 disagreements in 418; a second generation gave the same files |
+| pattern checks | STIL against table PASS; every pattern loaded directly, 0 of 31,127,916 compares differ; serial at zero delay, 0 of 436,609; with routed timing at slow and fast (chain test and 8), 0 of 129,505 each and 0 timing-check violations; fault injection 239 of 239 detected confirmed (bound 1.26% against a margin of 1.43%), 0 disagreements in 380; a second generation gave the same files | STIL against table PASS; every pattern loaded directly, 0 of 22,517,687 compares differ; serial at zero delay, 0 of 385,449; with routed timing at slow and fast, 0 of 111,481 each and 0 timing-check violations; fault injection 276 of 276 detected confirmed (bound 1.09% against a margin of 1.21%), 0 disagreements in 418; a second generation gave the same files |
 
 Closed for releases 2.2 and 1.4: the five mends in the RTL of both tops, stated in the
 specification and interface; a check for each in the top bench of both products, each seen
@@ -94,13 +94,12 @@ to fail on the released logic as a sign-off fault; the ECO 3 stage on both route
 its register matching, clock rewiring and `[frozen]` lists; the timing stage with its flat
 hold list, its plan of buffers and its bad input; SIGNOFF PASS on both tops and both lanes;
 every own check of the final layouts, flat timing and crosstalk among them; equivalence with
-the patched RTL; both products' patterns from the final layouts with every pattern check but
-release 2.2's fault injection, which was still running;
+the patched RTL; both products' patterns from the final layouts with every pattern check;
 the hand-off targets of both (`make handoff-1.4`, `handoff-2.2`) and the integration notes'
 section on them. Nothing is in `signoff/pending`.
 
-Open for releases 2.2 and 1.4: release 2.2's fault-injection check, and the release run from
-a clean checkout, with the hand-off built in it. Known limits beside those of releases 2.1 and 1.3: the IDCODE does not tell release
+Open for releases 2.2 and 1.4: the release run from a clean checkout, with the hand-off built
+in it. Known limits beside those of releases 2.1 and 1.3: the IDCODE does not tell release
 1.4 from 1.2 or 2.2 from 2.0, since ECO 3 changes no IDCODE bit; the `reset_cfg` check places
 its sweep by the measured end of the table copy, so a change of that timing would let it
 pass without reaching the case (the sign-off fault `port_data` shows that it reaches it now);
