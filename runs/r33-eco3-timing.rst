@@ -136,7 +136,8 @@ fault injection, detected sample confirmed  276 of 276 (bound         239 of 239
                                             1.087%, margin 1.214%),   1.255%, margin 1.425%),
                                             0 disagreements in 418    0 disagreements in 380
 second generation                           the same four files       the same four files
-with routed timing, slow and fast           0 of 111,481 each, 0 timing-check violations                0 of 129,505 each, 0 timing-check violations
+with routed timing, slow and fast,          0 of 111,481 each, no     0 of 129,505 each, no
+chain test and 8 patterns                   timing-check violation    timing-check violation
 ==========================================  ========================  ========================
 
 Every check's bad inputs failed as they must.
