@@ -4,8 +4,9 @@
 #   make signoff    every level from a clean checkout to GDS, then the sign-off command, our own
 #                   checks and the scan patterns of releases 1.4 and 2.2 (ECO 3 on the tops of
 #                   release 1.2 and release 2.0)
-#   make handoff    the hand-off views of releases 1.2, 2.0, 1.4 and 2.2, with the patterns of
-#                   releases 1.3, 2.1, 1.4 and 2.2
+#   make handoff    the hand-off of releases 1.4 and 2.2, views and patterns (the earlier
+#                   releases' stay as make handoff-1.1, handoff-1.2, handoff-b2, handoff-1.3 and
+#                   handoff-2.1, the last two after make signoff-patterns-1.3-2.1)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -347,8 +348,7 @@ release-1.1-layouts-check: layouts eco1
 	sha256sum --check runs/r15-layouts.sha256
 signoff: release-1.1-layouts-check
 
-# B2's hand-off views beside release 1.2's
-handoff: handoff-b2
+# B2's hand-off views (release 2.0) stay available as make handoff-b2
 
 # Release 1.2: ECO 2 on release 1.1's routed lane and ECO'd top, metal alone
 # Release 1.1's own checks run on the ECO 2 layouts with their own folders, sign-off runs and
@@ -442,7 +442,6 @@ handoff-1.2: eco2 handoff-bad-inputs eco2-xor
 	  flow/handoff_layout.tcl > $(HANDOFF_1_2_WORK)/release_1.1_ascella_rmi.log 2>&1
 	cmp $(HANDOFF_1_2)/ascella_rmi.v $(HANDOFF_1_2_WORK)/release_1.1_ascella_rmi.v
 	@echo "handoff 1.2: netlists of both levels and the lane's LEF equal release 1.1's"
-handoff: handoff-1.2
 
 # Picture of the top's west middle channel, release 1.1 above and release 1.2 below, with the
 # shields and stubs that ECO 2 adds in blue

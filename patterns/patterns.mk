@@ -163,10 +163,11 @@ handoff_pattern_files = PRODUCT=$(1) ROOT=. BUILD=$(BUILD) PATTERN_DIR=$(HANDOFF
   SERIAL_CHAINS=$(HANDOFF_PATTERNS_$(1))/$(PATTERN_TOP_$(1)).chains \
   SERIAL_DIR=$(BUILD)/handoff_patterns_work/$(1) 'SERIAL_ZERO_SELECT=$(HANDOFF_SERIAL_SELECT)'
 
+# make handoff hands off the released products, releases 1.4 and 2.2. Releases 1.3 and 2.1 stay
+# available on their own, once make signoff-patterns-1.3-2.1 has built their patterns.
 .PHONY: handoff-1.3 handoff-2.1
 handoff-1.3: handoff-patterns-release-1.3
 handoff-2.1: handoff-patterns-release-2.1
-handoff: handoff-1.3 handoff-2.1
 .PHONY: handoff-1.4 handoff-2.2
 handoff-1.4: handoff-patterns-release-1.4
 handoff-2.2: handoff-patterns-release-2.2
