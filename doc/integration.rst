@@ -322,8 +322,9 @@ again with empty buffers once done is set.
 Hand-off files
 --------------
 
-``make handoff`` builds the hand-off in ``build/handoff/`` from the routed layouts
-that ``make layouts`` leaves, and starts afresh on every run. ``LEVEL`` stands for
+``make handoff-1.1`` builds release 1.1's hand-off in ``build/handoff/`` from the routed
+layouts that ``make layouts`` leaves, and starts afresh on every run; each later release's
+target builds the same files from its own layouts in a folder of its own (see below). ``LEVEL`` stands for
 ``rmi_lane`` or ``ascella_rmi``, and ``CORNER`` for ``slow``, ``typ`` or ``fast``.
 
 =======================  ====================================================================
@@ -366,7 +367,7 @@ header gives that mean for each clock at the slow and fast corners. Every file i
 read back on its layout and must give the same worst setup and hold slack at both
 corners as the project's constraints.
 
-``make handoff`` then checks every view against the timing of its own layout at the
+The hand-off then checks every view against the timing of its own layout at the
 same corner, with the same constraints and parasitics. Each clock-to-output delay
 and each setup and hold requirement at a port must agree within 10 ps. An arc is
 compared in the flow's mode where that mode times it, else in ``func`` (the register
@@ -631,7 +632,7 @@ timed flat, and a chip-level setup or area repair must not remove or shrink any 
 Hand-off files of B2
 ~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` also builds B2's hand-off, through ``make handoff-b2`` (``b2/handoff.mk``), in
+``make handoff-b2`` (``b2/handoff.mk``) builds B2's hand-off of release 2.0 in
 ``build/handoff_b2/`` with its work files in ``build/handoff_b2_work/``. It starts afresh on
 every run, from the final layouts that ``make layouts-b2`` leaves: the lane in its ring
 floorplan (the flow variant ``ring``) and the top after its hold ECO (the flow variant
@@ -792,7 +793,7 @@ check for crosstalk.
 Hand-off files of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` builds release 1.2's hand-off through ``make handoff-1.2`` in
+``make handoff-1.2`` builds release 1.2's hand-off in
 ``build/handoff_1.2/``, with its work files in ``build/handoff_1.2_work/``, beside B2's. It
 starts afresh on every run. Release 1.1's hand-off is built by ``make handoff-1.1`` in
 ``build/handoff/``. Release 1.2's has the files of the table in "Hand-off files", made in the
@@ -952,10 +953,13 @@ chain files, which differ.
 Hand-off files of releases 1.4 and 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` builds release 1.4's views through ``make handoff-1.4`` in
-``build/handoff_1.4/`` and release 2.2's in ``build/handoff_2.2/``, each with its work files
-beside it, starting afresh on every run, and the pattern folders ``build/handoff_1.4_patterns/``
-and ``build/handoff_2.2_patterns/`` as for releases 1.3 and 2.1. The views are the files of
+``make handoff`` hands off the released products: ``make handoff-1.4`` builds release 1.4's
+views in ``build/handoff_1.4/`` and ``make handoff-2.2`` release 2.2's in
+``build/handoff_2.2/``, each with its work files beside it, starting afresh on every run, and
+each its pattern folder (``build/handoff_1.4_patterns/``, ``build/handoff_2.2_patterns/``) as
+for releases 1.3 and 2.1. The earlier releases' hand-offs stay available as their own targets,
+``make handoff-1.3`` and ``handoff-2.1`` once ``make signoff-patterns-1.3-2.1`` has built their
+patterns. The views are the files of
 the table in "Hand-off files" (B2's names for release 2.2), made from ECO 3's final layouts and
 the earlier release's lane views, and checked against the layouts in the same way. The build
 stops unless the top's netlist holds the four lane instances, and, for release 1.4, unless the

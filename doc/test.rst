@@ -75,7 +75,8 @@ which are in the cfg_clk domain.
 
 The chain files belong to one layout. A new stitch changes the order and the lengths,
 so a tester program is built from the chain files handed off with the layout that it
-tests (``ascella_rmi.chains`` and ``rmi_lane.chains``, which ``make handoff`` collects).
+tests (``ascella_rmi.chains`` and ``rmi_lane.chains``, which each release's hand-off
+collects).
 
 Shift
 ~~~~~
@@ -520,8 +521,8 @@ of 12, and two are ``u_tap_status_reset_sync``. The lane B2 leaves none out. Loc
 latches (21 in the top, 5 in each lane), clock-gate latches (1 in the top, 2 in each
 lane) and the contents of the 20 SRAMs are not on a chain either, as in release 1.1.
 
-``make handoff`` collects B2's chain files, ``ascella_rmi_b2.chains`` and
-``rmi_lane_b2.chains``, with B2's other views. They are written from the same layout
+B2's hand-off (``make handoff-b2``, and ``make handoff-2.2`` for release 2.2) collects B2's
+chain files, ``ascella_rmi_b2.chains`` and ``rmi_lane_b2.chains``, with B2's other views. They are written from the same layout
 databases as the files that the shift runs read, in the format described under Chain
 file. As for release 1.1, a tester program must be built from the chain files handed
 off with the layout that it tests.
@@ -1089,7 +1090,7 @@ netlists are release 1.1's and no cell moved, so nothing in the test access chan
 chains with their order, lengths and lockup latches, the TAP and its codes, IDCODE
 ``0x20A51001``, the MBIST sequence and status, and the cycle counts are as described above
 for release 1.1. A tester program for release 1.1 runs unchanged on release 1.2.
-``make handoff`` writes release 1.2's chain files (``ascella_rmi.chains`` and
+``make handoff-1.2`` writes release 1.2's chain files (``ascella_rmi.chains`` and
 ``rmi_lane.chains``) from release 1.2's layout databases, and their content equals release
 1.1's.
 
@@ -1129,8 +1130,9 @@ figures in this chapter come from the release run, run r31.
 Hand-off files of releases 1.3 and 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` writes each product's patterns into a folder of its own beside the views of
-the release it tests, which stay as they are: ``build/handoff_1.3/`` beside release 1.2's
+``make handoff-1.3`` and ``make handoff-2.1``, once ``make signoff-patterns-1.3-2.1`` has built
+the patterns, write each product's patterns into a folder of its own beside the views of the
+release it tests, which stay as they are: ``build/handoff_1.3/`` beside release 1.2's
 ``build/handoff_1.2/``, and ``build/handoff_2.1/`` beside release 2.0's ``build/handoff_b2/``.
 ``TOP`` stands for ``ascella_rmi`` (release 1.3) or ``ascella_rmi_b2`` (release 2.1).
 

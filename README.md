@@ -507,9 +507,11 @@ release 1.2's and release 2.0's final netlists and chain files, runs the generat
 a byte-identical copy, and runs the pattern checks (STIL against table, serial at zero delay
 and with routed timing, every pattern loaded directly, fault injection), four side by side;
 `make signoff-patterns` does the same for releases 1.4 and 2.2. `make handoff` builds the
-hand-off views of releases 1.2, 2.0, 1.4 and 2.2 (listed in the integration notes) and the
-pattern folders of releases 1.3, 2.1, 1.4 and 2.2 (listed in the test notes);
-`make handoff-1.4` and `make handoff-2.2` build one ECO 3 release's views and patterns.
+hand-off of the released products, the views (listed in the integration notes) and pattern
+folders (listed in the test notes) of releases 1.4 and 2.2, through `make handoff-1.4` and
+`make handoff-2.2`. The earlier releases' hand-offs stay available as `make handoff-1.1`,
+`handoff-1.2`, `handoff-b2`, and `handoff-1.3` and `handoff-2.1` once
+`make signoff-patterns-1.3-2.1` has built their patterns.
 
 The project needs the sign-off command (`signoff`), the team's synthesis, layout,
 simulation and equivalence tools (see `tools/README.rst`), OpenROAD-flow-scripts
