@@ -314,3 +314,12 @@ Each run's record is the file of its name.
      - ..
      - 0
      - ..
+   * - r34
+     - releases 1.4 and 2.2
+     - release run from a clean checkout of ``8d7383e``: SIGNOFF PASS on both lanes and both ECO 3 tops with every own check, patterns of both products with every pattern check, release 1.1's layouts equal to r15's; the hand-off of both; files equal to r33's byte for byte
+     - +0.286 (1.4), +0.531 (2.2), sign-off; +0.097 (1.4), +0.334 (2.2) flat
+     - ..
+     - +0.038 (1.4), +0.057 (2.2), sign-off; +0.023, +0.031 flat
+     - ..
+     - 0
+     - ..

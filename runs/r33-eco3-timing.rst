@@ -145,6 +145,6 @@ Every check's bad inputs failed as they must.
 What was not run
 ----------------
 
-- The release run from a clean checkout. Both products' views were built in the working build
-  (``make handoff-views-1.4``, 33 files, and ``handoff-views-2.2``), every view check passing;
-  the pattern folders were not built.
+- The release run from a clean checkout, which is run r34. Both products' views were built in
+  the working build (``make handoff-views-1.4``, 33 files, and ``handoff-views-2.2``), every
+  view check passing; the pattern folders were not built there.

@@ -12,17 +12,17 @@ BIST on every SRAM, and an IEEE 1149.1 TAP. It is built in IHP SG13G2 at 117.6 M
 
 Two products are released, each a layout with its stuck-at scan patterns:
 
-- **Release 2.1** is derivative B2 (`ascella_rmi_b2` with four `rmi_lane_b2`): two
+- **Release 2.2** is derivative B2 (`ascella_rmi_b2` with four `rmi_lane_b2`): two
   butterflies per engine, 20 SRAMs, an interval in about 16,000 cycles. It is release 2.0's
-  layouts, views and chain files, unchanged, with single stuck-at scan patterns (STIL and a
-  plain table), the fault list and the coverage report.
-- **Release 1.3** (`ascella_rmi` with four `rmi_lane`, 12 SRAMs) is release 1.2's layouts,
-  unchanged, with its stuck-at scan patterns. Release 1.2 is release 1.1 with a metal-only
-  ECO 2 on both levels that brings the reset and control nets under the crosstalk bound of
-  0.35 of the supply; its cells, netlist, pins, outline and IDCODE are release 1.1's.
+  lane, unchanged, and release 2.0's routed top with ECO 3, with its own single stuck-at scan
+  patterns (STIL and a plain table), fault list and coverage report.
+- **Release 1.4** (`ascella_rmi` with four `rmi_lane`, 12 SRAMs) is release 1.2's lane,
+  unchanged, and release 1.2's routed top with ECO 3, with its own stuck-at scan patterns.
+  Release 1.2 is release 1.1 with a metal-only ECO 2 on both levels that brings the reset and
+  control nets under the crosstalk bound of 0.35 of the supply.
 
-Both carry five faults of the top level, as do releases 1.1, 1.2 and 2.0 (release 1.0 carries
-faults 1, 2, 3 and 5):
+ECO 3 mends five faults of the top level, which releases 1.1 to 1.3, 2.0 and 2.1 carry (release
+1.0 carries faults 1, 2, 3 and 5):
 
 1. A register request whose `cfg_req` stays high after its `cfg_ack`, through a core reset,
    is carried out a second time once the core runs again, from whatever the pins then carry.
@@ -37,13 +37,16 @@ faults 1, 2, 3 and 5):
    update that depends on `tck`'s period, waits for `tck` if it stops after that edge, and is
    lost if `trst_n` comes before the next rising edge.
 
-**Releases 2.2 and 1.4** mend all five by ECO 3 on the routed tops of releases 2.0 and 1.2,
-with their lanes unchanged, and a timing stage after the mend that closes flat timing across
-the hierarchy and release 1.4's one scan-enable net over the crosstalk bound. In run r33 (the
-working build at commits `e98d71a` to `8d7383e`) both tops pass the sign-off command and
-every one of our own checks, and both products' new stuck-at patterns pass every pattern
-check. Their release run from a clean checkout is still to come, and until it has passed,
-releases 2.1 and 1.3 stay the released products.
+ECO 3 goes onto the routed tops with their lanes unchanged, and a timing stage after the mend
+closes flat timing across the hierarchy and release 1.4's one scan-enable net over the
+crosstalk bound. From a clean checkout of commit `8d7383e` with an empty `build/`, `make
+signoff` rebuilt releases 1.1, 1.2 and 2.0 from their RTL, applied ECO 3 and its timing stage,
+gave SIGNOFF PASS on both lanes and both ECO 3 tops with every own check of releases 1.4 and
+2.2, built both products' patterns and passed every pattern check; `make handoff`, at
+`b215b8d`, built both releases' views and pattern folders with every check (run r34,
+`runs/r34-release-1-4-2-2.rst`, 3 h 18 min). Its layouts, netlists, chain files and patterns
+equal those of run r33 byte for byte. Releases 2.1 and 1.3 stay buildable as they were
+released, with the five faults.
 
 Release 1.1 (release 1.0 with one functional ECO on the routed top) stays buildable, and its
 own sign-off stays available as `make signoff-1.1`. The team's tools are listed in
@@ -69,7 +72,9 @@ The top bench of each product has a check for each fault, and each mend taken ba
 sign-off fault that the bench must catch.
 
 Every figure below comes from run r33 (`runs/r33-eco3-timing.rst`) in the working build of
-run r32, at commits `e98d71a` to `8d7383e`; the lanes and the bench figures are r32's.
+run r32, at commits `e98d71a` to `8d7383e`, with the lanes and the bench figures of r32. The
+release run r34 at `8d7383e` rebuilt the same layouts, netlists, chain files and patterns
+byte for byte, and passed the same checks.
 
 | figure | release 2.2 | release 1.4 |
 |---|---|---|
@@ -95,11 +100,11 @@ its register matching, clock rewiring and `[frozen]` lists; the timing stage wit
 hold list, its plan of buffers and its bad input; SIGNOFF PASS on both tops and both lanes;
 every own check of the final layouts, flat timing and crosstalk among them; equivalence with
 the patched RTL; both products' patterns from the final layouts with every pattern check;
-the hand-off targets of both (`make handoff-1.4`, `handoff-2.2`) and the integration notes'
-section on them. Nothing is in `signoff/pending`.
+the hand-off of both (`make handoff-1.4`, `handoff-2.2`: views and pattern folders) and the
+integration notes' section on them; the release run r34 from a clean checkout. Nothing is in
+`signoff/pending`, and nothing is open.
 
-Open for releases 2.2 and 1.4: the release run from a clean checkout, with the hand-off built
-in it. Known limits beside those of releases 2.1 and 1.3: the IDCODE does not tell release
+Known limits of releases 2.2 and 1.4, beside those of releases 2.1 and 1.3: the IDCODE does not tell release
 1.4 from 1.2 or 2.2 from 2.0, since ECO 3 changes no IDCODE bit; the `reset_cfg` check places
 its sweep by the measured end of the table copy, so a change of that timing would let it
 pass without reaching the case (the sign-off fault `port_data` shows that it reaches it now);
