@@ -889,7 +889,8 @@ Releases 1.4 and 2.2
 Release 1.4 of ``ascella_rmi`` takes the place of releases 1.2 and 1.3, and release 2.2 of
 ``ascella_rmi_b2`` that of releases 2.0 and 2.1. Each keeps its earlier release's lane as it
 is and has a top with ECO 3, which mends five faults of the top level (the README lists
-them), and a timing stage after it. The figures in this section come from run r33.
+them), and a timing stage after it. The figures in this section come from run r33; the
+release run r34 rebuilt the same layouts byte for byte.
 
 What stays
 ~~~~~~~~~~

@@ -1522,7 +1522,8 @@ them the patterns, differ from releases 1.3 and 2.1; a pattern set of one releas
 applied to the other. ``make handoff`` writes them to ``build/handoff_1.4_patterns/`` beside
 release 1.4's views in ``build/handoff_1.4/``, and to ``build/handoff_2.2_patterns/`` beside
 ``build/handoff_2.2/``, with the files of Hand-off files of releases 1.3 and 2.1. The figures
-in this chapter come from run r33.
+in this chapter come from run r33; the release run r34 made the same patterns byte for byte
+and passed the same checks.
 
 ================================  ==========================  ==========================
 figure                            release 1.4                 release 2.2
