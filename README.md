@@ -104,12 +104,12 @@ the hand-off of both (`make handoff-1.4`, `handoff-2.2`: views and pattern folde
 integration notes' section on them; the release run r34 from a clean checkout. Nothing is in
 `signoff/pending`, and nothing is open.
 
-Known limits of releases 2.2 and 1.4, beside those of releases 2.1 and 1.3: the IDCODE does not tell release
-1.4 from 1.2 or 2.2 from 2.0, since ECO 3 changes no IDCODE bit; the `reset_cfg` check places
-its sweep by the measured end of the table copy, so a change of that timing would let it
-pass without reaching the case (the sign-off fault `port_data` shows that it reaches it now);
-release 1.4's flat setup margin is 0.097 ns, on the path that ECO 3's count of a stopped
-stream lengthened.
+Known limits of releases 2.2 and 1.4, beside those of releases 2.1 and 1.3: the IDCODE does
+not tell release 1.4 from 1.2 or 2.2 from 2.0, since ECO 3 changes no IDCODE bit; the
+`reset_cfg` check places its sweep by the measured end of the table copy, so a change of that
+timing would let it pass without reaching the case (the sign-off fault `port_data` shows that
+it reaches it now); release 1.4's flat setup margin is 0.097 ns, on the path that ECO 3's
+count of a stopped stream lengthened.
 
 ## Releases 2.1 and 1.3: stuck-at scan patterns
 
