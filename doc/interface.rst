@@ -135,8 +135,8 @@ greater than or equal to THRESHOLD, so 0xFFFF sends only cells at full scale. A
 stream's finish is counted once its last cell has been decided: cell 1,023 was taken
 with ``res_ready``, or it was not sent and every cell that was sent before it has been
 taken. INTERVALS then counts the interval and, in the same cycle, DETECTIONS takes the
-number of cells that the stream sent. A stream that an MBIST start stops is not
-counted, and DETECTIONS keeps its value.
+number of cells that the stream sent. A stream that an MBIST start stops before it
+has ended is not counted, and DETECTIONS keeps its value.
 
 Partition ports
 ---------------
@@ -206,9 +206,11 @@ W1C write in the cycle a status bit is set     the bit stays set
 MBIST started during processing                the interval in flight and any waiting
                                                interval are lost; buffers are empty after done
 MBIST started during a result stream           the stream stops; the rest of the interval's
-                                               results are lost, and the stream is not
-                                               counted unless its cell 1,023 was taken (or
-                                               decided) in the cycle that it stopped
+                                               results are lost, and the stream is counted
+                                               only if it ended in the cycle that it
+                                               stopped: its cell 1,023 taken then, or cell
+                                               1,023 dropped and every cell that it sent
+                                               taken by then
 MBIST started again while running              the new start restarts every engine
 result stream against the next interval        the next interval's pass 0 stage 10 waits
                                                until the stream has ended and been counted

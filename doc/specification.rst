@@ -227,8 +227,8 @@ and BUSY high until then. With THRESHOLD at 0 no cell is dropped, and the stream
 cycle for cycle that of release 1.0.
 
 An MBIST start stops a stream uncounted, except where the stream ends in the stop's first
-cycle, which still holds the output register: a handshake of cell 1,023 there, or of the
-last cell sent after cell 1,023 was dropped, counts the stream.
+cycle, which still holds the output register: its cell 1,023 taken then, or cell 1,023
+dropped and every cell that it sent taken by then.
 
 The change was made as an ECO on release 1.0's routed top (ECO 1): 55 registers were
 added (THRESHOLD and its per-stream copy, 16 each, DETECTIONS and the stream's count, 11
